@@ -1,0 +1,491 @@
+LUBIN-NLEC specification
+========================
+
+LUBIN-NLEC is the sub-band nonlinear echo canceller of a full-duplex cable
+node. The node SoC carries four of them, one per RF port, and a separate
+block removes the linear echo. The canceller takes the downstream reference
+and the receive signal, both 16-bit I/Q at 212.5 MS/s (one sample every five
+cycles of the 1.0625 GHz core clock), models the third- and fifth-order echo
+in 16 sub-bands with normalized-LMS kernels, and returns the cleaned receive
+signal at a fixed latency of 460 cycles. An APB4 slave on its own 100 MHz
+clock sets step sizes, bulk delays and enables, and reads the weights back.
+
+The block is hardened as one ASAP7 macro, ``lubin_nlec``, of about 51,000
+standard cells and nine SRAM macros. The ports and registers are specified
+in the interface document (LUBIN-NLEC interface), and the design review
+findings are kept in the design review table.
+
+Data flow
+---------
+
+A frame is 12 input samples, 60 cycles. In every frame each analysis channel
+produces 16 band samples, the lanes run every band's kernel and update, and
+the synthesis bank emits 12 output samples.
+
+.. code-block:: text
+
+   ref --> basis --> b3, b5 --> analysis (2) --+--> history --> register file --> lanes --> synthesis --> clean
+   rx  ---------------------> analysis (1) ---+-- d -------------------------------^
+                                              +--> step control (power, reciprocal) -^
+
+=====================  ==================  ==========================================================  ==========
+unit                   module              job                                                         est. cells
+=====================  ==================  ==========================================================  ==========
+port registers,        ``lubin_frame``     first and last registers of the sample ports, slot and      800
+frame sequencer                            frame counters, strobe rules, memory sweep
+basis generator        ``lubin_basis``     b3 = x·|x|², b5 = x·|x|⁴, rounded and saturated             3,000
+analysis channels (3)  ``lubin_analysis``  delay line, 64-tap polyphase sum into 16 values a frame     3 × 3,800
+analysis DFT           ``lubin_fft``       shared 16-point radix-4 DFT with the phase rotation         5,600
+band history           ``lubin_history``   four banks, address generation, write queues, crossbar      1,500
+register file          ``lubin_regfile``   16 x 24 bit, two write ports, one read port a lane          1,200
+lanes (``LANES``)      ``lubin_lane``      complex multiply, filter sum, weight update                 4 × 3,200
+weights                ``lubin_weights``   two banks, crossbar to the lanes, write-back, read-back     800
+step control           ``lubin_step``      per-band power estimate, reciprocal table, step scaling     3,500
+synthesis              ``lubin_synthesis`` 16-point inverse DFT, 64-tap polyphase overlap-add          8,000
+APB slave, bridge,     ``lubin_apb``,      APB4 protocol, four-phase crossing, core-side registers     2,000
+configuration          ``lubin_bridge``,
+                       ``lubin_config``
+=====================  ==================  ==========================================================  ==========
+
+The wrappers, one module each, are ``lubin_hist_ram`` (fakeram7_256x32),
+``lubin_tp_ram`` (fakeregfile_64x64, with our own model of its two ports),
+``lubin_clock_gate`` (ICGx1), ``lubin_sync`` and ``lubin_reset_sync``. The
+front end (``lubin_front``: basis, three analysis channels, DFT) and the
+kernel (``lubin_kernel``: history, register file, lanes, weights, step
+control and the slot scheduler ``lubin_sched``) group the units for the
+floorplan.
+
+Sizing
+------
+
+``LANES`` sets the lanes and the taps per basis term per band,
+``TAPS = LANES - 1``. Each tap needs one filter and one update product, so a
+frame needs 16 × 2 × TAPS × 2 lane slots out of 60 × LANES: 192 of 240 at
+four lanes, 128 of 180 at three. The register file has two write ports, so
+it takes at most 120 loads a frame. Five lanes with four taps would need 128
+loads, so the plan accepts ``LANES`` of 3 or 4 only, a narrowing of the
+requirements' range of 3 to 5. Trial synthesis picks the value whose cell
+count is nearer 51,000. The rest of this document is written for
+``LANES = 4``, three taps.
+
+Number formats and rounding
+---------------------------
+
+Every quantization rounds to nearest with ties away from zero and then
+saturates. For an integer ``v`` and a shift ``s``:
+
+* ``rnd(v, s)`` is ``sign(v) · floor((|v| + 2^(s-1)) / 2^s)`` for ``s ≥ 1``
+  and ``v`` for ``s = 0``.
+* ``sat_n(v)`` clamps to the signed range ``[-2^(n-1), 2^(n-1) - 1]`` and
+  ``usat_n(v)`` to ``[0, 2^n - 1]``.
+
+A complex value is a pair of integers (I, Q) and every operation on it
+applies to both parts. Products and sums between the quantization points
+below are exact. The table gives each value's width and the weight of its
+least significant bit.
+
+==================  =========  ========  ===========================================
+value               width      LSB       quantized by
+==================  =========  ========  ===========================================
+ref, rx sample x    s16        2^-15     port
+m2 = |x|²           u16        2^-15     usat16(rnd(i² + q², 15))
+m4 = |x|⁴           u16        2^-15     usat16(rnd(m2 · m2, 15))
+b3 = x·|x|²         s16        2^-15     sat16(rnd(x · m2, 15))
+b5 = x·|x|⁴         s16        2^-15     sat16(rnd(x · m4, 15))
+prototype h         s16        2^-17     table, sum 2^17
+polyphase u_r       s20        2^-17     sat20(rnd(Σ h · x, 15))
+DFT stage 1 G       s22        2^-17     exact
+DFT twiddle T       s22        2^-17     sat22(rnd(G · C, 14))
+DFT output Y        s24        2^-17     exact
+basis band X        s12        2^-11     sat12(rnd(Y, 6))
+receive band d      s16        2^-15     sat16(rnd(Y, 2))
+weight w            s16        2^-12     sat16(w + Δ)
+filter sum S        s32        2^-23     exact
+estimate ŷ          s24        2^-15     rnd(S, 8)
+error e             s16        2^-15     sat16(d - ŷ)
+power P             u25        2^-22     P + rnd(v - P, 3)
+step mantissa M     u16        2^-16     rnd(step · R[i], 16)
+scaled error μe     s16        2^-13     sat16(rnd(M · e, E - 4))
+update Δ            s17        2^-12     rnd(μe · conj(x), 12)
+inverse DFT G'      s18        2^-15     exact
+inverse twiddle T'  s18        2^-15     sat18(rnd(G' · conj(C), 14))
+inverse output z    s20        2^-15     exact
+synthesis g         s16        2^-15     table
+overlap product p   s20        2^-17     sat20(rnd(g · z, 13))
+overlap sum A       s20        2^-17     sat20(A + p)
+clean sample        s16        2^-15     sat16(rnd(A, 2))
+==================  =========  ========  ===========================================
+
+The tables (prototype ``h``, synthesis prototype ``g``, twiddles ``C`` and
+reciprocal ``R``) are generated by the reference model into
+``rtl/lubin_tables_pkg.sv``, and both the model and the RTL read them from
+there.
+
+* ``h[n]``, n = 0..63, is a linear-phase lowpass (Kaiser-windowed sinc with
+  cutoff π/16, β = 5), scaled to a sum of 2^17 and rounded.
+* ``g[n]`` is ``h`` scaled by ``(12/16) / Σ h²`` (in real units), so that the
+  analysis and synthesis pair has unity gain at a delay of 63 samples, and
+  rounded at 2^-15.
+* ``C_e`` for e = 0..9 is ``(round(2^14 cos(2πe/16)), round(-2^14 sin(2πe/16)))``,
+  the twiddle ``W^e`` with ``W = exp(-j2π/16)``.
+* ``R[i]`` for i = 0..63 is ``min(65535, round(2^22 / (64 + i)))``.
+
+Basis generator
+~~~~~~~~~~~~~~~
+
+For each reference sample x = (i, q): ``m2``, ``b3``, ``m4`` and ``b5`` as in
+the table. The receive sample passes through the basis unit unchanged so
+that all three channels see their sample in the same cycle.
+
+Analysis
+~~~~~~~~
+
+Samples are numbered from 0, the first accepted slot after the sequencer
+starts; samples before it are zero. Frame m ends with sample
+``N_m = 12m + 11``. For each channel x and frame m:
+
+1. Polyphase sums, r = 0..15:
+   ``u_r = sat20(rnd(Σ_{l=0..3} h[r + 16l] · x(N_m - r - 16l), 15))``.
+2. Phase rotation. The DFT input is ``v_s = u_r`` with
+   ``r = (N_m - s) mod 16``, s = 0..15. Because ``N_m mod 16`` steps through
+   11, 7, 3, 15, this is a circular index shift and needs no multiplier.
+3. DFT stage 1, for b = 0..3 and k1 = 0..3:
+   ``G_b[k1] = Σ_{a=0..3} v_{4a+b} · (-j)^(a·k1)``.
+4. Twiddle: ``T_b[k1] = sat22(rnd(G_b[k1] · C_{b·k1}, 14))``, where the complex
+   product is ``(Gi·Ci' - Gq·Cq', Gi·Cq' + Gq·Ci')`` for ``C = (Ci', Cq')``,
+   each part rounded on its own.
+5. DFT stage 2: ``Y[k1 + 4·k2] = Σ_{b=0..3} T_b[k1] · (-j)^(b·k2)``.
+6. Band samples: ``X_t[k] = sat12(rnd(Y[k], 6))`` for the basis channels
+   (t = 3, 5), ``d[k] = sat16(rnd(Y[k], 2))`` for the receive channel.
+
+Multiplying by ``-j`` maps (i, q) to (q, -i), and by ``j`` maps it to
+(-q, i). Together the steps give
+``Y[k] = Σ_n h[n] x(N_m - n) W^(k(N_m - n))``, band k demodulated to zero
+frequency.
+
+Kernel
+~~~~~~
+
+Band b of frame m uses its bulk delay ``D_b`` (0 to 28, see below) and the
+three taps k = 0, 1, 2 of each basis term t = 3, 5:
+
+* regressor ``x_{t,k} = X_t[b]`` of frame ``m - D_b - k`` (zero before frame 0);
+* filter sum ``S = Σ_{t,k} w_{t,k} · x_{t,k}`` with the weights as left by
+  frame m - 1;
+* estimate ``ŷ = rnd(S, 8)`` and error ``e = sat16(d[b] - ŷ)``;
+* power estimate, from the newest regressor sample of each term,
+  ``v = |x_{3,0}|² + |x_{5,0}|²`` and ``P_b ← P_b + rnd(v - P_b, 3)``; the
+  value after this step is used by frame m's update of band b;
+* reciprocal: ``Q = P_b + 1024``, ``E = floor(log2 Q)`` (10 to 24),
+  ``i = (Q >> (E - 6)) mod 64``, ``M = rnd(step_b · R[i], 16)``;
+* scaled error ``μe = sat16(rnd(M · e, E - 4))``;
+* update, for each t and k:
+  ``Δ = rnd(μe · conj(x_{t,k}), 12)``, with
+  ``conj`` product ``(μi·xi + μq·xq, μq·xi - μi·xq)``, and
+  ``w_{t,k} ← sat16(w_{t,k} + Δ)``.
+
+The floor of 1024 keeps ``Q`` positive on a quiet line, where the basis
+terms round to zero; the reciprocal table then saturates at its ends. The
+weights change only while adaptation is enabled and band b is enabled. The
+value passed to synthesis is ``E_b = e`` when cancellation is enabled and
+band b is enabled, else ``E_b = d[b]``. The error, the power estimate and the
+update are computed in every case, so that the canceller can adapt while
+it does not yet cancel.
+
+``M`` carries ``1/Q``, so one update moves the filter output by about
+``3 · step · e`` for the six regressor samples (step in units of 2^-16).
+Steps below 0xAAAA converge, and the fastest convergence is near 0x5555.
+
+Synthesis
+~~~~~~~~~
+
+For frame m with band values ``E_k``, k = 0..15:
+
+1. Inverse stage 1: ``G'_b[k1] = Σ_{a=0..3} E_{4a+b} · j^(a·k1)``.
+2. Inverse twiddle: ``T'_b[k1] = sat18(rnd(G'_b[k1] · conj(C_{b·k1}), 14))``.
+3. Inverse stage 2: ``z[k1 + 4·k2] = Σ_{b=0..3} T'_b[k1] · j^(b·k2)``.
+4. Overlap-add, n = 0..63, output sample ``t = N_m + n``, with
+   ``q = (t - 63) mod 16``: ``p = sat20(rnd(g[n] · z[q], 13))`` and
+   ``A(t) ← sat20(A(t) + p)``, each ``A(t)`` starting at zero.
+5. After frame m, ``clean(t) = sat16(rnd(A(t), 2))`` for
+   t = N_m .. N_m + 11, emitted in that order.
+
+Clean sample t reconstructs receive sample t - 63: the prototype pair delays
+the signal by 63 samples. The first clean sample after start is t = 11.
+
+Frame sequencer and strobes
+---------------------------
+
+After the memory sweep the sequencer waits for ``rx_valid``. The cycle in
+which it first sees ``rx_valid`` high is slot 0 of frame 0, and from then on
+a slot starts every five cycles. Cycle 0 of each slot is its strobe cycle.
+
+* ``rx_valid`` high in a strobe cycle: the receive sample is taken.
+* ``rx_valid`` low in a strobe cycle: the slot gets a zero receive sample,
+  and the ``rx_missing`` error bit is set.
+* ``rx_valid`` high in any other cycle: it is ignored and ``rx_extra`` is set.
+* ``ref_valid`` has the same phase as ``rx_valid``: the reference sample is
+  taken in the strobe cycle, zero if ``ref_valid`` is low there
+  (``ref_missing``), and ``ref_valid`` in other cycles is ignored
+  (``ref_extra``).
+* Before the sequencer has started, both strobes are ignored and set no bit.
+
+A frame whose 12 strobe cycles all had ``rx_valid`` low is processed as
+usual, with zero receive samples, and the sequencer then stops. It sets
+``resync`` and waits for ``rx_valid`` again, accepting it from the cycle in
+which the next slot would have started. That ``rx_valid`` starts a new
+frame, numbered after the stopped one, so sample numbers, history positions
+and the overlap-add carry on as if no cycles had passed. Weights,
+configuration and power estimates are kept. A stream that pauses and comes
+back at another phase is therefore accepted again after at most two frames,
+while a single missing or extra strobe leaves the phase as it was.
+
+Schedule and latency
+--------------------
+
+Times are in core cycles relative to ``T_m``, the strobe cycle of slot 11
+of frame m (the cycle in which ``rx_valid`` of sample ``N_m`` is at the port).
+Slot j of frame m has its strobe cycle at ``T_m - 55 + 5j``. Frames follow
+at 60 cycles, and a resync never brings two ``T`` closer than 60.
+
+======================================================  =====================
+step                                                    cycle
+======================================================  =====================
+sample of slot j in the port registers                  strobe + 1
+basis output, delay-line write of slot j                strobe + 5
+polyphase word reads, oldest pair first                 T - 25 .. T + 6
+band samples of all three channels to the kernel        by T + 40
+lane pass L_m, band 0 starts; configuration taken up    T + 48
+band b starts (b = 0..15)                               L_m + s_b
+band error E_b to synthesis                             by L_m + s_b + 16
+clean sample N_m + n at the port (n = 0..11)            T + 145 + 5n
+======================================================  =====================
+
+Band starts follow the fixed spacing 4, 4, 4, 3, so
+``s_b = 15·floor(b/4) + (0, 4, 8, 11)[b mod 4]``: four bands in each 15
+cycles and sixteen in 60, which is where the next frame's lane pass starts.
+The polyphase reads start before the frame's last sample arrives, because
+the 52 older samples are already in the delay line; this buys 30 cycles over
+the plan's reference schedule.
+
+The latency from the strobe cycle of receive sample s to the cycle in which
+``clean_valid`` carries clean sample s + 63 is
+``145 + 5·63 = 460`` cycles for every sample, against the limit of 480. It
+does not depend on when a reset was released or on strobe errors, because
+every step is timed from ``T_m``.
+
+Memories
+--------
+
+====================  ===================  ==========================  ==============================================
+role                  instances            macro                       organisation
+====================  ===================  ==========================  ==============================================
+band history          ``u_bank0..3``       fakeram7_256x32             24-bit sample (12-bit I/Q) in bits 23:0,
+                      in u_history                                     bits 31:24 written as zero
+kernel weights        ``u_bank0..1``       fakeregfile_64x64           two 32-bit weights a word: bits 31:0 term 3,
+                      in u_weights                                     bits 63:32 term 5 of the same tap
+analysis delay lines  ``u_ram`` in each    fakeregfile_64x64           two 32-bit samples a word, a circular buffer
+                      analysis channel                                 of 128 samples
+====================  ===================  ==========================  ==============================================
+
+A complex word is ``{q, i}``, with I in the low half.
+
+Delay line. Sample s of a channel lies in word ``(s mod 128) >> 1``, in bits
+31:0 for even s and 63:32 for odd s, written with the half-word mask.
+
+History. Sample X_t[b] of frame m has position ``p = m mod 32`` and lies in
+bank ``(p + 2τ + b + b[3:2]) mod 4``, word ``{b, τ, p[4:2]}``, where τ = 0
+for term 3 and 1 for term 5. A band's six reads then use no bank more than
+twice, and the four bands k, k + 4, k + 8, k + 12 that one stage-2 butterfly
+emits go to four different banks. The banks are single-port and the
+register-file loads follow a fixed schedule, so history writes wait in a
+queue per bank that yields to reads.
+
+Frame m + 1 writes its samples while the late bands of frame m still load,
+into the slot that holds frame m - 31. A tap window reaches back
+``D_b + TAPS - 1`` frames, so the bulk delay is at most ``31 - TAPS`` (28 at
+three taps), and a larger value written to a delay register is stored as 28.
+The receive band samples d of frame m are still needed by frame m's last
+bands when frame m + 1's DFT writes its own, so they are kept in two sets
+selected by frame parity.
+
+Weights. The weight of band b, tap k lies in bank ``b mod 2``, word
+``{b[3:1], k}``, terms 3 and 5 side by side. Each word is read once a frame
+for the filter; the lane keeps the weight and writes ``w + Δ`` back, so the
+update needs no second read. Words with k = 3 are never written and read
+as zero.
+
+Sweep. After ``rst_n`` ends the core writes zero to every word of the nine
+macros, one word of each a cycle, for 256 cycles. Until the sweep ends the
+sample ports accept nothing and core registers answer APB accesses with an
+error.
+
+Register file and lanes
+-----------------------
+
+The register file holds the tap windows of the bands in flight, 2 × TAPS =
+6 samples a band. A band's samples are loaded two a cycle for three cycles
+through the history crossbar, starting at its start cycle. The filter to
+update loop, from a band's last filter read to its first update read, is 5
+cycles: product, six-term sum with ``e = d - ŷ``, ``μe``, the lane's update
+operand. An entry may be rewritten in the cycle of its last read, the read
+taking the old value. With these rules the peak occupancy is 16 entries.
+The slot schedule, the entry allocation and the peak are tabulated in the
+kernel section below.
+
+A read takes one cycle, from the address register through the 16-to-1 mux to
+the lane's operand register, with no timing exception. Each lane is a complex
+multiplier of a 16-bit weight or scaled error by a 12-bit sample, with its
+operand registers beside it. Filter slots form ``w · x`` and update slots
+form ``μe · conj(x)``.
+
+Assertions in the RTL hold that the occupancy never exceeds 16, that no entry
+is written while a later read of it is still due, that no history write
+queue overflows, that no history read hits a word with a write still queued,
+and that no tap window reaches the slot being written.
+
+Configuration take-up
+---------------------
+
+Only the lanes and the step control read the configuration (step sizes, bulk
+delays, band enables, adaptation and cancellation enables). Writes land in
+staged registers. In cycle ``L_m - 1`` the staged values are copied into
+the active set, so a write performed by the core before ``L_m - 1`` applies
+to every band of frame m, and a later one to frame m + 1 at the earliest.
+Each band latches its values from the active set when it starts, so the
+bands of frame m - 1 still in flight after ``L_m`` keep theirs.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  =========  ========  ==================================
+clock      port      func       shift     sinks
+=========  ========  =========  ========  ==================================
+``clk``    ``clk``   0.941 ns   10 ns     all but the APB side
+``pclk``   ``pclk``  10 ns      10 ns     APB slave, APB half of the bridge
+=========  ========  =========  ========  ==================================
+
+The clocks are asynchronous. No clock is divided: the sample slot and the
+frame are enables. Clock gates (``lubin_clock_gate``, test enable on
+``scan_en``) sit on register groups that idle: register-file entries, lane
+pipelines in idle slots, analysis channels between passes and configuration
+registers. Every flop resets synchronously, so each gate's enable is ORed
+with its domain's synchronized reset; otherwise a gated group would keep its
+old value through reset. The clock tree is built below each gate.
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and synchronized in
+their own domain by two flops. Each raw reset is also synchronized into the
+other domain, where it holds that domain's half of the bridge in reset.
+
+=============  ================  ============================================================
+reset          minimum length    what it does alone
+=============  ================  ============================================================
+``rst_n``      4 pclk cycles     Resets the whole core: sequencer, pipelines, power estimates,
+                                 overlap-add, configuration registers and the core half of
+                                 the bridge, then sweeps the macros (weights and histories to
+                                 zero). The APB side stays up: ID and STATUS stay readable,
+                                 and core registers answer with an error until the sweep ends.
+``presetn``    4 pclk cycles     Resets the APB slave and the APB half of the bridge, and
+                                 through its synchronizer the core half of the bridge. The
+                                 sample path keeps running and keeps its configuration.
+=============  ================  ============================================================
+
+Four pclk cycles (40 ns, 43 core cycles) let each reset reach both of its
+synchronizers and clear the bridge's handshake on both sides. Both resets
+together reset everything. A port accepts nothing while the logic behind it
+is in reset: the sample ports wait for the end of the sweep, ``pready`` is
+low while the APB side is in reset, and core registers answer with
+``pslverr`` while the core is in reset or sweeping.
+
+=======  ===========  =============  ==============================================
+mode     ``scan_en``  ``test_mode``  SDC
+=======  ===========  =============  ==============================================
+func     0            0              functional clocks, port budgets, bridge bounds
+shift    1            1              both clocks at 10 ns, scan ports
+=======  ===========  =============  ==============================================
+
+Every flop is a scan flop, with four chains (``scan_in[3:0]``,
+``scan_out[3:0]``): three on ``clk`` and one on ``pclk``. No chain ends on a
+synchronizer's first stage. In ``test_mode`` the reset synchronizers are
+bypassed so that the tester drives the resets. In func the scan outputs are
+gated by ``scan_en`` and carry zero.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east-west, sized at RTL freeze for
+52% utilization of standard cells and macros over the core: about
+170 × 113 um for 7,500 um² of cells and 2,574 um² of macros. Data enter west
+and east and meet in the middle.
+
+============================  ==============================  ============  ====================================
+macros                        place                           orientation   why
+============================  ==============================  ============  ====================================
+delay lines b3, b5            north edge, west end            pins east     beside the basis generator
+history banks 0..3            north edge, centre,             pins into a   above the register file; the channel
+                              two facing pairs                shared        holds the crossbar
+                                                              channel
+weight banks 0..1             south of the lane cluster,      pins into a   feed the four lanes from below
+                              facing pair                     channel
+                                                              pointing
+                                                              north
+receive delay line            north edge, east third,         pins west     beside the receive polyphase
+                              clear of the east strip
+============================  ==============================  ============  ====================================
+
+The register file sits at the die centre with the four lanes around it, each
+lane's operand registers on the side facing it. The DFT sits between the
+west channels and the history banks, synthesis sits east next to the output
+registers, and the APB slave and bridge sit behind the APB pins in the
+south-west. The receive interface leaves 329 ps inside the block at each
+end, so the receive ports' first and last registers sit in a strip along
+the east edge that holds no macro. Macros carry a halo for the pin channels
+and for hold buffers at their inputs.
+
+Power grid: M1 and M2 rails, vertical M5 and horizontal M6 straps, M7
+connections, and an M8 (horizontal) and M9 (vertical) mesh that carries the
+supply and forms the block's supply pins. The macros' supply pins are M4
+stripes across their 8.36 um width, so M5 straps cross every macro at a
+pitch of 8 um or less. Signals route on M1 to M7. Static drop is held to 2%
+per rail at the workload's power, with 1.5 mW for each 256x32 and 2 mW for
+each 64x64 macro.
+
+Internal interfaces
+-------------------
+
+The units meet at the interfaces below, so that each can be built and tested
+alone. Widths of complex values are per part. All signals are in the
+``clk`` domain except where noted, and every pulse is one cycle wide.
+
+Frame unit to front end (``smp_*``): ``smp_valid`` in cycle strobe + 1 of
+every slot while the sequencer runs; ``smp_index[3:0]`` (slot 0..11);
+``smp_ref_i/q`` and ``smp_rx_i/q`` (s16, zero for a missing strobe).
+
+Frame unit to all units: ``sweep`` (high for the 256 sweep cycles),
+``sweep_addr[7:0]``, and ``frame_tick``, a pulse in cycle ``T_m + 1`` of every
+frame. Every later step is timed from ``frame_tick`` by counters.
+
+Front end to kernel (``band_*``): ``band_valid``, ``band_chan[1:0]``
+(0 term 3, 1 term 5, 2 receive), ``band_k1[1:0]``, and
+``band_i[j]``, ``band_q[j]`` for bands ``k1 + 4j``, j = 0..3 (s16; basis values
+are s12 sign-extended). Twelve such cycles a frame, all by ``T_m + 40``.
+
+Kernel to configuration: ``take_up`` pulse in cycle ``L_m - 1``; the active
+values ``adapt_en``, ``cancel_en``, ``band_en[15:0]``, ``step[16][15:0]``,
+``delay[16][4:0]``. Weight read-back: ``wread_req`` (held until
+``wread_ack``), ``wread_band[3:0]``, ``wread_tap[1:0]``, ``wread_term``;
+``wread_ack`` pulse with ``wread_data[31:0]``, within 16 cycles.
+
+Kernel to synthesis (``err_*``): ``err_valid``, ``err_band[3:0]``,
+``err_i/q`` (s16), bands in order 0..15, band b by ``L_m + s_b + 16``.
+
+Synthesis to frame unit (``out_*``): ``out_valid``, ``out_i/q`` (s16), in cycle
+``T_m + 144 + 5n`` for clean sample ``N_m + n``; the frame unit's output
+register puts it on the port in the next cycle.
+
+Frame unit to configuration: error pulses ``rx_missing``, ``rx_extra``,
+``ref_missing``, ``ref_extra``, ``resync``; ``core_ready`` (sweep done).
+
+Bridge to configuration (core side): ``cfg_req`` pulse with ``cfg_write``,
+``cfg_addr[11:0]`` and ``cfg_wdata[31:0]``; ``cfg_done`` pulse with
+``cfg_rdata[31:0]``, within 20 cycles.
