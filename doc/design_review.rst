@@ -1,0 +1,148 @@
+LUBIN-NLEC design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each row
+below is a fault that was shown with a failing case, with the fix that the
+specification now carries and the test or run that covers it. DR-1 to DR-12
+come from the first review of the plan. DR-13 comes from a second reading of
+the plan, and DR-14 and later were found while the specification was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - serious
+     - Band starts on whole cycles and a 6-cycle filter-to-update loop give
+       18 live register-file entries at the peak, against 16, so the
+       allocator would stall and break the band rhythm and the latency.
+     - Loop of 5 cycles (entry life 9, peak 16), fixed 4-4-4-3 band
+       spacing, rewrite allowed in the cycle of an entry's last read. The
+       kernel document tabulates the slots and the peak.
+     - RTL assertions on occupancy and on writes before a due read; the
+       workload run
+   * - DR-2
+     - serious
+     - Clock-gated register groups get no edge while their enable is low in
+       reset, so a synchronous reset never reaches them: unknown values
+       after power-up, old values after a mid-traffic ``rst_n``.
+     - Every gate's enable is ORed with its domain's synchronized reset.
+     - the four-state reset simulation; the core-reset run, which reads
+       back every reset value
+   * - DR-3
+     - serious
+     - A toggle handshake under a core reset completes a read that never
+       happened or hangs; an access in the first pclk cycles after
+       ``presetn`` is missed.
+     - Four-phase level handshake driven by the live access, ``pready`` low
+       during APB reset, ``pslverr`` for core accesses in reset, sweep or
+       caught by a reset.
+     - the bridge run (``rst_n`` in each cycle of a transfer, both resets
+       together), the core-reset and APB-reset runs
+   * - DR-4
+     - serious
+     - Slot and frame counters started at reset release put the frame phase
+       wherever software releases ``rst_n``: misaligned strobes or a
+       latency that moves by up to 4 cycles.
+     - The sequencer starts on the first ``rx_valid`` after the sweep and
+       times each frame from its last strobe; missing strobes insert zeros,
+       extra ones are ignored, both flagged.
+     - the phase run (release at each of five phases, equal latency); the
+       strobes run
+   * - DR-5
+     - serious
+     - Frame m + 1 writes history slot m - 31 while frame m's late bands
+       still load; with a bulk delay of 29 the oldest tap reads the new
+       sample. The receive band samples are overwritten the same way.
+     - Bulk delay at most ``31 - TAPS`` (28), larger writes stored as 28;
+       receive band samples in two sets by frame parity.
+     - the bulkdelay run; an RTL assertion that no tap window reaches the
+       slot being written
+   * - DR-6
+     - minor
+     - A lane pass spans more than a frame, so a configuration switch at any
+       one boundary gives bands of one frame different steps.
+     - Staged registers copied to an active set at each lane-pass start;
+       each band latches its values when it starts.
+     - the config run, with writes at several points of a lane pass
+   * - DR-7
+     - minor
+     - One radix-4 butterfly emits bands k, k + 4, k + 8, k + 12, which the
+       first bank mapping put in one bank.
+     - Bank ``(p + 2τ + b + b[3:2]) mod 4`` and a write queue per bank that
+       yields to reads.
+     - RTL assertions on queue overflow and on reads of queued words; the
+       workload run
+   * - DR-8
+     - minor
+     - A quiet line rounds the basis terms to zero, the power estimate stays
+       0 and the reciprocal has no defined output.
+     - A floor of 1024 is added before the leading-one detector and the
+       table saturates; the model does the same.
+     - the quiet run; the four-state simulation
+   * - DR-9
+     - minor
+     - ICGx1 reaches the 60 ps clock-pin slew at about 8 fF, and one
+       register-file entry's 24 flops present about 11 fF.
+     - The clock tree is built below every gate.
+     - sign-off's clocks check on the routed design
+   * - DR-10
+     - minor
+     - M5 and M7 are both vertical in ASAP7, so M5 and M7 straps can leave
+       the rails cut off from the M8/M9 mesh, and macro supply pins on M4
+       are reached only by M5 straps that cross the macro.
+     - Straps on M5 and M6, connected through M7 to M8 and M9; M5 pitch at
+       most 8 um over macros.
+     - sign-off's grid and ir checks
+   * - DR-11
+     - minor
+     - Five lanes with four taps need 128 register-file loads a frame
+       against the 120 that two write ports give.
+     - The plan accepts 3 or 4 lanes; the specification's sizing section
+       records the narrowing.
+     - this row and the specification
+   * - DR-12
+     - minor
+     - ``scan_out`` is driven by chain-end flops in func but constrained only
+       in shift, so it is an unconstrained endpoint in the functional mode.
+     - ``scan_out`` is gated by ``scan_en`` at each chain end, a constant in
+       func by case analysis.
+     - ``signoff run --early`` in CI
+   * - DR-13
+     - serious
+     - The sequencer locks its slots to the first ``rx_valid``. If the
+       source pauses and resumes at another phase, every strobe is extra and
+       every slot missing, forever: the output stays at zero until a core
+       reset, which also erases weights and configuration. A single missing
+       or extra strobe does not show it.
+     - A frame with no in-slot ``rx_valid`` at all is processed with zeros,
+       then the sequencer re-arms on the next ``rx_valid`` from the next
+       slot boundary, keeping weights, configuration and the sample
+       numbering (``resync`` error bit).
+     - the resync run (stream resumed at each of the five phases)
+   * - DR-14
+     - serious
+     - The plan's power estimate is updated from the DFT's band outputs. Frame
+       m + 1's DFT outputs arrive from T + 68, while frame m's bands 12 to
+       15 start their updates as late as T + 104, so the late bands would
+       use the next frame's power.
+     - The estimate is updated from the band's newest regressor samples
+       when the band loads, so each band reads and writes its own estimate
+       once a frame in its own slot.
+     - the workload run, bit-exact against the model
+   * - DR-15
+     - minor
+     - With the plan's reference schedule (polyphase from the last sample,
+       +38) the first clean sample leaves at +157, 8 cycles inside the
+       480-cycle limit, with no room for a register stage added in layout.
+     - The polyphase reads run oldest pair first from T - 25, since 52 of
+       the 64 samples are already in the delay line; the latency is 460.
+     - the workload and phase runs (``FIGURE latency_cycles``)
