@@ -18,10 +18,16 @@ def round_away(value):
     return int(math.copysign(math.floor(abs(value) + 0.5), value))
 
 
+# Cutoff and window chosen for the best round trip of the 16-band,
+# decimation-12 bank with 64 taps: about 25 dB, against 13 dB at pi/16.
+CUTOFF = 1.15 / BANDS
+KAISER_BETA = 3.0
+
+
 def prototype_real():
     n = np.arange(TAPS_PROTO)
-    ideal = np.sinc((n - (TAPS_PROTO - 1) / 2) / BANDS) / BANDS
-    window = np.kaiser(TAPS_PROTO, 5.0)
+    ideal = np.sinc((n - (TAPS_PROTO - 1) / 2) * CUTOFF) * CUTOFF
+    window = np.kaiser(TAPS_PROTO, KAISER_BETA)
     taps = ideal * window
     return taps / taps.sum()
 

@@ -3,25 +3,25 @@ package lubin_tables_pkg;
 
   // Element selects of packed arrays are unsigned: wrap them in $signed.
   localparam logic signed [63:0][15:0] PROTO_H = {
-    16'hfffb, 16'hffeb, 16'hffd1, 16'hffab, 16'hff79, 16'hff3c, 16'hfef7, 16'hfeac,
-    16'hfe62, 16'hfe21, 16'hfdf2, 16'hfdde, 16'hfdf1, 16'hfe36, 16'hfeb8, 16'hff80,
-    16'h0094, 16'h01fa, 16'h03b2, 16'h05b9, 16'h0808, 16'h0a94, 16'h0d4c, 16'h101e,
-    16'h12f5, 16'h15b9, 16'h1851, 16'h1aa7, 16'h1ca3, 16'h1e32, 16'h1f46, 16'h1fd2,
-    16'h1fd2, 16'h1f46, 16'h1e32, 16'h1ca3, 16'h1aa7, 16'h1851, 16'h15b9, 16'h12f5,
-    16'h101e, 16'h0d4c, 16'h0a94, 16'h0808, 16'h05b9, 16'h03b2, 16'h01fa, 16'h0094,
-    16'hff80, 16'hfeb8, 16'hfe36, 16'hfdf1, 16'hfdde, 16'hfdf2, 16'hfe21, 16'hfe62,
-    16'hfeac, 16'hfef7, 16'hff3c, 16'hff79, 16'hffab, 16'hffd1, 16'hffeb, 16'hfffb
+    16'h00cc, 16'h00b9, 16'h008d, 16'h0043, 16'hffdb, 16'hff54, 16'hfeb5, 16'hfe02,
+    16'hfd46, 16'hfc8f, 16'hfbea, 16'hfb68, 16'hfb1b, 16'hfb15, 16'hfb66, 16'hfc1b,
+    16'hfd3f, 16'hfed8, 16'h00e8, 16'h036a, 16'h0653, 16'h0994, 16'h0d16, 16'h10c0,
+    16'h1474, 16'h1812, 16'h1b78, 16'h1e88, 16'h2123, 16'h2330, 16'h249a, 16'h2553,
+    16'h2553, 16'h249a, 16'h2330, 16'h2123, 16'h1e88, 16'h1b78, 16'h1812, 16'h1474,
+    16'h10c0, 16'h0d16, 16'h0994, 16'h0653, 16'h036a, 16'h00e8, 16'hfed8, 16'hfd3f,
+    16'hfc1b, 16'hfb66, 16'hfb15, 16'hfb1b, 16'hfb68, 16'hfbea, 16'hfc8f, 16'hfd46,
+    16'hfe02, 16'hfeb5, 16'hff54, 16'hffdb, 16'h0043, 16'h008d, 16'h00b9, 16'h00cc
   };
 
   localparam logic signed [63:0][15:0] SYNTH_G = {
-    16'hffee, 16'hffb2, 16'hff4f, 16'hfec1, 16'hfe06, 16'hfd22, 16'hfc1c, 16'hfb04,
-    16'hf9f0, 16'hf8fb, 16'hf848, 16'hf7fe, 16'hf846, 16'hf94a, 16'hfb31, 16'hfe1e,
-    16'h022d, 16'h076c, 16'h0de0, 16'h157d, 16'h1e27, 16'h27b4, 16'h31ea, 16'h3c82,
-    16'h472a, 16'h518b, 16'h5b49, 16'h640b, 16'h6b7f, 16'h715a, 16'h7564, 16'h7773,
-    16'h7773, 16'h7564, 16'h715a, 16'h6b7f, 16'h640b, 16'h5b49, 16'h518b, 16'h472a,
-    16'h3c82, 16'h31ea, 16'h27b4, 16'h1e27, 16'h157d, 16'h0de0, 16'h076c, 16'h022d,
-    16'hfe1e, 16'hfb31, 16'hf94a, 16'hf846, 16'hf7fe, 16'hf848, 16'hf8fb, 16'hf9f0,
-    16'hfb04, 16'hfc1c, 16'hfd22, 16'hfe06, 16'hfec1, 16'hff4f, 16'hffb2, 16'hffee
+    16'h024c, 16'h0217, 16'h0197, 16'h00c2, 16'hff94, 16'hfe10, 16'hfc43, 16'hfa3f,
+    16'hf821, 16'hf60e, 16'hf431, 16'hf2bb, 16'hf1de, 16'hf1cc, 16'hf2b4, 16'hf4bf,
+    16'hf80b, 16'hfcaa, 16'h029f, 16'h09dd, 16'h1246, 16'h1bab, 16'h25ce, 16'h3063,
+    16'h3b15, 16'h4587, 16'h4f5a, 16'h5832, 16'h5fb9, 16'h65a6, 16'h69bc, 16'h6bd1,
+    16'h6bd1, 16'h69bc, 16'h65a6, 16'h5fb9, 16'h5832, 16'h4f5a, 16'h4587, 16'h3b15,
+    16'h3063, 16'h25ce, 16'h1bab, 16'h1246, 16'h09dd, 16'h029f, 16'hfcaa, 16'hf80b,
+    16'hf4bf, 16'hf2b4, 16'hf1cc, 16'hf1de, 16'hf2bb, 16'hf431, 16'hf60e, 16'hf821,
+    16'hfa3f, 16'hfc43, 16'hfe10, 16'hff94, 16'h00c2, 16'h0197, 16'h0217, 16'h024c
   };
 
   localparam logic signed [9:0][15:0] TWIDDLE_I = {
