@@ -137,12 +137,176 @@ def running_config(step=0x4000, delay=2, ctrl=3):
 
 # CASES
 
-def workload(frames=200):
-    source = Source(1001)
-    reference, receive = echo_stream(source, frames * lm.FRAME, WORKLOAD_ECHO)
-    return Case("workload", finish(plain_slots(reference, receive)), running_config())
+def echo_case(name, frames, seed, writes=None, echo=WORKLOAD_ECHO):
+    reference, receive = echo_stream(Source(seed), frames * lm.FRAME, echo)
+    return Case(name, finish(plain_slots(reference, receive)),
+                running_config() if writes is None else writes)
+
+
+def workload():
+    return echo_case("workload", 200, 1001)
+
+
+def short():
+    return echo_case("short", 30, 1008)
+
+
+def strobes():
+    reference, receive = echo_stream(Source(1002), 64 * lm.FRAME, WORKLOAD_ECHO)
+    slots = plain_slots(reference, receive)
+
+    def at(frame, slot, rx_valid, ref_valid=0b00001):
+        index = 2 + frame * lm.FRAME + slot
+        slots[index].rx_valid = rx_valid
+        slots[index].ref_valid = ref_valid
+
+    # lone ref strobes before the start set no bit
+    slots[0].rx_valid = slots[1].rx_valid = 0
+    slots[1].ref_valid = 0b01001
+
+    at(3, 5, 0)                                 # rx missing
+    at(5, 0, 0b00001, 0)                        # ref missing
+    at(6, 11, 0, 0)                             # both missing, last slot
+    at(8, 2, 0b01001)                           # rx extra
+    at(9, 7, 0b00001, 0b00011)                  # ref extra
+    at(10, 4, 0b11111, 0b11111)                 # both high in every cycle
+    for slot in range(11):                      # eleven rx missing, no resync
+        at(12, slot, 0)
+    for slot in range(6, 18):                   # twelve missing over two frames
+        at(14, slot, 0)
+    for slot in range(12):                      # ref missing all frame
+        at(17, slot, 0b00001, 0)
+    at(19, 3, 0b10000, 0b10000)                 # strobe late, in cycle 4
+    at(20, 9, 0b00010)                          # rx one cycle late
+    at(22, 11, 0b10001, 0b10001)                # extra in the last cycle
+    at(24, 0, 0b00110, 0b00100)                 # first slot of a frame
+    for slot in range(12):                      # every slot of a frame doubled
+        at(26, slot, 0b00101, 0b00101)
+    return Case("strobes", finish(slots[:2] + slots[2:]), running_config())
+
+
+class Timeline:
+    """Builds a slot timeline whose strobes sit in one cycle of each slot."""
+
+    def __init__(self, reference, receive):
+        self.samples = list(zip(reference, receive))
+        self.next = 0
+        self.slots = []
+
+    def play(self, count, phase):
+        for _ in range(count):
+            ref, rx = self.samples[self.next]
+            self.next += 1
+            self.slots.append(lm.Slot(ref, rx, 1 << phase, 1 << phase))
+
+    def pause(self, count):
+        for _ in range(count):
+            ref, rx = self.samples[self.next]
+            self.next += 1
+            self.slots.append(lm.Slot(ref, rx, 0, 0))
+
+
+def resync():
+    reference, receive = echo_stream(Source(1003), 90 * lm.FRAME, WORKLOAD_ECHO)
+    line = Timeline(reference, receive)
+    frame = lm.FRAME
+    line.play(5 * frame, 0)
+    line.pause(frame)                           # frame-aligned, back in the first allowed cycle
+    line.play(5 * frame, 0)                     # phase 0
+    line.play(6, 0)
+    line.pause(frame + 6 + 3)                   # mid-frame, back three slots late
+    line.play(5 * frame, 1)                     # phase 1
+    line.pause(2 * frame + 5)
+    line.play(5 * frame + 4, 3)                 # phase 2
+    line.pause(frame + 8 + 1)
+    line.play(5 * frame, 1)                     # phase 3
+    line.pause(frame + 20)
+    line.play(5 * frame + 7, 0)                 # phase 4
+    line.play(4 * frame, 2)                     # phase jump without a pause
+    return Case("resync", finish(line.slots), running_config())
+
+
+def bulk_delay():
+    echo = EchoPath(delay=lm.FRAME * 29 + 10, fir3=WORKLOAD_ECHO.fir3, fir5=WORKLOAD_ECHO.fir5)
+    delays = [28, 29, 30, 31, 0xFF, 0x3C] + [31] * 10
+    writes = running_config(delay=0) + [(0, lm.ADDR_DELAY + 4 * b, d) for b, d in enumerate(delays)]
+    return echo_case("bulkdelay", 72, 1004, writes, echo)
+
+
+def config():
+    writes = [
+        (0, lm.ADDR_CTRL, 1),
+        *all_bands(lm.ADDR_STEP, 0x4000),
+        *all_bands(lm.ADDR_DELAY, 2),
+        (10, lm.ADDR_CTRL, 3),
+        (20, lm.ADDR_BAND_EN, 0xA5A5),
+        (25, lm.ADDR_STEP + 0, 0x1000),
+        (25, lm.ADDR_STEP + 4 * 5, 0x7000),
+        (25, lm.ADDR_STEP + 4 * 15, 0xFFFF),
+        (30, lm.ADDR_DELAY + 4 * 1, 3),
+        (30, lm.ADDR_DELAY + 4 * 2, 1),
+        (30, lm.ADDR_DELAY + 4 * 3, 0x3F),
+        (30, lm.ADDR_DELAY + 4 * 4, 0x25),
+        (35, lm.ADDR_CTRL, 0),
+        (35, lm.ADDR_CTRL, 2),                  # the later write applies
+        (45, lm.ADDR_CTRL, 0xFFFFFFFD),
+        (45, lm.ADDR_BAND_EN, 0x12345678),
+        (45, lm.ADDR_STEP + 4 * 15, 0x12344000),
+        (55, lm.ADDR_BAND_EN, 0xFFFF),
+        *[(55, addr, data) for _, addr, data in all_bands(lm.ADDR_DELAY, 2)],
+        (65, lm.ADDR_CTRL, 0),
+        (70, lm.ADDR_CTRL, 3),
+    ]
+    return echo_case("config", 80, 1005, writes)
+
+
+def quiet():
+    source = Source(1006)
+    receive = [to_pair(clip(source.complex_gauss(0.1), 0.999)) for _ in range(40 * lm.FRAME)]
+    slots = plain_slots([(0, 0)] * len(receive), receive)
+    return Case("quiet", finish(slots), running_config())
+
+
+def saturate(seed=1007):
+    source = Source(seed)
+    corners = [(FULL, FULL), (-32768, -32768), (FULL, -32768), (-32768, FULL),
+               (-32768, 0), (0, -32768), (FULL, 0), (0, FULL)]
+    quarter = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+    slots = []
+
+    # A weak tone at the centre of band 4 with a full-scale receive tone asks for
+    # weights above 8, and the step ramps them there in about 57 frames.
+    weak, loud = 10813, 32440
+    for n in range(59 * lm.FRAME):
+        i, q = quarter[n % 4]
+        slots.append(lm.Slot((weak * i, weak * q), (loud * i, loud * q)))
+
+    # An echo gain far beyond the weight range drives the errors into
+    # saturation in many bands at once, which the inverse twiddle needs.
+    reference = [to_pair(source.complex_gauss(0.2)) for _ in range(8 * lm.FRAME)]
+    echo = EchoPath(delay=0, fir3=[40.0], fir5=[0.0]).apply(reference)
+    slots += [lm.Slot(ref, to_pair(clip(e, 0.999))) for ref, e in zip(reference, echo)]
+
+    for n in range(3 * lm.FRAME):               # corners against a full-scale constant
+        slots.append(lm.Slot(corners[n % len(corners)], (FULL, FULL)))
+    for n in range(4 * lm.FRAME):               # large random values
+        slots.append(lm.Slot(source.pair(-32768, FULL), source.pair(-32768, FULL)))
+    for n in range(3 * lm.FRAME):               # most negative corner on both ports
+        slots.append(lm.Slot((-32768, -32768), (-32768, -32768)))
+    for n in range(3 * lm.FRAME):               # random corners on both ports
+        slots.append(lm.Slot(source.choice(corners), source.choice(corners)))
+    writes = running_config(step=0xFFFF, delay=0)
+    writes += [(0, lm.ADDR_STEP + 4 * b, 0x4000) for b in range(1, lm.BANDS, 4)]
+    return Case("saturate", finish(slots), writes)
 
 
 CASES = {
     "workload": workload,
+    "strobes": strobes,
+    "resync": resync,
+    "bulkdelay": bulk_delay,
+    "config": config,
+    "quiet": quiet,
+    "saturate": saturate,
+    "short": short,
 }
