@@ -3,6 +3,8 @@
 import math
 import sys
 
+import numpy as np
+
 import cases
 import lubin_model as lm
 
@@ -47,6 +49,35 @@ def cancellation(result, last_frames=20):
     return db(receive_power / clean_power)
 
 
+def band_cancellation(result, last_frames=20):
+    """In-band d over e power on the last data frames, in dB."""
+    frames = result.frames[-last_frames - 1:-1]
+    d = sum(level(v) for trace in frames for v in trace.bands["rx"])
+    e = sum(level(band.error) for trace in frames for band in trace.kernel)
+    return db(d / e)
+
+
+def least_squares_bound(result, skip_frames=40):
+    """In-band cancellation of the best fixed weights per band, in dB."""
+    taps = lm.TAPS
+    frames = result.frames[:-1]
+    d_power = e_power = 0.0
+    for band in range(lm.BANDS):
+        delay = result.configs[-1].delay[band]
+        x3 = [complex(*t.bands["b3"][band]) for t in frames]
+        x5 = [complex(*t.bands["b5"][band]) for t in frames]
+        rows, target = [], []
+        for m in range(skip_frames, len(frames)):
+            back = [m - delay - k for k in range(taps)]
+            rows.append([x3[j] if j >= 0 else 0 for j in back] + [x5[j] if j >= 0 else 0 for j in back])
+            target.append(complex(*frames[m].bands["rx"][band]))
+        a, y = np.array(rows), np.array(target)
+        weights = np.linalg.lstsq(a, y, rcond=None)[0]
+        d_power += float(np.sum(np.abs(y) ** 2))
+        e_power += float(np.sum(np.abs(y - a @ weights) ** 2))
+    return db(d_power / e_power)
+
+
 def noise_case(frames, rms, seed=7):
     source = cases.Source(seed)
     receive = [cases.to_pair(cases.clip(source.complex_gauss(rms), 0.999))
@@ -64,6 +95,8 @@ def main():
     result = lm.run(case.slots, case.writes)
     for frames in (20, 50):
         print(f"workload cancellation over the last {frames} frames: {cancellation(result, frames):.2f} dB")
+    print(f"workload in-band cancellation over the last 20 frames: {band_cancellation(result):.2f} dB")
+    print(f"workload in-band least-squares bound: {least_squares_bound(result):.2f} dB")
 
     case = cases.workload()
     case.writes = [w for w in case.writes if w[1] != lm.ADDR_CTRL]

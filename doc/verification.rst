@@ -1,0 +1,191 @@
+LUBIN-NLEC verification
+=======================
+
+The RTL is checked against a bit-exact model of the canceller written in
+Python (``model/lubin_model.py``). The model follows the specification
+(LUBIN-NLEC specification) at every quantization point, with Python
+integers throughout, and runs the frame sequencer cycle by cycle, because
+the strobe and resync rules depend on the cycle in which each strobe
+arrives. Where a unit's output differs from the model's dump, the unit is
+wrong unless the model is shown to disagree with the specification.
+
+Model
+-----
+
+The model is organised like the hardware:
+
+* ``basis``, ``polyphase``, ``rotation`` and ``dft_stages`` form the front
+  end. ``dft_stages`` is shared by the analysis DFT and the inverse DFT, as
+  in the specification.
+* ``Core.kernel_band`` runs one band of the kernel: filter sum, error,
+  power estimate, reciprocal, scaled error and update.
+* ``Core.synthesis`` does the inverse DFT and the overlap-add.
+* ``sequence`` is the frame sequencer. It turns a port timeline into frames
+  of twelve strobes and sets the ERRORS bits.
+* ``run`` plays a timeline with its configuration writes and returns the
+  frame dumps, the clean samples with their cycles, the WEIGHT registers,
+  ERRORS and a count of the values clamped at each quantization point.
+
+Configuration writes are applied per frame. A write listed for frame F is
+staged before frame F's lane pass, so it applies to every band of frame F
+and later, and two writes to one register for the same frame leave the
+later value.
+
+Where the specification leaves a case open, the model reads it as below.
+
+* After the frame that stops the sequencer, its slot 11 runs to its end.
+  A strobe in the four cycles after that frame's last strobe cycle counts
+  as extra. From the next slot boundary on, ``rx_valid`` starts a new
+  frame, and a lone ``ref_valid`` is ignored without an error bit, as
+  before the first start.
+* The ``resync`` bit is set in the strobe cycle of slot 11 of the frame
+  without ``rx_valid``.
+* A DELAY write stores ``min(data[4:0], 28)``, so 0x3C reads back as 28
+  and 0x25 as 5.
+
+Running it
+----------
+
+The targets are in ``model/model.mk``.
+
+==================  ===============================================================
+target              what it does
+==================  ===============================================================
+``model-test``      self-checks of the model (pytest, under a second)
+``model-vectors``   rewrites every case under ``tests/cases``
+``model-check``     regenerates the cases under ``build/model/cases`` and fails if
+                    they differ from the committed ones
+``model-figures``   prints the round-trip SNR and the workload's cancellation
+==================  ===============================================================
+
+The self-checks cover rounding at ties, the saturation limits, both DFTs
+against a direct DFT, a band-centre tone, hand-computed basis and
+first-update values, the strobe and resync rules, the DELAY limit, and the
+tables package against ``model/tables.py``.
+
+The stimulus is made with Python's ``random()`` and float sums and
+products only, so a rerun gives the same vectors on any platform.
+
+Vector files
+------------
+
+All files are ``$readmemh`` text, one value a line, lower-case hex with a
+fixed width. A complex value is ``{q, i}``. Cycles count from cycle 0 of
+stimulus slot 0.
+
+==================  ======  ==================================================================
+file                digits  line
+==================  ======  ==================================================================
+``stim.hex``        19      one 5-cycle slot: ``{ctrl[11:0], ref_i, ref_q, rx_i, rx_q}``;
+                            ``ctrl[4:0]`` is ``rx_valid`` in cycles 0 to 4 of the slot,
+                            ``ctrl[9:5]`` is ``ref_valid``, and the data is held for the
+                            whole slot
+``cfg.hex``         16      ``{frame[15:0], addr[15:0], data[31:0]}``, written before the lane
+                            pass of ``frame``; frame 0 lines go before the stream
+``clean.hex``       16      ``{src_cycle[31:0], clean_i, clean_q}``, where ``src_cycle`` is the
+                            strobe cycle of receive sample t - 63, or ``ffffffff`` for t < 63
+``outcycle.hex``    8       cycle of ``clean_valid`` for each line of ``clean.hex``
+``weights.hex``     8       the 128 WEIGHT registers in address order after the stream
+``errors.hex``      8       ERRORS after the stream
+``counts.hex``      8       three lines: stim, cfg and clean line counts
+``bands.hex``       8       per frame 48 lines: X3[0..15], X5[0..15] (sign-extended), d[0..15]
+``bandout.hex``     8       per frame 16 lines: E_b passed to synthesis
+``polyphase.hex``   10      per frame 48 lines: u_r, r = 0..15, of b3, b5 and rx (20 bits a part)
+``kernel.hex``      8       per frame and band four lines: P (u25), ``{M[15:0], E[7:0]}``, e,
+                            μe
+``inverse.hex``     10      per frame 16 lines: z[0..15] of the inverse DFT (20 bits a part)
+==================  ======  ==================================================================
+
+Every case ends with a frame in which no strobe arrives, so the sequencer
+stops inside the stimulus. ERRORS and the number of clean samples then do
+not depend on how long the testbench idles afterwards. That last frame is
+processed with zero samples like any other, its clean samples are listed,
+and it leaves ``rx_missing``, ``ref_missing`` and ``resync`` set in every
+case.
+
+Clean samples reconstructed from a receive sample that precedes a resync
+pause come out later than 460 cycles after that sample's strobe, because
+the output is timed from the frame's own last strobe. ``outcycle.hex``
+gives the due cycle in every case. In the resync case 256 of its 516 clean
+samples have a latency of 462 to 559 cycles.
+
+Cases
+-----
+
+Every case is written by ``model/gen_cases.py`` from ``model/cases.py``.
+Unless noted, adaptation and cancellation are on, every band has step
+0x4000 and bulk delay 2, and the stream starts at slot 0, cycle 0. Frame
+and clean counts include the final frame without strobes.
+
+=============  ======  =====  ======  ======  =================================================
+case           frames  clean  writes  ERRORS  content
+=============  ======  =====  ======  ======  =================================================
+workload       201     2412   34      0x15    200 frames of echo: reference third- and
+                                              fifth-order terms through a 4-tap path 34 samples
+                                              late, far end 28 dB below the echo, noise
+strobes        65      780    34      0x1f    missing, extra, late and doubled strobes of both
+                                              ports at fifteen places; a lone ``ref_valid``
+                                              before the start, which begins at slot 2
+resync         43      516    34      0x1f    five pauses, resuming at relative phase 0 to 4,
+                                              then a phase jump without a pause
+bulkdelay      73      876    50      0x15    echo 29 frames late, DELAY written as 28, 29, 30,
+                                              31, 0xFF and 0x3C, all stored as 28
+config         81      972    66      0x15    CTRL, BAND_EN, STEP and DELAY changes at frames
+                                              10 to 70, two CTRL writes in one frame, unused
+                                              bits set
+quiet          41      492    34      0x15    zero reference, white receive; P stays at zero
+saturate       81      972    38      0x15    full-scale corners, large random values and a
+                                              weight ramp; steps 0xFFFF except bands 1, 5, 9
+                                              and 13; bulk delay 0
+short          31      372    34      0x15    30 frames of echo, for the reset, bridge and
+                                              phase runs
+=============  ======  =====  ======  ======  =================================================
+
+The model counts the values clamped at each quantization point. Counts are
+per part of a complex value.
+
+=============  ==========================================================================
+case           points that saturate (count)
+=============  ==========================================================================
+workload       b3 (8), b5 (8), μe (19)
+strobes        b3 (2), b5 (2), μe (29)
+resync         μe (40)
+bulkdelay      b3 (4), b5 (5), μe (9)
+config         b3 (2), b5 (2), μe (33)
+quiet          μe (1105)
+saturate       m2 (46), m4 (79), b3 (161), b5 (163), X (4), d (8), w (10), e (61),
+               μe (846), T' (2), p (7), A (2), clean (131)
+short          b3 (1), b5 (1), μe (9)
+=============  ==========================================================================
+
+Two points never saturate. The polyphase sum is at most
+``max_r Σ_l |h[r + 16l]| = 11,461`` per part against a limit of 2^19, and
+the DFT twiddle output stays below eight times that against 2^21. Their
+saturation logic is therefore checked by no vector.
+
+Figures
+-------
+
+==========================================================  ========
+figure                                                      value
+==========================================================  ========
+round trip, cancellation off, white receive                 24.7 dB
+round trip on the workload's receive signal                 24.5 dB
+workload cancellation, last 20 of 200 frames                20.2 dB
+workload cancellation, last 50 of 200 frames                17.0 dB
+workload in-band cancellation (d over e), last 20 frames    18.0 dB
+least-squares bound of three taps in band, same frames      22.0 dB
+==========================================================  ========
+
+The round trip compares clean(t) with rx(t - 63) from frame 8 on. The
+cancellation is the receive power over the clean power on the same
+samples. The bound is the in-band cancellation of the best fixed weights
+per band, fitted to the model's own band samples from frame 40 on.
+
+The NLMS is still converging after 200 frames. At 400 frames it reaches
+19.6 dB in band and 22.5 dB at the output, while steps of 0x2000 and
+0x1000 do worse in the same time. We take the gap to be the slow mode of
+the strongly correlated b3 and b5 regressors rather than misadjustment.
+Part of the remaining error is aliasing in the bands, which more taps
+reduce only slowly (least squares on an echo-only line gives 23.4 dB with
+three taps, 25.9 dB with five and 27.2 dB with eight).
