@@ -182,10 +182,10 @@ def strobes():
     at(24, 0, 0b00110, 0b00100)                 # first slot of a frame
     for slot in range(12):                      # every slot of a frame doubled
         at(26, slot, 0b00101, 0b00101)
-    return Case("strobes", finish(slots[:2] + slots[2:]), running_config())
+    return Case("strobes", finish(slots), running_config())
 
 
-class Timeline:
+class PausedStream:
     """Builds a slot timeline whose strobes sit in one cycle of each slot."""
 
     def __init__(self, reference, receive):
@@ -208,20 +208,20 @@ class Timeline:
 
 def resync():
     reference, receive = echo_stream(Source(1003), 90 * lm.FRAME, WORKLOAD_ECHO)
-    line = Timeline(reference, receive)
+    line = PausedStream(reference, receive)
     frame = lm.FRAME
     line.play(5 * frame, 0)
     line.pause(frame)                           # frame-aligned, back in the first allowed cycle
-    line.play(5 * frame, 0)                     # phase 0
+    line.play(5 * frame, 0)                     # relative phase 0
     line.play(6, 0)
     line.pause(frame + 6 + 3)                   # mid-frame, back three slots late
-    line.play(5 * frame, 1)                     # phase 1
+    line.play(5 * frame, 1)                     # relative phase 1
     line.pause(2 * frame + 5)
-    line.play(5 * frame + 4, 3)                 # phase 2
+    line.play(5 * frame + 4, 3)                 # relative phase 2
     line.pause(frame + 8 + 1)
-    line.play(5 * frame, 1)                     # phase 3
+    line.play(5 * frame, 1)                     # relative phase 3
     line.pause(frame + 20)
-    line.play(5 * frame + 7, 0)                 # phase 4
+    line.play(5 * frame + 7, 0)                 # relative phase 4
     line.play(4 * frame, 2)                     # phase jump without a pause
     return Case("resync", finish(line.slots), running_config())
 
