@@ -275,7 +275,10 @@ The latency from the strobe cycle of receive sample s to the cycle in which
 ``clean_valid`` carries clean sample s + 63 is
 ``145 + 5·63 = 460`` cycles for every sample, against the limit of 480. It
 does not depend on when a reset was released or on strobe errors, because
-every step is timed from ``T_m``.
+every step is timed from ``T_m``. A resync is the one exception, because the
+sample numbering carries on over the pause: clean samples that reconstruct
+receive samples from before the pause leave later by the length of the pause,
+and from the 64th sample after it the latency is 460 again.
 
 Memories
 --------
