@@ -1,0 +1,138 @@
+include tools/tools.mk
+include flow/config.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR   ?= build/flow
+SYNTH_DIR  := $(FLOW_DIR)/synth
+LOG_DIR    := $(FLOW_DIR)/logs
+STAMP      := python3 flow/stamp.py
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+export DESIGN_TOP DESIGN_PARAMETERS DESIGN_FILES FLOW_DIR SYNTH_DIR SYNTH_NETLIST
+export TECH_LEF SC_LEF MACRO_LEF RC_SETUP TRACKS_SETUP SIGNOFF_HELPER_DIR
+export LIB_SLOW LIB_FAST LIB_DRIVER_SLOW LIB_DRIVER_FAST LIB_MACRO SDC_FUNC SDC_SHIFT
+export SYNTH_DONT_USE PNR_DONT_USE FLOW_THREADS EQUIV_WALL_S
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL EAST_STRIP
+export TAP_DISTANCE TAP_CELL SITE PDN_M5_PITCH PDN_M6_PITCH PDN_MESH_PITCH
+export PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
+export SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_CELL_MAP SCAN_GATE_CELL SCAN_BAND ASYNC_INPUTS
+
+# Each stage depends on a stamp of its inputs' content and settings, which
+# changes only when they do, so a fresh checkout or a touched file rebuilds
+# nothing that is already built from the same content.
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn pins global place pictures check-floorplan check-place flow-check early equiv clean FORCE
+all: place pictures
+
+SETTINGS_SYNTH  = $(DESIGN_PARAMETERS) $(SYNTH_DONT_USE)
+SETTINGS_PLAN   = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) \
+                  $(EAST_STRIP) $(TAP_DISTANCE) $(TAP_CELL) $(SCAN_CELL_MAP) $(PNR_DONT_USE)
+SETTINGS_PDN    = $(PDN_M5_PITCH) $(PDN_M6_PITCH) $(PDN_MESH_PITCH)
+SETTINGS_PINS   = $(PIN_LAYER_HOR) $(PIN_LAYER_VER)
+SETTINGS_PLACE  = $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_CHAINS_CORE) \
+                  $(SCAN_CHAINS_APB) $(SCAN_GATE_CELL) $(SCAN_BAND) $(ASYNC_INPUTS)
+PNR_COMMON      = flow/libraries.tcl flow/constraints.tcl $(SDC_FUNC)
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(FLOW_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ $(DESIGN_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) -- $(SETTINGS_SYNTH)
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth.stamp
+	@mkdir -p $(LOG_DIR)
+	$(SYNTH_RUN) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
+	@grep -E 'FLOW-040|PROOF-001' $(LOG_DIR)/1_synth.log || true
+
+# FLOORPLAN
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl flow/plan.py flow/scan_swap.tcl $(PNR_COMMON) -- $(SETTINGS_PLAN)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/2_floorplan.log; exit 1)
+
+# POWER GRID
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl -- $(SETTINGS_PDN)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.stamp
+	$(PNR_RUN) flow/pdn.tcl > $(LOG_DIR)/3_pdn.log 2>&1 || (tail -20 $(LOG_DIR)/3_pdn.log; exit 1)
+
+# PINS
+pins: $(FLOW_DIR)/4_pins.odb
+
+$(FLOW_DIR)/pins.stamp: $(FLOW_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/3_pdn.odb flow/pins.tcl -- $(SETTINGS_PINS)
+
+$(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/pins.stamp
+	$(PNR_RUN) flow/pins.tcl > $(LOG_DIR)/4_pins.log 2>&1 || (tail -20 $(LOG_DIR)/4_pins.log; exit 1)
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+global: $(FLOW_DIR)/5_global.odb
+
+$(FLOW_DIR)/global.stamp: $(FLOW_DIR)/4_pins.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/4_pins.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(PNR_COMMON) -- $(SETTINGS_PLACE)
+
+$(FLOW_DIR)/5_global.odb: $(FLOW_DIR)/global.stamp
+	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/5_global.log 2>&1 || (grep 'FLOW CHECK' $(LOG_DIR)/5_global.log; tail -5 $(LOG_DIR)/5_global.log; exit 1)
+	@grep 'FLOW CHECK\|scan stitch' $(LOG_DIR)/5_global.log
+
+$(FLOW_DIR)/5_global.def $(FLOW_DIR)/5_global.v: $(FLOW_DIR)/5_global.odb
+
+# DETAILED PLACEMENT
+place: $(FLOW_DIR)/6_place.odb
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/5_global.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_global.odb flow/detail.tcl $(PNR_COMMON) -- $(SETTINGS_PLACE)
+
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/place.stamp
+	$(PNR_RUN) flow/detail.tcl > $(LOG_DIR)/6_place.log 2>&1 || (tail -20 $(LOG_DIR)/6_place.log; exit 1)
+	@cat $(FLOW_DIR)/reports/6_wns.txt $(FLOW_DIR)/reports/6_tns.txt $(FLOW_DIR)/reports/6_area.txt
+
+$(FLOW_DIR)/6_place.def: $(FLOW_DIR)/6_place.odb
+
+# PICTURES
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+pictures: $(FLOW_DIR)/3_pdn.png $(FLOW_DIR)/6_place.png
+
+$(FLOW_DIR)/3_pdn.def: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/3_pdn.png: $(FLOW_DIR)/3_pdn.def flow/picture.tcl flow/picture_view.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_GRID=1 $(PICTURE) > $(LOG_DIR)/3_pdn_picture.log 2>&1
+	@test -s $@
+
+$(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.def flow/picture.tcl flow/picture_view.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_GRID=0 $(PICTURE) > $(LOG_DIR)/6_place_picture.log 2>&1
+	@test -s $@
+
+# CHECKS
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
+                  --limits signoff/lubin_nlec.limits.toml --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+
+check-floorplan: $(FLOW_DIR)/5_global.odb
+	$(FLOORPLAN_CHECK) --stage placed --def $(FLOW_DIR)/5_global.def > $(FLOW_DIR)/check_floorplan.txt; \
+	status=$$?; cat $(FLOW_DIR)/check_floorplan.txt; exit $$status
+
+check-place: $(FLOW_DIR)/6_place.odb
+	$(FLOORPLAN_CHECK) --stage placed --def $(FLOW_DIR)/6_place.def > $(FLOW_DIR)/check_place.txt; \
+	status=$$?; cat $(FLOW_DIR)/check_place.txt; exit $$status
+
+flow-check: global check-floorplan
+
+early: $(FLOW_DIR)/5_global.odb
+	signoff run signoff/lubin_nlec.toml --early $(FLOW_DIR)/5_global.def
+
+equiv: $(FLOW_DIR)/5_global.odb
+	$(CPU_PIN) $(EQUIV_SCRIPT) $(FLOW_DIR)/5_global.v $(FLOW_DIR)/equiv > $(LOG_DIR)/equiv.log 2>&1 || (tail -5 $(LOG_DIR)/equiv.log; exit 1)
+	@tail -1 $(LOG_DIR)/equiv.log
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
