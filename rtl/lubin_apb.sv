@@ -25,12 +25,14 @@ module lubin_apb (
   localparam logic [31:0] ID = 32'h4C4E4543;
 
   // CORE READY
+  // The core reset clears the synchronizer, so that an APB reset alone does not
+  // hide a core that is up from the first access after it.
   logic core_ready_seen;
   logic core_up;
 
   lubin_sync u_ready_sync (
     .clk   (pclk),
-    .rst_n (presetn_pclk),
+    .rst_n (rst_n_pclk),
     .d     (core_ready),
     .q     (core_ready_seen)
   );

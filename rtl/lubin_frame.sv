@@ -155,7 +155,7 @@ module lubin_frame (
       rx_extra    <= running & !phase_zero & rx_valid_port;
       ref_missing <= strobe & !ref_valid_port;
       ref_extra   <= running & !phase_zero & ref_valid_port;
-      resync      <= frame_end & !heard;
+      resync      <= running & phase_zero & (slot == 4'd11) & !heard & !rx_valid_port;
     end
   end
 
