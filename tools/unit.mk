@@ -1,0 +1,49 @@
+# UNIT BENCHES
+# Each unit bench runs in the simulator and in Verilator, with its own build folder.
+
+UNIT_THREADS   ?= 2
+
+# CONTROL: frame unit, APB slave, bridge and configuration
+CONTROL_DIR    := build/control
+CONTROL_SEED   ?= 1
+CONTROL_RTL    := rtl/lubin_sync.sv rtl/lubin_reset_sync.sv rtl/lubin_clock_gate.sv \
+                  rtl/lubin_frame.sv rtl/lubin_config.sv rtl/lubin_bridge.sv rtl/lubin_apb.sv \
+                  rtl/lubin_nlec.sv
+CONTROL_BENCH  := sim/cells/ICGx1_ASAP7_75t_L.sv tests/unit/control/stubs.sv \
+                  tests/unit/control/control_tb.sv
+CONTROL_BIN    := $(CONTROL_DIR)/verilator/control_tb
+
+.PHONY: unit-control unit-control-sim unit-control-verilator lint-control
+
+unit-control: unit-control-sim unit-control-verilator
+
+unit-control-sim:
+	@mkdir -p $(CONTROL_DIR)
+	poppy sim --timescale 1ps/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
+	  --cache $(CONTROL_DIR)/poppy --top control_tb --seed $(CONTROL_SEED) \
+	  $(CONTROL_BENCH) $(CONTROL_RTL) +seed=$(CONTROL_SEED) > $(CONTROL_DIR)/sim.log 2>&1; \
+	  status=$$?; tail -20 $(CONTROL_DIR)/sim.log; exit $$status
+
+$(CONTROL_BIN): $(CONTROL_BENCH) $(CONTROL_RTL)
+	@mkdir -p $(CONTROL_DIR)/verilator
+	verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -j $(UNIT_THREADS) \
+	  --top-module control_tb -Mdir $(CONTROL_DIR)/verilator -o control_tb \
+	  $(CONTROL_BENCH) $(CONTROL_RTL) > $(CONTROL_DIR)/verilator.log 2>&1 \
+	  || { tail -40 $(CONTROL_DIR)/verilator.log; exit 1; }
+
+unit-control-verilator: $(CONTROL_BIN)
+	$(CONTROL_BIN) +seed=$(CONTROL_SEED) > $(CONTROL_DIR)/run.log 2>&1; \
+	  status=$$?; tail -20 $(CONTROL_DIR)/run.log; exit $$status
+
+# The top with every unit in rtl/: Verilator's lint and the simulator's elaboration.
+LINT_RTL       = rtl/lubin_tables_pkg.sv $(filter-out rtl/lubin_tables_pkg.sv,$(wildcard rtl/*.sv))
+LINT_MODELS    = $(wildcard models/*.sv) $(wildcard sim/cells/*.sv)
+
+lint-control:
+	@mkdir -p $(CONTROL_DIR)
+	verilator --lint-only -Wall -Wno-fatal --top-module lubin_nlec $(LINT_MODELS) $(LINT_RTL) \
+	  > $(CONTROL_DIR)/lint.log 2>&1; status=$$?; grep -E '^%(Error|Warning)' $(CONTROL_DIR)/lint.log; exit $$status
+	poppy elab --top lubin_nlec $(LINT_MODELS) $(LINT_RTL) > $(CONTROL_DIR)/elab.log 2>&1 \
+	  || { tail -40 $(CONTROL_DIR)/elab.log; exit 1; }
+	gatesyn lint --rules chip --top lubin_nlec $(foreach f,$(LINT_MODELS),--ours $(f)) $(LINT_RTL) \
+	  > $(CONTROL_DIR)/gatesyn_lint.log 2>&1 || { tail -40 $(CONTROL_DIR)/gatesyn_lint.log; exit 1; }
