@@ -47,3 +47,41 @@ lint-control:
 	  || { tail -40 $(CONTROL_DIR)/elab.log; exit 1; }
 	gatesyn lint --rules chip --top lubin_nlec $(foreach f,$(LINT_MODELS),--ours $(f)) $(LINT_RTL) \
 	  > $(CONTROL_DIR)/gatesyn_lint.log 2>&1 || { tail -40 $(CONTROL_DIR)/gatesyn_lint.log; exit 1; }
+
+# SYNTHESIS: inverse DFT and overlap-add
+# Each run is one line of plusargs; the bench prints its own pass count.
+SYNTHESIS_DIR   := build/synthesis
+SYNTHESIS_FILES := tests/unit/synthesis/files.f
+SYNTHESIS_BIN   := $(SYNTHESIS_DIR)/verilator/lubin_synthesis_tb
+SYNTHESIS_RUNS  := "+case=workload +timing=latest" \
+                   "+case=workload +timing=earliest" \
+                   "+case=workload +timing=random +pause +seed=3" \
+                   "+case=short +timing=earliest +reset_at=1500" \
+                   "+case=resync +timing=random +seed=4" \
+                   "+case=saturate +timing=latest"
+
+.PHONY: unit-synthesis unit-synthesis-sim unit-synthesis-verilator
+
+unit-synthesis: unit-synthesis-sim unit-synthesis-verilator
+
+unit-synthesis-sim:
+	@mkdir -p $(SYNTHESIS_DIR)
+	@status=0; for run in $(SYNTHESIS_RUNS); do \
+	  poppy sim --timescale 1ns/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
+	    --cache $(SYNTHESIS_DIR)/poppy --top lubin_synthesis_tb -f $(SYNTHESIS_FILES) $$run \
+	    > $(SYNTHESIS_DIR)/sim.log 2>&1 || status=1; \
+	  echo "$$run: $$(grep -h 'passed,' $(SYNTHESIS_DIR)/sim.log || tail -5 $(SYNTHESIS_DIR)/sim.log)"; \
+	done; exit $$status
+
+$(SYNTHESIS_BIN): $(shell cat $(SYNTHESIS_FILES) 2>/dev/null)
+	@mkdir -p $(SYNTHESIS_DIR)/verilator
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j $(UNIT_THREADS) \
+	  --top-module lubin_synthesis_tb -Mdir $(SYNTHESIS_DIR)/verilator -o lubin_synthesis_tb \
+	  -f $(SYNTHESIS_FILES) > $(SYNTHESIS_DIR)/verilator.log 2>&1 \
+	  || { tail -40 $(SYNTHESIS_DIR)/verilator.log; exit 1; }
+
+unit-synthesis-verilator: $(SYNTHESIS_BIN)
+	@status=0; for run in $(SYNTHESIS_RUNS); do \
+	  $(SYNTHESIS_BIN) $$run > $(SYNTHESIS_DIR)/run.log 2>&1 || status=1; \
+	  echo "$$run: $$(grep -h 'passed,' $(SYNTHESIS_DIR)/run.log || tail -5 $(SYNTHESIS_DIR)/run.log)"; \
+	done; exit $$status
