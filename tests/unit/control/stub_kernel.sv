@@ -1,24 +1,4 @@
-// Stand-ins for the front end, kernel and synthesis bank in the control unit bench.
-
-module lubin_front (
-  input  logic clk, input logic rst_n, input logic scan_en,
-  input  logic sweep, input logic [7:0] sweep_addr, input logic frame_tick,
-  input  logic smp_valid, input logic [3:0] smp_index,
-  input  logic [15:0] smp_ref_i, input logic [15:0] smp_ref_q,
-  input  logic [15:0] smp_rx_i, input logic [15:0] smp_rx_q,
-  output logic band_valid, output logic [1:0] band_chan, output logic [1:0] band_k1,
-  output logic [3:0][15:0] band_i, output logic [3:0][15:0] band_q
-);
-
-  assign band_valid = 1'b0;
-  assign band_chan  = '0;
-  assign band_k1    = '0;
-  assign band_i     = '0;
-  assign band_q     = '0;
-
-endmodule
-
-
+// Stand-in for the kernel in the control unit bench, with take-up and weight read-back.
 module lubin_kernel #(parameter int LANES = 4) (
   input  logic clk, input logic rst_n, input logic scan_en,
   input  logic sweep, input logic [7:0] sweep_addr, input logic frame_tick,
@@ -82,40 +62,5 @@ module lubin_kernel #(parameter int LANES = 4) (
       end
     end
   end
-
-endmodule
-
-
-module lubin_synthesis (
-  input  logic clk, input logic rst_n, input logic scan_en, input logic frame_tick,
-  input  logic err_valid, input logic [3:0] err_band, input logic [15:0] err_i, input logic [15:0] err_q,
-  output logic out_valid, output logic [15:0] out_i, output logic [15:0] out_q
-);
-
-  // OUTPUT IN T + 144 + 5n
-  // history[j] is frame_tick delayed by j + 1 cycles.
-  logic [197:0] history;
-  logic [15:0]  count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      history <= '0;
-      count   <= '0;
-    end else begin
-      history <= {history[196:0], frame_tick};
-      count   <= count + {15'd0, out_valid};
-    end
-  end
-
-  always_comb begin
-    out_valid = 1'b0;
-    for (int n = 0; n < 12; n++) begin
-      out_valid = out_valid | history[142 + 5 * n];
-    end
-  end
-
-  // The data also move between samples, so that the port registers must hold.
-  assign out_i = out_valid ? count : ~count;
-  assign out_q = out_valid ? (count ^ 16'hA5A5) : count;
 
 endmodule
