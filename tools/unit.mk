@@ -2,6 +2,8 @@
 # Each unit bench runs in the simulator and in Verilator, with its own build folder.
 
 UNIT_THREADS   ?= 2
+empty          :=
+space          := $(empty) $(empty)
 
 # CONTROL: frame unit, APB slave, bridge and configuration
 CONTROL_DIR    := build/control
@@ -9,31 +11,36 @@ CONTROL_SEED   ?= 1
 CONTROL_RTL    := rtl/lubin_sync.sv rtl/lubin_reset_sync.sv rtl/lubin_clock_gate.sv \
                   rtl/lubin_frame.sv rtl/lubin_config.sv rtl/lubin_bridge.sv rtl/lubin_apb.sv \
                   rtl/lubin_nlec.sv
-CONTROL_BENCH  := sim/cells/ICGx1_ASAP7_75t_L.sv tests/unit/control/stubs.sv \
-                  tests/unit/control/control_tb.sv
-CONTROL_BIN    := $(CONTROL_DIR)/verilator/control_tb
+# CONTROL_REAL lists units of rtl/ that replace their stand-ins, such as synthesis.
+CONTROL_REAL   ?=
+CONTROL_STUBS  := $(foreach unit,front kernel synthesis,$(if $(filter $(unit),$(CONTROL_REAL)),,tests/unit/control/stub_$(unit).sv))
+CONTROL_UNITS  := $(foreach unit,$(CONTROL_REAL),$(wildcard rtl/lubin_$(unit)*.sv))
+CONTROL_BENCH  := rtl/lubin_tables_pkg.sv $(wildcard models/*.sv) sim/cells/ICGx1_ASAP7_75t_L.sv \
+                  $(CONTROL_STUBS) $(CONTROL_UNITS) tests/unit/control/control_tb.sv
+CONTROL_BUILD  := $(CONTROL_DIR)/$(if $(CONTROL_REAL),with_$(subst $(space),_,$(strip $(CONTROL_REAL))),stubs)
+CONTROL_BIN    := $(CONTROL_BUILD)/verilator/control_tb
 
 .PHONY: unit-control unit-control-sim unit-control-verilator lint-control
 
 unit-control: unit-control-sim unit-control-verilator
 
 unit-control-sim:
-	@mkdir -p $(CONTROL_DIR)
+	@mkdir -p $(CONTROL_BUILD)
 	poppy sim --timescale 1ps/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
-	  --cache $(CONTROL_DIR)/poppy --top control_tb --seed $(CONTROL_SEED) \
-	  $(CONTROL_BENCH) $(CONTROL_RTL) +seed=$(CONTROL_SEED) > $(CONTROL_DIR)/sim.log 2>&1; \
-	  status=$$?; tail -20 $(CONTROL_DIR)/sim.log; exit $$status
+	  --cache $(CONTROL_BUILD)/poppy --top control_tb --seed $(CONTROL_SEED) \
+	  $(CONTROL_BENCH) $(CONTROL_RTL) +seed=$(CONTROL_SEED) > $(CONTROL_BUILD)/sim.log 2>&1; \
+	  status=$$?; tail -20 $(CONTROL_BUILD)/sim.log; exit $$status
 
 $(CONTROL_BIN): $(CONTROL_BENCH) $(CONTROL_RTL)
-	@mkdir -p $(CONTROL_DIR)/verilator
+	@mkdir -p $(CONTROL_BUILD)/verilator
 	verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -j $(UNIT_THREADS) \
-	  --top-module control_tb -Mdir $(CONTROL_DIR)/verilator -o control_tb \
-	  $(CONTROL_BENCH) $(CONTROL_RTL) > $(CONTROL_DIR)/verilator.log 2>&1 \
-	  || { tail -40 $(CONTROL_DIR)/verilator.log; exit 1; }
+	  --top-module control_tb -Mdir $(CONTROL_BUILD)/verilator -o control_tb \
+	  $(CONTROL_BENCH) $(CONTROL_RTL) > $(CONTROL_BUILD)/verilator.log 2>&1 \
+	  || { tail -40 $(CONTROL_BUILD)/verilator.log; exit 1; }
 
 unit-control-verilator: $(CONTROL_BIN)
-	$(CONTROL_BIN) +seed=$(CONTROL_SEED) > $(CONTROL_DIR)/run.log 2>&1; \
-	  status=$$?; tail -20 $(CONTROL_DIR)/run.log; exit $$status
+	$(CONTROL_BIN) +seed=$(CONTROL_SEED) > $(CONTROL_BUILD)/run.log 2>&1; \
+	  status=$$?; tail -20 $(CONTROL_BUILD)/run.log; exit $$status
 
 # The top with every unit in rtl/: Verilator's lint and the simulator's elaboration.
 LINT_RTL       = rtl/lubin_tables_pkg.sv $(filter-out rtl/lubin_tables_pkg.sv,$(wildcard rtl/*.sv))
