@@ -186,7 +186,6 @@ module lubin_synthesis (
   // Lane 0 forms the real part of G' * conj(C) as Gi * Ci + Gq * Cq, lane 1 the
   // imaginary part as Gq * Ci + Gi * (-Cq). In the sweep lane 0 takes the even
   // taps n = 2i and lane 1 the odd ones, each with both parts of its z.
-  logic [3:0]  exponent;
   logic [15:0] cos_part;
   logic [15:0] sin_part;
   logic [15:0] sin_negated;
@@ -195,18 +194,35 @@ module lubin_synthesis (
   logic [15:0] tap_even;
   logic [15:0] tap_odd;
 
+  // Twiddle step t = 3(k1 - 1) + b - 1 takes C_(b * k1).
   always_comb
     case (phase[3:0])
-      4'd0: exponent = 4'd1;
-      4'd1, 4'd3: exponent = 4'd2;
-      4'd2, 4'd6: exponent = 4'd3;
-      4'd4: exponent = 4'd4;
-      4'd5, 4'd7: exponent = 4'd6;
-      default: exponent = 4'd9;
+      4'd0: begin
+        cos_part = TWIDDLE_I[1];
+        sin_part = TWIDDLE_Q[1];
+      end
+      4'd1, 4'd3: begin
+        cos_part = TWIDDLE_I[2];
+        sin_part = TWIDDLE_Q[2];
+      end
+      4'd2, 4'd6: begin
+        cos_part = TWIDDLE_I[3];
+        sin_part = TWIDDLE_Q[3];
+      end
+      4'd4: begin
+        cos_part = TWIDDLE_I[4];
+        sin_part = TWIDDLE_Q[4];
+      end
+      4'd5, 4'd7: begin
+        cos_part = TWIDDLE_I[6];
+        sin_part = TWIDDLE_Q[6];
+      end
+      default: begin
+        cos_part = TWIDDLE_I[9];
+        sin_part = TWIDDLE_Q[9];
+      end
     endcase
 
-  assign cos_part    = TWIDDLE_I[exponent];
-  assign sin_part    = TWIDDLE_Q[exponent];
   assign sin_negated = -sin_part;
   assign stage_i     = 20'($signed(twiddle_operand[17:0]));
   assign stage_q     = 20'($signed(twiddle_operand[35:18]));
@@ -258,7 +274,8 @@ module lubin_synthesis (
   // FINISHED SAMPLES
   // Sums of samples N_m .. N_m + 11, kept apart from the overlap store because the
   // next frame's sweep reuses their entries while they still wait for the port.
-  logic [39:0] finished [12];
+  // Entries 12 to 15 read as zero.
+  logic [39:0] finished [16];
 
   for (genvar pair = 0; pair < 6; pair++) begin : g_finished
     logic        finished_clk;
@@ -283,6 +300,10 @@ module lubin_synthesis (
 
     assign finished[2 * pair]     = even;
     assign finished[2 * pair + 1] = odd;
+  end
+
+  for (genvar entry = 12; entry < 16; entry++) begin : g_spare
+    assign finished[entry] = '0;
   end
 
   // OUTPUT TIMING

@@ -157,8 +157,9 @@ module lubin_synthesis_lane (
     end
 
   // OVERLAP STORE
-  // Sample t of the lane's parity lies in entry ((t - 11) mod 52) / 2.
-  logic [39:0]        store [26];
+  // Sample t of the lane's parity lies in entry ((t - 11) mod 52) / 2. Entries 26 to
+  // 31 read as zero so that every slot value reads a defined word.
+  logic [39:0]        store [32];
   logic [39:0]        previous;
   logic signed [23:0] total_i;
   logic signed [23:0] total_q;
@@ -186,6 +187,10 @@ module lubin_synthesis_lane (
         value <= sum;
 
     assign store[entry] = value;
+  end
+
+  for (genvar entry = 26; entry < 32; entry++) begin : g_spare
+    assign store[entry] = '0;
   end
 
 endmodule
