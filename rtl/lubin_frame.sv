@@ -160,18 +160,28 @@ module lubin_frame (
   end
 
   // OUTPUT PORT REGISTERS
+  // The registers hold the complement of the ports. The kit's flops have only
+  // an inverting output, which then drives the port with no gate after it.
+  logic        clean_valid_n;
+  logic [15:0] clean_i_n;
+  logic [15:0] clean_q_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clean_valid <= 1'b0;
-      clean_i     <= '0;
-      clean_q     <= '0;
+      clean_valid_n <= 1'b1;
+      clean_i_n     <= '1;
+      clean_q_n     <= '1;
     end else begin
-      clean_valid <= out_valid;
+      clean_valid_n <= !out_valid;
       if (out_valid) begin
-        clean_i <= out_i;
-        clean_q <= out_q;
+        clean_i_n <= ~out_i;
+        clean_q_n <= ~out_q;
       end
     end
   end
+
+  assign clean_valid = !clean_valid_n;
+  assign clean_i     = ~clean_i_n;
+  assign clean_q     = ~clean_q_n;
 
 endmodule
