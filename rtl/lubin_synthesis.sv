@@ -15,19 +15,6 @@ module lubin_synthesis (
 
   import lubin_tables_pkg::*;
 
-  function automatic logic [15:0] clean_sample(input logic signed [19:0] sum);
-    logic signed [20:0] biased;
-    logic signed [18:0] rounded;
-    biased  = sum + (sum[19] ? 21'sd1 : 21'sd2);
-    rounded = biased[20:2];
-    if (rounded > 19'sd32767)
-      return 16'h7FFF;
-    else if (rounded < -19'sd32768)
-      return 16'h8000;
-    else
-      return rounded[15:0];
-  endfunction
-
   // FRAME TIMING
   // Two laps of 60 cycles carry frame_tick (cycle T + 1) to the transform at T + 121.
   // Ticks come at least 60 cycles apart, so the next frame can start the first lap
@@ -331,10 +318,27 @@ module lubin_synthesis (
     end
 
   // OUTPUT REGISTERS
-  logic        out_clk;
-  logic [39:0] out_word;
+  // clean = sat16(rnd(A, 2)), with the bias one less for a negative sum.
+  logic               out_clk;
+  logic [39:0]        out_word;
+  logic signed [20:0] biased_i;
+  logic signed [20:0] biased_q;
+  logic [15:0]        clean_i;
+  logic [15:0]        clean_q;
 
   assign out_word = finished[out_index];
+  assign biased_i = $signed(out_word[19:0]) + (out_word[19] ? 21'sd1 : 21'sd2);
+  assign biased_q = $signed(out_word[39:20]) + (out_word[39] ? 21'sd1 : 21'sd2);
+
+  lubin_synthesis_clip #(.IN(19), .OUT(16)) u_clean_clip_i (
+    .value   (biased_i[20:2]),
+    .clipped (clean_i)
+  );
+
+  lubin_synthesis_clip #(.IN(19), .OUT(16)) u_clean_clip_q (
+    .value   (biased_q[20:2]),
+    .clipped (clean_q)
+  );
 
   lubin_clock_gate u_out_gate (
     .clk         (clk),
@@ -354,8 +358,8 @@ module lubin_synthesis (
       out_i <= '0;
       out_q <= '0;
     end else begin
-      out_i <= clean_sample(out_word[19:0]);
-      out_q <= clean_sample(out_word[39:20]);
+      out_i <= clean_i;
+      out_q <= clean_q;
     end
 
   // CHECKS

@@ -18,24 +18,6 @@ module lubin_synthesis_lane (
   output logic [39:0] sum              // {q, i} of the updated sum
 );
 
-  function automatic logic [19:0] clip20(input logic signed [23:0] value);
-    if (value > 24'sd524287)
-      return 20'h7FFFF;
-    else if (value < -24'sd524288)
-      return 20'h80000;
-    else
-      return value[19:0];
-  endfunction
-
-  function automatic logic [17:0] clip18(input logic signed [20:0] value);
-    if (value > 21'sd131071)
-      return 18'h1FFFF;
-    else if (value < -21'sd131072)
-      return 18'h20000;
-    else
-      return value[17:0];
-  endfunction
-
   // OPERANDS
   logic               operand_clk;
   logic signed [15:0] coef_x_q;
@@ -133,12 +115,28 @@ module lubin_synthesis_lane (
       twiddle_sum <= pair_sum[33:0];
 
   assign twiddle_biased = twiddle_sum + (twiddle_sum[33] ? 35'sd8191 : 35'sd8192);
-  assign twiddle_part   = clip18(twiddle_biased[34:14]);
+
+  lubin_synthesis_clip #(.IN(21), .OUT(18)) u_twiddle_clip (
+    .value   (twiddle_biased[34:14]),
+    .clipped (twiddle_part)
+  );
 
   // OVERLAP PRODUCTS
   logic               overlap_clk;
+  logic [19:0]        rounded_i;
+  logic [19:0]        rounded_q;
   logic signed [19:0] product_i;
   logic signed [19:0] product_q;
+
+  lubin_synthesis_clip #(.IN(24), .OUT(20)) u_product_clip_i (
+    .value   (biased_x[36:13]),
+    .clipped (rounded_i)
+  );
+
+  lubin_synthesis_clip #(.IN(24), .OUT(20)) u_product_clip_q (
+    .value   (biased_y[36:13]),
+    .clipped (rounded_q)
+  );
 
   lubin_clock_gate u_overlap_gate (
     .clk         (clk),
@@ -152,8 +150,8 @@ module lubin_synthesis_lane (
       product_i <= '0;
       product_q <= '0;
     end else begin
-      product_i <= clip20(biased_x[36:13]);
-      product_q <= clip20(biased_y[36:13]);
+      product_i <= rounded_i;
+      product_q <= rounded_q;
     end
 
   // OVERLAP STORE
@@ -167,7 +165,16 @@ module lubin_synthesis_lane (
   assign previous = add_fresh ? 40'd0 : store[slot];
   assign total_i  = $signed(previous[19:0]) + product_i;
   assign total_q  = $signed(previous[39:20]) + product_q;
-  assign sum      = {clip20(total_q), clip20(total_i)};
+
+  lubin_synthesis_clip #(.IN(24), .OUT(20)) u_sum_clip_i (
+    .value   (total_i),
+    .clipped (sum[19:0])
+  );
+
+  lubin_synthesis_clip #(.IN(24), .OUT(20)) u_sum_clip_q (
+    .value   (total_q),
+    .clipped (sum[39:20])
+  );
 
   for (genvar entry = 0; entry < 26; entry++) begin : g_store
     logic        store_clk;
