@@ -1,0 +1,310 @@
+// VECTORS
+
+localparam int STIM_MAX   = 1 << 16;
+localparam int CFG_MAX    = 4096;
+localparam int CLEAN_MAX  = 1 << 17;
+localparam int FRAME_MAX  = 1 << 14;
+localparam int LATENCY    = 460;
+localparam int FIRST_OUT  = 200;       // strobe of slot 0 to clean sample 0 of a frame: 55 + 145
+
+logic [75:0] stim_mem   [STIM_MAX];    // {ctrl, ref_i, ref_q, rx_i, rx_q}
+logic [63:0] cfg_mem    [CFG_MAX];     // {frame, addr, data}
+logic [63:0] clean_mem  [CLEAN_MAX];   // {src_cycle, clean_i, clean_q}
+logic [31:0] weight_mem [128];
+logic [31:0] error_mem  [1];
+logic [31:0] count_mem  [3];
+int n_stim = 0;
+int n_cfg = 0;
+int n_clean = 0;
+string case_name = "";
+
+function automatic bit file_exists(string path);
+  int fd = $fopen(path, "r");
+  if (fd == 0) return 0;
+  $fclose(fd);
+  return 1;
+endfunction
+
+task automatic load_case(input string name);
+  string dir = {"tests/cases/", name, "/"};
+  string files [6] = '{"counts.hex", "stim.hex", "cfg.hex", "clean.hex", "weights.hex", "errors.hex"};
+  case_name = name;
+  foreach (files[i])
+    if (!file_exists({dir, files[i]})) begin
+      fail({"missing vector file ", dir, files[i]});
+      finish_run();
+    end
+  $readmemh({dir, "counts.hex"}, count_mem);
+  n_stim = count_mem[0];
+  n_cfg = count_mem[1];
+  n_clean = count_mem[2];
+  if (n_stim <= 0 || n_stim > STIM_MAX || n_cfg < 0 || n_cfg > CFG_MAX || n_clean < 0 || n_clean > CLEAN_MAX) begin
+    fail($sformatf("case %s: counts %0d %0d %0d out of range", name, n_stim, n_cfg, n_clean));
+    finish_run();
+  end
+  $readmemh({dir, "stim.hex"}, stim_mem, 0, n_stim - 1);
+  if (n_cfg > 0) $readmemh({dir, "cfg.hex"}, cfg_mem, 0, n_cfg - 1);
+  if (n_clean > 0) $readmemh({dir, "clean.hex"}, clean_mem, 0, n_clean - 1);
+  $readmemh({dir, "weights.hex"}, weight_mem);
+  $readmemh({dir, "errors.hex"}, error_mem);
+  model_sequencer();
+  $display("case %s: %0d slots, %0d writes, %0d clean samples, %0d frames", name, n_stim, n_cfg,
+           n_clean, n_frames);
+endtask
+
+// FRAME SEQUENCER MODEL
+
+int frame_start [FRAME_MAX];           // strobe of slot 0, from stream cycle 0
+int n_frames = 0;
+
+function automatic bit stim_rx_valid(int c);
+  if (c < 0 || c >= 5 * n_stim) return 0;
+  return stim_mem[c / 5][64 + c % 5];
+endfunction
+
+// Frames by the strobe rules: a frame starts on the first rx_valid the
+// sequencer waits for, and a frame with no rx_valid at any strobe stops it,
+// waiting again from the next slot boundary. The stream idles after its end.
+function automatic void model_sequencer();
+  int c = 0;
+  int start;
+  bit seen;
+  n_frames = 0;
+  forever begin
+    while (c < 5 * n_stim && !stim_rx_valid(c)) c++;
+    if (c >= 5 * n_stim) break;
+    start = c;
+    do begin
+      if (n_frames >= FRAME_MAX) return;
+      frame_start[n_frames++] = start;
+      seen = 0;
+      for (int j = 0; j < 12; j++) seen |= stim_rx_valid(start + 5 * j);
+      start += 60;
+    end while (seen);
+    c = start;
+  end
+endfunction
+
+function automatic int frame_take_up(int m);      // lane pass L_m, from stream cycle 0
+  return frame_start[m] + 55 + 48;
+endfunction
+
+// SAMPLE PORT DRIVER
+
+bit     stream_request = 0;     // start at the first negedge at or after stream_at
+longint stream_at = 0;
+bit     stream_active = 0;
+longint stream_start = 0;
+longint stream_stop = -1;       // idle the ports from this cycle on
+bit     stream_zero_data = 0;   // drive zero data for generated streams
+bit     noise_on = 0;           // random strobes outside a stream
+
+always @(negedge clk) begin
+  int c;
+  logic [75:0] line;
+  scan_in = 4'($urandom);
+  if (stream_request && cyc >= stream_at) begin
+    stream_request = 0;
+    stream_active = 1;
+    stream_start = cyc;
+    arm_expectations();
+  end
+  c = int'(cyc - stream_start);
+  if (stream_active && c < 5 * n_stim && !(stream_stop >= 0 && cyc >= stream_stop)) begin
+    line = stim_mem[c / 5];
+    rx_valid  = line[64 + c % 5];
+    ref_valid = line[69 + c % 5];
+    {ref_i, ref_q, rx_i, rx_q} = stream_zero_data ? 64'd0 : line[63:0];
+  end else begin
+    rx_valid  = noise_on && ($urandom % 4) == 0;
+    ref_valid = noise_on && ($urandom % 4) == 0;
+    {ref_i, ref_q} = {$urandom};
+    {rx_i, rx_q}   = {$urandom};
+  end
+end
+
+// CLEAN PORT CHECKER
+
+bit     exp_armed = 0;
+bit     exp_zero = 0;           // expect zero samples instead of clean.hex
+longint exp_start = 0;
+int     exp_index = 0;
+int     exp_total = 0;
+longint obs_cycle [CLEAN_MAX];
+int     latency_min = 1 << 30;
+int     latency_max = -1;
+int     latency_count = 0;
+int     samples_checked = 0;
+
+int     core_reset_edges = 0;   // consecutive clk edges with rst_n low
+bit     core_judged = 0;
+longint core_release_cycle = 0; // cycle in which rst_n last rose
+logic [15:0] hold_i = 0;
+logic [15:0] hold_q = 0;
+bit     seen_valid = 0;
+longint last_valid = 0;
+int     frame_pos = 0;
+
+function automatic void arm_expectations();
+  exp_start = stream_start;
+  exp_index = 0;
+  exp_total = 12 * n_frames;
+  exp_armed = 1;
+  if (!exp_zero && n_clean != exp_total)
+    fail($sformatf("case %s lists %0d clean samples, the strobe rules give %0d frames (%0d samples)",
+                   case_name, n_clean, n_frames, exp_total));
+endfunction
+
+function automatic void check_sample(int k);
+  int frame = k / 12;
+  longint due = exp_start + frame_start[frame] + FIRST_OUT + 5 * (k % 12);
+  logic [31:0] want = 0;
+  logic [31:0] src = 32'hFFFF_FFFF;
+  obs_cycle[k] = cyc;
+  if (!exp_zero) begin
+    if (k < n_clean) {src, want} = clean_mem[k];
+    else fail($sformatf("no expected value for clean sample %0d", k));
+  end
+  if (cyc != due)
+    fail($sformatf("clean sample %0d (frame %0d) in cycle %0d, due in cycle %0d", k, frame,
+                   cyc - exp_start, due - exp_start));
+  if ({clean_i, clean_q} !== want)
+    fail($sformatf("clean sample %0d (frame %0d): %h %h, expected %h %h", k, frame, clean_i,
+                   clean_q, want[31:16], want[15:0]));
+  samples_checked++;
+  if (src != 32'hFFFF_FFFF) begin
+    int s = k - 52;             // clean sample 11 + k reconstructs receive sample k - 52
+    int latency = int'(cyc - (exp_start + src));
+    if (s < 0 || s / 12 >= n_frames || src != frame_start[s / 12] + 5 * (s % 12))
+      fail($sformatf("clean sample %0d: source cycle %0d is not the strobe of receive sample %0d",
+                     k, src, s));
+    if (latency != LATENCY) fail($sformatf("clean sample %0d: latency %0d cycles", k, latency));
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    latency_count++;
+  end
+endfunction
+
+always @(posedge clk) begin
+  if (rst_n && core_reset_edges > 0) core_release_cycle = cyc;
+  core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+  if (core_reset_edges == 1) exp_armed = 0;
+
+  // Outputs are judged only once a reset has had eight edges to act.
+  if (core_reset_edges >= 8) begin
+    core_judged = 1;
+    if (clean_valid || clean_i != 0 || clean_q != 0)
+      fail($sformatf("clean port %b %h %h during core reset", clean_valid, clean_i, clean_q));
+    hold_i = 0;
+    hold_q = 0;
+    seen_valid = 0;
+    frame_pos = 0;
+  end else if (core_judged && core_reset_edges == 0) begin
+    if (clean_valid) begin
+      if (seen_valid && frame_pos != 0 && cyc - last_valid != 5)
+        fail($sformatf("clean_valid %0d cycles after the previous one within a frame", cyc - last_valid));
+      if (seen_valid && frame_pos == 0 && cyc - last_valid < 5)
+        fail($sformatf("clean_valid %0d cycles after the previous frame's last", cyc - last_valid));
+      seen_valid = 1;
+      last_valid = cyc;
+      frame_pos = (frame_pos + 1) % 12;
+      if (exp_armed && exp_index < exp_total) check_sample(exp_index++);
+      else fail($sformatf("unexpected clean sample %h %h", clean_i, clean_q));
+      hold_i = clean_i;
+      hold_q = clean_q;
+    end else if (clean_i != hold_i || clean_q != hold_q) begin
+      fail($sformatf("clean port changed to %h %h without clean_valid", clean_i, clean_q));
+      hold_i = clean_i;
+      hold_q = clean_q;
+    end
+  end
+  if (core_judged && scan_out != 0) fail($sformatf("scan_out %b with scan_en low", scan_out));
+  cyc <= cyc + 1;
+end
+
+// STREAM TASKS
+
+// Cycle by which every frame of the loaded stream has left the clean port.
+function automatic longint stream_end_cycle();
+  if (n_frames == 0) return stream_start + 5 * n_stim;
+  return stream_start + frame_start[n_frames - 1] + FIRST_OUT + 55;
+endfunction
+
+task automatic start_stream(input longint at = 0);
+  stream_stop = -1;
+  stream_at = at;
+  stream_request = 1;
+  wait (stream_active && !stream_request);
+endtask
+
+task automatic wait_cycle(input longint target);
+  while (cyc < target) @(posedge clk);
+endtask
+
+task automatic finish_stream();
+  wait_cycle(stream_end_cycle() + 100);
+  if (exp_index != exp_total)
+    fail($sformatf("%0d of %0d clean samples seen", exp_index, exp_total));
+  stream_active = 0;
+endtask
+
+// Frame-0 lines go before the stream. A line for frame m is performed after
+// the take-up of frame m - 1 and completes before that of frame m; lines up
+// to stop_frame are written. Successive lines put their enable phase on
+// successive pclk edges of the window while the write can still finish.
+int landings = 0;
+int landing_min = 1 << 30;
+int landing_max = -1;
+
+task automatic write_config(input bit before_stream, input int stop_frame = 1 << 30);
+  for (int i = 0; i < n_cfg; i++) begin
+    int frame = int'(cfg_mem[i][63:48]);
+    logic [11:0] addr = cfg_mem[i][43:32];
+    logic [31:0] data = cfg_mem[i][31:0];
+    logic [31:0] rdata;
+    bit err;
+    if (before_stream != (frame == 0) || frame > stop_frame) continue;
+    if (cfg_mem[i][47:44] != 0) fail($sformatf("configuration line %0d: address %h", i, cfg_mem[i][47:32]));
+    if (frame > 0) begin
+      longint open_at, close_at, target;
+      int edges;
+      if (frame >= n_frames) begin
+        fail($sformatf("configuration line %0d for frame %0d, past the stream", i, frame));
+        continue;
+      end
+      open_at = stream_start + frame_take_up(frame - 1);
+      close_at = stream_start + frame_take_up(frame) - 1;
+      edges = (int'(close_at - open_at) - 20 - 11 * apb_core_wait_max) / 11;
+      if (edges < 0) edges = 0;
+      target = open_at + 1 + 11 * (landings % (edges + 1));
+      // The enable phase follows two pclk edges after the loop ends.
+      @(negedge pclk);
+      while (cyc + 21 < target) @(negedge pclk);
+      apb_checked(1'b1, addr, data, 4'hF, rdata, err);
+      landings++;
+      if (apb_enable_cycle - open_at < landing_min) landing_min = int'(apb_enable_cycle - open_at);
+      if (apb_enable_cycle - open_at > landing_max) landing_max = int'(apb_enable_cycle - open_at);
+      if (apb_enable_cycle <= open_at)
+        fail($sformatf("configuration line %0d for frame %0d enabled in cycle %0d, not after the take-up of frame %0d",
+                       i, frame, apb_enable_cycle - stream_start, frame - 1));
+      if (apb_done_cycle >= close_at)
+        fail($sformatf("configuration line %0d for frame %0d completed in cycle %0d, take-up in cycle %0d",
+                       i, frame, apb_done_cycle - stream_start, close_at - stream_start));
+    end else begin
+      apb_checked(1'b1, addr, data, 4'hF, rdata, err);
+    end
+  end
+endtask
+
+// Weights, errors and the staged configuration after the stream.
+task automatic check_final_state();
+  logic [31:0] data;
+  for (int w = 0; w < 128; w++) begin
+    reg_read(ADDR_WEIGHT + 12'(4 * w), data);
+    if (data !== weight_mem[w])
+      fail($sformatf("WEIGHT %0d (band %0d, tap %0d, term %0d) reads %h, expected %h", w, w / 8,
+                     (w / 2) % 4, w % 2, data, weight_mem[w]));
+  end
+  reg_expect(ADDR_ERRORS, error_mem[0], "after the stream");
+  check_config_regs("after the stream");
+endtask
