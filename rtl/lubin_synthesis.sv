@@ -294,7 +294,7 @@ module lubin_synthesis (
   end
 
   // OUTPUT TIMING
-  // Sample n leaves in cycle T + 144 + 5n, loaded at the end of phase 21 + 5n.
+  // Sample n is loaded at the end of phase 22 + 5n and leaves in cycle T + 144 + 5n.
   logic       out_run;
   logic [2:0] out_cycle;
   logic [3:0] out_index;
