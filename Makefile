@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/config.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR   ?= build/flow
@@ -21,7 +22,7 @@ export SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_CELL_MAP SCAN_GATE_CELL SCAN_BAND A
 # changes only when they do, so a fresh checkout or a touched file rebuilds
 # nothing that is already built from the same content.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins global place pictures check-floorplan check-place flow-check early equiv clean FORCE
+.PHONY: all synth floorplan pdn pins global place pictures check-floorplan check-place flow-check ci early equiv clean FORCE
 all: place pictures
 
 SETTINGS_SYNTH  = $(DESIGN_PARAMETERS) $(SYNTH_DONT_USE)
@@ -124,6 +125,15 @@ check-place: $(FLOW_DIR)/6_place.odb
 	status=$$?; cat $(FLOW_DIR)/check_place.txt; exit $$status
 
 flow-check: global check-floorplan
+
+# CI
+# The landing checks: the sources, the flow through global placement with its
+# own checks, the early sign-off on that layout and the proof of its netlist.
+ci:
+	signoff run signoff/lubin_nlec.toml --only lock,design,bench
+	$(MAKE) flow-check
+	$(MAKE) early
+	$(MAKE) equiv
 
 early: $(FLOW_DIR)/5_global.odb
 	signoff run signoff/lubin_nlec.toml --early $(FLOW_DIR)/5_global.def

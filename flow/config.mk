@@ -2,7 +2,9 @@
 DESIGN_TOP        := lubin_nlec
 LANES             ?= 4
 DESIGN_PARAMETERS := LANES=$(LANES)
-DESIGN_FILES       = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The RTL is design.json's list, so that synthesis, the proof and sign-off
+# read the same files; without it every file of rtl/, packages first.
+DESIGN_FILES      ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # KIT
 KIT_DIR           := $(FLOW_HOME)/platforms/asap7

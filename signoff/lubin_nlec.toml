@@ -20,10 +20,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/lubin_tp_ram_model.sv"]
+model = ["models/fakeregfile_64x64.sv"]
 
 # SCAN
 
