@@ -11,11 +11,14 @@ CONTROL_SEED   ?= 1
 CONTROL_RTL    := rtl/lubin_sync.sv rtl/lubin_reset_sync.sv rtl/lubin_clock_gate.sv \
                   rtl/lubin_frame.sv rtl/lubin_config.sv rtl/lubin_bridge.sv rtl/lubin_apb.sv \
                   rtl/lubin_nlec.sv
-# CONTROL_REAL lists units of rtl/ that replace their stand-ins, such as synthesis.
+# CONTROL_REAL lists units that replace their stand-ins, such as synthesis. The
+# bench then reads every file of rtl/ but those of the units still stood in for.
 CONTROL_REAL   ?=
-CONTROL_STUBS  := $(foreach unit,front kernel synthesis,$(if $(filter $(unit),$(CONTROL_REAL)),,tests/unit/control/stub_$(unit).sv))
-CONTROL_UNITS  := $(foreach unit,$(CONTROL_REAL),$(wildcard rtl/lubin_$(unit)*.sv))
-CONTROL_BENCH  := rtl/lubin_tables_pkg.sv $(wildcard models/*.sv) sim/cells/ICGx1_ASAP7_75t_L.sv \
+CONTROL_STUBBED := $(filter-out $(CONTROL_REAL),front kernel synthesis)
+CONTROL_STUBS  := $(foreach unit,$(CONTROL_STUBBED),tests/unit/control/stub_$(unit).sv)
+CONTROL_UNITS  := $(if $(CONTROL_REAL),$(filter-out $(CONTROL_RTL) $(CONTROL_STUBBED:%=rtl/lubin_%.sv), \
+                    $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))))
+CONTROL_BENCH  := $(wildcard models/*.sv) sim/cells/ICGx1_ASAP7_75t_L.sv \
                   $(CONTROL_STUBS) $(CONTROL_UNITS) tests/unit/control/control_tb.sv
 CONTROL_BUILD  := $(CONTROL_DIR)/$(if $(CONTROL_REAL),with_$(subst $(space),_,$(strip $(CONTROL_REAL))),stubs)
 CONTROL_BIN    := $(CONTROL_BUILD)/verilator/control_tb
@@ -91,4 +94,38 @@ unit-synthesis-verilator: $(SYNTHESIS_BIN)
 	@status=0; for run in $(SYNTHESIS_RUNS); do \
 	  $(SYNTHESIS_BIN) $$run > $(SYNTHESIS_DIR)/run.log 2>&1 || status=1; \
 	  echo "$$run: $$(grep -h 'passed,' $(SYNTHESIS_DIR)/run.log || tail -5 $(SYNTHESIS_DIR)/run.log)"; \
+	done; exit $$status
+
+# FRONT: basis generator, analysis channels and analysis DFT
+FRONT_DIR   := build/front
+FRONT_FILES := tests/unit/front/files.f
+FRONT_BIN   := $(FRONT_DIR)/verilator/lubin_front_tb
+FRONT_RUNS  := "+case=workload" "+case=strobes" "+case=resync" "+case=saturate" \
+               "+case=quiet" "+case=bulkdelay" "+case=config" "+case=short" \
+               "+case=short +reset_at=1000"
+
+.PHONY: unit-front unit-front-sim unit-front-verilator
+
+unit-front: unit-front-sim unit-front-verilator
+
+unit-front-sim:
+	@mkdir -p $(FRONT_DIR)
+	@status=0; for run in $(FRONT_RUNS); do \
+	  poppy sim --timescale 1ns/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
+	    --cache $(FRONT_DIR)/poppy --top lubin_front_tb -f $(FRONT_FILES) $$run \
+	    > $(FRONT_DIR)/sim.log 2>&1 || status=1; \
+	  echo "$$run: $$(grep -h 'passed,' $(FRONT_DIR)/sim.log || tail -5 $(FRONT_DIR)/sim.log)"; \
+	done; exit $$status
+
+$(FRONT_BIN): $(shell cat $(FRONT_FILES) 2>/dev/null)
+	@mkdir -p $(FRONT_DIR)/verilator
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j $(UNIT_THREADS) \
+	  --top-module lubin_front_tb -Mdir $(FRONT_DIR)/verilator -o lubin_front_tb \
+	  -f $(FRONT_FILES) > $(FRONT_DIR)/verilator.log 2>&1 \
+	  || { tail -40 $(FRONT_DIR)/verilator.log; exit 1; }
+
+unit-front-verilator: $(FRONT_BIN)
+	@status=0; for run in $(FRONT_RUNS); do \
+	  $(FRONT_BIN) $$run > $(FRONT_DIR)/run.log 2>&1 || status=1; \
+	  echo "$$run: $$(grep -h 'passed,' $(FRONT_DIR)/run.log || tail -5 $(FRONT_DIR)/run.log)"; \
 	done; exit $$status
