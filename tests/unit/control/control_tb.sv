@@ -445,11 +445,22 @@ module control_tb;
     apb(1'b1, address, data, 4'b1111, ignored, error, waits);
   endtask
 
+  int core_waits_min = 1000;
+  int core_waits_max = 0;
+
+  function automatic void count_waits(input logic [11:0] address, input bit error, input int waits);
+    if (!error && address >= 12'h010) begin  // core registers
+      if (waits < core_waits_min) core_waits_min = waits;
+      if (waits > core_waits_max) core_waits_max = waits;
+    end
+  endfunction
+
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] value;
     bit          error;
     int          waits;
     apb_read(address, value, error, waits);
+    count_waits(address, error, waits);
     check(!error && value == expected, $sformatf("%s: read 0x%03h gave %08h (error %0d), expected %08h",
           what, address, value, error, expected));
   endtask
@@ -458,6 +469,7 @@ module control_tb;
     bit error;
     int waits;
     apb_write(address, data, error, waits);
+    count_waits(address, error, waits);
     check(!error, $sformatf("%s: write 0x%03h refused", what, address));
   endtask
 
@@ -1009,6 +1021,7 @@ module control_tb;
     $display("frames %0d, resyncs %0d, take-ups %0d, latency %0d to %0d cycles", frames_seen, resyncs_seen,
              take_ups, latency_min, latency_max);
     check(latency_min == 460 && latency_max == 460, "latency measured");
+    $display("core accesses took %0d to %0d pclk wait states", core_waits_min, core_waits_max);
     $display("%0d checks, %0d failures", checks, failures);
     $display("control: %0d passed, %0d failed", passed, failed);
     if (failures > 0) begin
