@@ -1,6 +1,8 @@
 // Unit testbench of the synthesis bank against the model's band errors and clean samples.
 module lubin_synthesis_tb;
 
+  import lubin_tables_pkg::*;
+
   localparam int MAX_FRAMES   = 512;
   localparam int WATCHDOG     = 200_000;
   localparam int CLEAN_DELAY  = 145;   // strobe of slot 11 to the port
@@ -22,6 +24,7 @@ module lubin_synthesis_tb;
   string       timing;
   int unsigned seed;
   int          reset_at;
+  int          corners;
   bit          pause;
   real         period_ns;
 
@@ -36,6 +39,8 @@ module lubin_synthesis_tb;
       seed = 1;
     if (!$value$plusargs("reset_at=%d", reset_at))
       reset_at = -1;
+    if (!$value$plusargs("corners=%d", corners))
+      corners = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
     pause = $test$plusargs("pause");
@@ -58,7 +63,17 @@ module lubin_synthesis_tb;
     .out_q      (out_q)
   );
 
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state >> 8;
+  endfunction
+
   // VECTORS
+  // A case from the model, or with +corners=N frames of band errors made here:
+  // full-scale values, multiples of 2048 that land products on rounding ties, values
+  // over the whole range and small ones, ten frames of each in turn.
   logic [31:0] counts [3];
   logic [31:0] band_word [MAX_FRAMES * 16];
   logic [63:0] clean_word [MAX_FRAMES * 12];
@@ -75,6 +90,141 @@ module lubin_synthesis_tb;
     $readmemh({case_root, "/", case_name, "/outcycle.hex"}, port_cycle, 0, frames * 12 - 1);
   endtask
 
+  function automatic logic [15:0] corner_value(input int kind);
+    logic [15:0] extremes [4] = '{16'h7FFF, 16'h8000, 16'h7FFF, 16'h8001};
+    case (kind)
+      0:       return extremes[next_random() % 4];
+      1:       return 16'(2048 * (int'(next_random() % 32) - 16));
+      2:       return 16'(next_random());
+      default: return 16'(int'(next_random() % 601) - 300);
+    endcase
+  endfunction
+
+  task automatic make_corners();
+    if (corners > MAX_FRAMES)
+      $fatal(1, "at most %0d frames", MAX_FRAMES);
+    frames       = corners;
+    random_state = seed ^ 32'h5EED;
+    for (int m = 0; m < frames; m++) begin
+      port_cycle[12 * m] = 60 * m;
+      for (int b = 0; b < 16; b++)
+        band_word[16 * m + b] = {corner_value((m / 10) % 4), corner_value((m / 10) % 4)};
+    end
+  endtask
+
+  // REFERENCE
+  // The synthesis steps on whole numbers, as the specification writes them. For a
+  // case from the model it must agree with the model's clean samples.
+  logic [31:0] reference_word [MAX_FRAMES * 12];
+  longint      overlap_i [128];
+  longint      overlap_q [128];
+
+  function automatic longint rounded(input longint value, input int shift);
+    longint half;
+    half = 64'sd1 <<< (shift - 1);
+    if (value >= 0)
+      return (value + half) >>> shift;
+    return -((half - value) >>> shift);
+  endfunction
+
+  function automatic longint clamped(input longint value, input int bits);
+    longint top;
+    top = (64'sd1 <<< (bits - 1)) - 1;
+    if (value > top)
+      return top;
+    if (value < -top - 1)
+      return -top - 1;
+    return value;
+  endfunction
+
+  // (i, q) times j^quarters, added to (sum_i, sum_q)
+  task automatic add_rotated(input longint i, input longint q, input int quarters,
+                             inout longint sum_i, inout longint sum_q);
+    case (quarters % 4)
+      0: begin
+        sum_i += i;
+        sum_q += q;
+      end
+      1: begin
+        sum_i -= q;
+        sum_q += i;
+      end
+      2: begin
+        sum_i -= i;
+        sum_q -= q;
+      end
+      default: begin
+        sum_i += q;
+        sum_q -= i;
+      end
+    endcase
+  endtask
+
+  task automatic reference();
+    longint band_i [16];
+    longint band_q [16];
+    longint twiddled_i [4][4];
+    longint twiddled_q [4][4];
+    longint z_i [16];
+    longint z_q [16];
+    longint sum_i;
+    longint sum_q;
+    longint cos_part;
+    longint sin_part;
+    longint tap;
+    int     t;
+    logic signed [15:0] part_i;
+    logic signed [15:0] part_q;
+    logic signed [15:0] table_value;
+    for (int k = 0; k < 128; k++) begin
+      overlap_i[k] = 0;
+      overlap_q[k] = 0;
+    end
+    for (int m = 0; m < frames; m++) begin
+      // Words and table entries go through signed variables, because $signed on an
+      // indexed select lost its sign in Verilator.
+      for (int b = 0; b < 16; b++) begin
+        {part_q, part_i} = band_word[16 * m + b];
+        band_i[b] = part_i;
+        band_q[b] = part_q;
+      end
+      for (int b = 0; b < 4; b++)
+        for (int k1 = 0; k1 < 4; k1++) begin
+          sum_i = 0;
+          sum_q = 0;
+          for (int a = 0; a < 4; a++)
+            add_rotated(band_i[4 * a + b], band_q[4 * a + b], a * k1, sum_i, sum_q);
+          table_value = TWIDDLE_I[b * k1];
+          cos_part    = table_value;
+          table_value = TWIDDLE_Q[b * k1];
+          sin_part    = table_value;
+          twiddled_i[b][k1] = clamped(rounded(sum_i * cos_part + sum_q * sin_part, 14), 18);
+          twiddled_q[b][k1] = clamped(rounded(sum_q * cos_part - sum_i * sin_part, 14), 18);
+        end
+      for (int k1 = 0; k1 < 4; k1++)
+        for (int k2 = 0; k2 < 4; k2++) begin
+          z_i[k1 + 4 * k2] = 0;
+          z_q[k1 + 4 * k2] = 0;
+          for (int b = 0; b < 4; b++)
+            add_rotated(twiddled_i[b][k1], twiddled_q[b][k1], b * k2, z_i[k1 + 4 * k2], z_q[k1 + 4 * k2]);
+        end
+      for (int n = 0; n < 64; n++) begin
+        t   = 12 * m + 11 + n;
+        table_value = SYNTH_G[n];
+        tap         = table_value;
+        overlap_i[t % 128] = clamped(overlap_i[t % 128] + clamped(rounded(tap * z_i[(t - 63 + 64) % 16], 13), 20), 20);
+        overlap_q[t % 128] = clamped(overlap_q[t % 128] + clamped(rounded(tap * z_q[(t - 63 + 64) % 16], 13), 20), 20);
+      end
+      for (int n = 0; n < 12; n++) begin
+        t = 12 * m + 11 + n;
+        reference_word[12 * m + n] = {16'(clamped(rounded(overlap_q[t % 128], 2), 16)),
+                                      16'(clamped(rounded(overlap_i[t % 128], 2), 16))};
+        overlap_i[t % 128] = 0;
+        overlap_q[t % 128] = 0;
+      end
+    end
+  endtask
+
   // SCHEDULE
   // Frame m has its slot-11 strobe in cycle T_m, the case's own frame spacing plus
   // optional pauses. Band b is due by T_m + 64 + s_b and cannot come before its lane
@@ -87,13 +237,6 @@ module lubin_synthesis_tb;
   function automatic int band_offset(input int band);
     int spacing [4] = '{0, 4, 8, 11};
     return 15 * (band / 4) + spacing[band % 4];
-  endfunction
-
-  int unsigned random_state;
-
-  function automatic int unsigned next_random();
-    random_state = random_state * 32'd1664525 + 32'd1013904223;
-    return random_state >> 8;
   endfunction
 
   task automatic plan();
@@ -208,12 +351,21 @@ module lubin_synthesis_tb;
 
   initial begin
     #1;
-    load();
-    plan();
-    passed  = 0;
-    failed  = 0;
+    passed   = 0;
+    failed   = 0;
     episode  = 0;
     expected = 0;
+    if (corners > 0)
+      make_corners();
+    else
+      load();
+    reference();
+    for (int k = 0; k < frames * 12; k++)
+      if (corners > 0)
+        clean_word[k] = {32'hFFFFFFFF, reference_word[k]};
+      else if (reference_word[k] !== clean_word[k][31:0])
+        fail($sformatf("the bench's reference gives %h for sample %0d, the model %h", reference_word[k], k, clean_word[k][31:0]));
+    plan();
     restart();
     forever begin
       @(negedge clk);
@@ -236,7 +388,7 @@ module lubin_synthesis_tb;
       end
       drive_inputs();
     end
-    $display("case %s, %s band timing%s%s: %0d frames", case_name, timing, pause ? ", pauses" : "",
+    $display("%s, %s band timing%s%s: %0d frames", corners > 0 ? "corners" : {"case ", case_name}, timing, pause ? ", pauses" : "",
              reset_at >= 0 ? ", reset in flight" : "", frames);
     $display("synthesis: %0d passed, %0d failed", passed, failed);
     if (failed == 0 && passed == expected + frames * 12)
