@@ -59,7 +59,8 @@ lint-control:
 	  > $(CONTROL_DIR)/gatesyn_lint.log 2>&1 || { tail -40 $(CONTROL_DIR)/gatesyn_lint.log; exit 1; }
 
 # SYNTHESIS: inverse DFT and overlap-add
-# Each run is one line of plusargs; the bench prints its own pass count.
+# Each run is one line of plusargs; the bench prints its own pass count. The corner
+# runs make their own band errors and check them against the bench's reference.
 SYNTHESIS_DIR   := build/synthesis
 SYNTHESIS_FILES := tests/unit/synthesis/files.f
 SYNTHESIS_BIN   := $(SYNTHESIS_DIR)/verilator/lubin_synthesis_tb
@@ -68,7 +69,9 @@ SYNTHESIS_RUNS  := "+case=workload +timing=latest" \
                    "+case=workload +timing=random +pause +seed=3" \
                    "+case=short +timing=earliest +reset_at=1500" \
                    "+case=resync +timing=random +seed=4" \
-                   "+case=saturate +timing=latest"
+                   "+case=saturate +timing=latest" \
+                   "+corners=120 +timing=earliest +seed=5" \
+                   "+corners=200 +timing=random +pause +seed=6"
 
 .PHONY: unit-synthesis unit-synthesis-sim unit-synthesis-verilator
 
