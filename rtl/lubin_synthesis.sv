@@ -363,7 +363,12 @@ module lubin_synthesis (
     end
 
   // CHECKS
+  // A band that completes a group after cycle T + 120 would reach stage 1 after the
+  // transform has read it; the next frame's groups come from phase 32 on.
   a_tick_spacing: assert property (@(posedge clk) disable iff (!rst_n) frame_tick |-> !lap0_run)
     else $error("frame_tick less than 60 cycles after the previous one");
+  a_band_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+                                   err_valid && err_band[3:2] == 2'd3 |-> !(phase_run && phase <= 6'd11))
+    else $error("band %0d later than cycle T + 120", err_band);
 
 endmodule
