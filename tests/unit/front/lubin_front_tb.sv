@@ -242,6 +242,52 @@ module lubin_front_tb;
     end
   endtask
 
+  // Delay lines: sample k is written at its strobe + 5 into word (k mod 128) >> 1,
+  // and frame m reads its 32 words at T_m - 25 .. T_m + 6, oldest pair first.
+  int next_write;
+
+  task automatic check_line(input string name, input logic read_enable, input logic [5:0] read_address,
+                            input logic write_enable, input logic [5:0] write_address,
+                            input logic [63:0] write_mask);
+    int          m;
+    int          k;
+    logic [5:0]  word;
+    logic [63:0] mask;
+    m = frame_at(-25, 6);
+    if (m >= 0) begin
+      word = 6'((((12 * m + 11 - 63) & 127) >> 1) + cycle - frame_last[m] + 25);
+      if (read_enable !== 1'b1 || read_address !== word)
+        fail($sformatf("%s: frame %0d read %b of word %0d, want word %0d", name, m, read_enable,
+                       read_address, word));
+    end else if (read_enable !== 1'b0) begin
+      fail($sformatf("%s: read outside every frame's window", name));
+    end
+    k = next_write;
+    if (k < taken && taken_cycle[k] + 5 == cycle) begin
+      word = 6'((k & 127) >> 1);
+      mask = k % 2 ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      if (write_enable !== 1'b1 || write_address !== word || write_mask !== mask)
+        fail($sformatf("%s: sample %0d written %b at word %0d, want word %0d", name, k, write_enable,
+                       write_address, word));
+    end else if (write_enable !== 1'b0) begin
+      fail($sformatf("%s: write with no sample due", name));
+    end
+  endtask
+
+  task automatic check_lines();
+    check_line("b3", dut.u_chan_b3.u_ram.read_enable, dut.u_chan_b3.u_ram.read_address,
+               dut.u_chan_b3.u_ram.write_enable, dut.u_chan_b3.u_ram.write_address,
+               dut.u_chan_b3.u_ram.write_mask);
+    check_line("b5", dut.u_chan_b5.u_ram.read_enable, dut.u_chan_b5.u_ram.read_address,
+               dut.u_chan_b5.u_ram.write_enable, dut.u_chan_b5.u_ram.write_address,
+               dut.u_chan_b5.u_ram.write_mask);
+    check_line("rx", dut.u_chan_rx.u_ram.read_enable, dut.u_chan_rx.u_ram.read_address,
+               dut.u_chan_rx.u_ram.write_enable, dut.u_chan_rx.u_ram.write_address,
+               dut.u_chan_rx.u_ram.write_mask);
+    if (next_write < taken && taken_cycle[next_write] + 5 == cycle)
+      next_write++;
+  endtask
+
   // Each frame has all 48 sums and 12 band cycles once its window has closed.
   task automatic check_complete(input int m);
     for (int k = 0; k < 48; k++)
@@ -314,11 +360,13 @@ module lubin_front_tb;
     cycle      = -1;
     next_taken = 0;
     next_frame = 0;
+    next_write = 0;
     forever begin
       @(negedge clk);
       cycle++;
       check_bands();
       check_sums();
+      check_lines();
       while (closed < frames && cycle > frame_last[closed] + BAND_LAST) begin
         check_complete(closed);
         closed++;
@@ -333,6 +381,7 @@ module lubin_front_tb;
         cycle       = -1;
         next_taken  = 0;
         next_frame  = 0;
+        next_write  = 0;
         closed      = 0;
         for (int m = 0; m < frames; m++) begin
           band_seen[m] = 0;
