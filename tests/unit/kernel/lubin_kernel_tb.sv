@@ -9,22 +9,30 @@ module lubin_kernel_tb;
 
   // RUN SETTINGS
   // +case=NAME       vectors under tests/cases/NAME
-  // +timing=MODE     band delivery: random, early, late (basis bands last, back to back)
+  // +timing=MODE     band delivery: random, early, late (basis bands last, back to
+  //                  back), burst (basis bands back to back from a random cycle)
   // +gap=N           frames up to N cycles further apart than 60, every third frame
   // +readback        APB weight reads during the stream, checked for their latency
+  // +delays=random   a new random bulk delay for every band and frame; the band
+  //                  values are then not the model's, so only order, deadlines
+  //                  and the kernel's assertions are checked
   // +seed=N
   string case_name;
   string timing;
+  string delays;
   int    gap;
   int    seed;
   bit    readback;
+  bit    values_checked;
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
     if (!$value$plusargs("timing=%s", timing)) timing = "random";
     if (!$value$plusargs("gap=%d", gap)) gap = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    readback = $test$plusargs("readback");
+    if (!$value$plusargs("delays=%s", delays)) delays = "case";
+    readback       = $test$plusargs("readback");
+    values_checked = (delays == "case");
   end
 
   // CLOCK AND DUT
@@ -150,6 +158,14 @@ module lubin_kernel_tb;
       end
       next_write++;
     end
+    if (delays == "random") begin
+      for (int b = 0; b < 16; b++) begin
+        staged_delay[b] = 5'($urandom_range(28, 0));
+      end
+      if ($urandom_range(1, 0) == 0) begin
+        staged_delay[0] = '0;
+      end
+    end
   endtask
 
   always @(posedge clk) begin
@@ -178,10 +194,28 @@ module lubin_kernel_tb;
     if (timing == "early") begin
       for (int n = 0; n < 12; n++) at[n] = 8 + n;
     end else if (timing == "late") begin
-      // d first, then the eight basis groups in the last eight cycles
+      // d first, then the eight basis groups in the last eight cycles, band 0's last
       for (int n = 0; n < 12; n++) begin
         at[n]    = 29 + n;
-        group[n] = (n < 4) ? 8 + n : n - 4;
+        group[n] = (n < 4) ? 8 + n : 11 - n;
+      end
+    end else if (timing == "burst") begin
+      // eight basis cycles from a random start, the four d cycles in the rest
+      pick = $urandom_range(25, 0);
+      for (int n = 0; n < 8; n++) begin
+        at[n] = 8 + pick + n;
+        used[pick + n] = 1;
+      end
+      for (int n = 8; n < 12; n++) begin
+        do swap = $urandom_range(32, 0); while (used[swap] != 0);
+        used[swap] = 1;
+        at[n] = 8 + swap;
+      end
+      for (int n = 7; n > 0; n--) begin
+        pick = $urandom_range(n, 0);
+        swap = group[n];
+        group[n] = group[pick];
+        group[pick] = swap;
       end
     end else begin
       for (int n = 0; n < 12; n++) begin
@@ -291,7 +325,7 @@ module lubin_kernel_tb;
         miss($sformatf("band output in cycle %0d after the last frame", cycle));
       end else if (err_band != 4'(out_band)) begin
         miss($sformatf("frame %0d: band %0d out where band %0d is due", out_frame, err_band, out_band));
-      end else if ({err_q, err_i} !== expected) begin
+      end else if (values_checked && {err_q, err_i} !== expected) begin
         miss($sformatf("frame %0d band %0d: E = %08h, model %08h", out_frame, out_band, {err_q, err_i}, expected));
       end else if (cycle > due) begin
         miss($sformatf("frame %0d band %0d: out in cycle %0d, due by %0d", out_frame, out_band, cycle, due));
@@ -350,6 +384,17 @@ module lubin_kernel_tb;
     end
   end
 
+  // HISTORY QUEUES
+  int queue_worst = 0;
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (int'(dut.u_history.pending[bank]) > queue_worst) begin
+        queue_worst = int'(dut.u_history.pending[bank]);
+      end
+    end
+  end
+
   // END OF RUN
   initial begin
     logic [31:0] value;
@@ -362,15 +407,18 @@ module lubin_kernel_tb;
     end
     for (int n = 0; n < 128; n++) begin
       read_weight(n, value);
-      if (value !== weights[n]) begin
+      if (values_checked && value !== weights[n]) begin
         miss($sformatf("weight %0d (band %0d tap %0d term %0d): %08h, model %08h",
                        n, n / 8, (n / 2) % 4, n % 2 == 0 ? 3 : 5, value, weights[n]));
-      end else begin
+      end else if (values_checked) begin
         passed++;
       end
     end
-    $display("case %s, timing %s, gap %0d, seed %0d: %0d frames, least slack to the band deadline %0d cycles, slowest weight read %0d cycles",
-             case_name, timing, gap, seed, frames, latest_slack, readback_worst);
+    $display("case %s, timing %s, delays %s, gap %0d, seed %0d: %0d frames, least slack to the band deadline %0d cycles, slowest weight read %0d cycles, deepest history queue %0d",
+             case_name, timing, delays, gap, seed, frames, latest_slack, readback_worst, queue_worst);
+    if (!values_checked) begin
+      $display("band values and weights not compared: the delays are not the case's");
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("BENCH PASS");
