@@ -11,7 +11,9 @@ KERNEL_RUNS  := "+case=workload +timing=random +seed=1" \
                 "+case=saturate +timing=early" \
                 "+case=quiet +timing=random +seed=4" \
                 "+case=resync +timing=late +gap=7 +seed=5" \
-                "+case=strobes +timing=random +seed=6"
+                "+case=strobes +timing=random +seed=6" \
+                "+case=workload +timing=burst +delays=random +seed=7" \
+                "+case=workload +timing=late +delays=random +seed=8"
 
 .PHONY: unit-kernel unit-kernel-sim unit-kernel-verilator
 
