@@ -104,15 +104,17 @@ proc output_net {inst} {
     }
     return NULL
 }
-proc flops_after {net} {
+# The port registers of the frame unit, behind at most two gates (the reset
+# gate and a buffer).
+proc flops_after {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_flop $inst]} {
-            lappend found [$inst getName]
-        } elseif {[is_repeater $inst] && [set next [output_net $inst]] ne "NULL"} {
-            lappend found {*}[flops_after $next]
+            if {[string match u_frame.* [$inst getName]]} { lappend found [$inst getName] }
+        } elseif {$depth > 0 && [set next [output_net $inst]] ne "NULL"} {
+            lappend found {*}[flops_after $next [expr {$depth - 1}]]
         }
     }
     return $found
@@ -134,7 +136,7 @@ set strip_cells {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[regexp {^(rx_valid|rx_i|rx_q)} $name]} {
-        lappend strip_cells {*}[flops_after [$bterm getNet]]
+        lappend strip_cells {*}[flops_after [$bterm getNet] 2]
     } elseif {[regexp {^(clean_valid|clean_i|clean_q)} $name]} {
         lappend strip_cells {*}[flop_before [$bterm getNet]]
     }

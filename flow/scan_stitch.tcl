@@ -45,17 +45,23 @@ proc clock_root {inst} {
 }
 
 # A first synchronizer stage takes its D from a flop of the other clock or from
-# an asynchronous reset port, through repeaters at most.
+# an asynchronous reset port, through a few gates at most (the synchronous
+# reset gate among them).
 proc is_sync_first {inst domain} {
-    set net [input_net $inst D]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        lassign [driver_of $net] kind what
-        if {$kind eq "port"} { return [expr {$what in $::env(ASYNC_INPUTS)}] }
-        if {$kind ne "cell"} { return 0 }
-        set master [[$what getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} { return [expr {[clock_root $what] ne $domain}] }
-        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
-        set net [first_input_net $what]
+    return [foreign_cone [input_net $inst D] $domain 3]
+}
+proc foreign_cone {net domain depth} {
+    lassign [driver_of $net] kind what
+    if {$kind eq "port"} { return [expr {$what in $::env(ASYNC_INPUTS)}] }
+    if {$kind ne "cell"} { return 0 }
+    if {[regexp {^(SDF|DFF)} [[$what getMaster] getName]]} {
+        return [expr {[clock_root $what] ne $domain}]
+    }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$what getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[foreign_cone [$iterm getNet] $domain [expr {$depth - 1}]]} { return 1 }
+        }
     }
     return 0
 }
@@ -182,4 +188,16 @@ foreach chain $chains {
     incr index
 }
 close $record
+
+# Tie cells that fed the scan outputs now drive nothing.
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set idle 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set idle 0
+        }
+    }
+    if {$idle} { odb::dbInst_destroy $inst }
+}
 global_connect

@@ -228,21 +228,24 @@ class Netlist:
         return None
 
     def is_sync_first(self, inst, domain):
-        net = self.net_of.get((inst, "D"))
-        for _ in range(16):
-            driver = self.driver.get(net)
-            if not driver:
-                return False
-            if driver[0] == "port":
-                return driver[1] in ASYNC_INPUTS
-            cell = driver[1]
-            master = self.master(cell)
-            if re.match(r"(SDF|DFF)", master):
-                return self.clock_root(cell) != domain
-            if not re.match(r"(BUF|INV|HB)", master):
-                return False
-            net = self.first_input(cell)
-        return False
+        return self.foreign_cone(self.net_of.get((inst, "D")), domain, 3)
+
+    def foreign_cone(self, net, domain, depth):
+        """A flop of another clock or an asynchronous port behind a few gates."""
+        driver = self.driver.get(net)
+        if not driver:
+            return False
+        if driver[0] == "port":
+            return driver[1] in ASYNC_INPUTS
+        cell = driver[1]
+        if re.match(r"(SDF|DFF)", self.master(cell)):
+            return self.clock_root(cell) != domain
+        if depth == 0:
+            return False
+        pins = self.masters.get(self.master(cell), {}).get("pins", {})
+        return any(self.foreign_cone(self.net_of.get((cell, pin)), domain, depth - 1)
+                   for pin, info in pins.items()
+                   if info["direction"] == "INPUT" and info["use"] == "SIGNAL" and (cell, pin) in self.net_of)
 
     def through_repeaters(self, net, seen=None):
         """Loads of a net, looking through buffers and inverters."""
@@ -256,6 +259,19 @@ class Netlist:
                     found.extend(self.through_repeaters(out, seen))
             else:
                 found.append(load)
+        return found
+
+    def port_registers(self, net, depth):
+        """Frame-unit flops behind at most depth gates of an input port."""
+        found = set()
+        for load in self.loads.get(net, []):
+            if load[0] != "cell":
+                continue
+            if re.match(r"(SDF|DFF)", self.master(load[1])):
+                if plain(load[1]).startswith("u_frame."):
+                    found.add(load[1])
+            elif depth > 0 and self.output_net(load[1]):
+                found |= self.port_registers(self.output_net(load[1]), depth - 1)
         return found
 
     def output_net(self, inst):
@@ -456,9 +472,7 @@ def check(design, masters, config, report, stage):
             if base_name(port) not in EAST_STRIP_PORTS:
                 continue
             if pin["direction"] == "INPUT":
-                for load in netlist.through_repeaters(pin["net"]):
-                    if load[0] == "cell" and re.match(r"(SDF|DFF)", netlist.master(load[1])):
-                        registers.add(load[1])
+                registers |= netlist.port_registers(pin["net"], 2)
             else:
                 flop = netlist.source_flop(pin["net"])
                 if flop:
