@@ -76,6 +76,9 @@ module lubin_nlec_tb;
     else if (fails == messages + 1) $display("further failed checks are counted only");
   endfunction
 
+  `include "lubin_tb_apb.svh"
+  `include "lubin_tb_stream.svh"
+
   task automatic finish_run();
     if (latency_count > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
@@ -93,9 +96,6 @@ module lubin_nlec_tb;
     else $display("BENCH FAIL (%0d checks failed)", fails);
     $finish;
   endtask
-
-  `include "lubin_tb_apb.svh"
-  `include "lubin_tb_stream.svh"
 
   // CLOCKS
 
@@ -179,7 +179,7 @@ module lubin_nlec_tb;
 
   // STREAM RUNS
 
-  task automatic play_case(input int stop_frame = -1);
+  task automatic play_case(input int stop_frame = 1 << 30);
     write_config(1);
     start_stream();
     write_config(0, stop_frame);

@@ -10,6 +10,7 @@ localparam int FIRST_OUT  = 200;       // strobe of slot 0 to clean sample 0 of 
 logic [75:0] stim_mem   [STIM_MAX];    // {ctrl, ref_i, ref_q, rx_i, rx_q}
 logic [63:0] cfg_mem    [CFG_MAX];     // {frame, addr, data}
 logic [63:0] clean_mem  [CLEAN_MAX];   // {src_cycle, clean_i, clean_q}
+logic [31:0] due_mem    [CLEAN_MAX];   // cycle of each clean sample
 logic [31:0] weight_mem [128];
 logic [31:0] error_mem  [1];
 logic [31:0] count_mem  [3];
@@ -27,7 +28,8 @@ endfunction
 
 task automatic load_case(input string name);
   string dir = {"tests/cases/", name, "/"};
-  string files [6] = '{"counts.hex", "stim.hex", "cfg.hex", "clean.hex", "weights.hex", "errors.hex"};
+  string files [7] = '{"counts.hex", "stim.hex", "cfg.hex", "clean.hex", "outcycle.hex", "weights.hex",
+                       "errors.hex"};
   case_name = name;
   foreach (files[i])
     if (!file_exists({dir, files[i]})) begin
@@ -45,9 +47,11 @@ task automatic load_case(input string name);
   $readmemh({dir, "stim.hex"}, stim_mem, 0, n_stim - 1);
   if (n_cfg > 0) $readmemh({dir, "cfg.hex"}, cfg_mem, 0, n_cfg - 1);
   if (n_clean > 0) $readmemh({dir, "clean.hex"}, clean_mem, 0, n_clean - 1);
+  if (n_clean > 0) $readmemh({dir, "outcycle.hex"}, due_mem, 0, n_clean - 1);
   $readmemh({dir, "weights.hex"}, weight_mem);
   $readmemh({dir, "errors.hex"}, error_mem);
   model_sequencer();
+  plan_config();
   $display("case %s: %0d slots, %0d writes, %0d clean samples, %0d frames", name, n_stim, n_cfg,
            n_clean, n_frames);
 endtask
@@ -172,16 +176,23 @@ function automatic void check_sample(int k);
     fail($sformatf("clean sample %0d (frame %0d): %h %h, expected %h %h", k, frame, clean_i,
                    clean_q, want[31:16], want[15:0]));
   samples_checked++;
+  if (!exp_zero && k < n_clean && due_mem[k] != due - exp_start)
+    fail($sformatf("clean sample %0d: the strobe rules give cycle %0d, outcycle.hex %0d", k,
+                   due - exp_start, due_mem[k]));
   if (src != 32'hFFFF_FFFF) begin
     int s = k - 52;             // clean sample 11 + k reconstructs receive sample k - 52
     int latency = int'(cyc - (exp_start + src));
-    if (s < 0 || s / 12 >= n_frames || src != frame_start[s / 12] + 5 * (s % 12))
+    if (s < 0 || s / 12 >= n_frames || src != frame_start[s / 12] + 5 * (s % 12)) begin
       fail($sformatf("clean sample %0d: source cycle %0d is not the strobe of receive sample %0d",
                      k, src, s));
-    if (latency != LATENCY) fail($sformatf("clean sample %0d: latency %0d cycles", k, latency));
-    if (latency < latency_min) latency_min = latency;
-    if (latency > latency_max) latency_max = latency;
-    latency_count++;
+    end else if (frame_start[frame] - frame_start[s / 12] == 60 * (frame - s / 12)) begin
+      // Only a sample whose receive sample lies in the same unbroken run of
+      // frames has the fixed latency; across a resync pause it is longer.
+      if (latency != LATENCY) fail($sformatf("clean sample %0d: latency %0d cycles", k, latency));
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+      latency_count++;
+    end
   end
 endfunction
 
@@ -248,52 +259,116 @@ task automatic finish_stream();
   stream_active = 0;
 endtask
 
-// Frame-0 lines go before the stream. A line for frame m is performed after
-// the take-up of frame m - 1 and completes before that of frame m; lines up
-// to stop_frame are written. Successive lines put their enable phase on
-// successive pclk edges of the window while the write can still finish.
-int landings = 0;
-int landing_min = 1 << 30;
-int landing_max = -1;
+// CONFIGURATION WRITES
 
-task automatic write_config(input bit before_stream, input int stop_frame = 1 << 30);
+// A line for frame m that changes its register must be performed after the
+// take-up of frame m - 1 and complete before that of frame m. One that
+// leaves the staged value as it is can go at any time after the register's
+// previous change and before its next, so such lines fill idle time and
+// leave the windows to the changing ones.
+bit cfg_changes [CFG_MAX];
+int cfg_after   [CFG_MAX];      // line that must be performed first, or -1
+
+function automatic logic [31:0] config_value(logic [11:0] addr, logic [31:0] data);
+  case (reg_kind(addr))
+    REG_CTRL:  return data & 32'h3;
+    REG_BAND_EN, REG_STEP: return data & 32'hFFFF;
+    REG_DELAY: return (data[4:0] > 5'd28) ? 32'd28 : {27'd0, data[4:0]};
+    default:   return data;
+  endcase
+endfunction
+
+function automatic void plan_config();
+  logic [31:0] staged [int];
+  int last_change [int];
   for (int i = 0; i < n_cfg; i++) begin
-    int frame = int'(cfg_mem[i][63:48]);
-    logic [11:0] addr = cfg_mem[i][43:32];
-    logic [31:0] data = cfg_mem[i][31:0];
-    logic [31:0] rdata;
-    bit err;
-    if (before_stream != (frame == 0) || frame > stop_frame) continue;
-    if (cfg_mem[i][47:44] != 0) fail($sformatf("configuration line %0d: address %h", i, cfg_mem[i][47:32]));
-    if (frame > 0) begin
-      longint open_at, close_at, target;
-      int edges;
-      if (frame >= n_frames) begin
-        fail($sformatf("configuration line %0d for frame %0d, past the stream", i, frame));
-        continue;
-      end
-      open_at = stream_start + frame_take_up(frame - 1);
-      close_at = stream_start + frame_take_up(frame) - 1;
-      edges = (int'(close_at - open_at) - 20 - 11 * apb_core_wait_max) / 11;
-      if (edges < 0) edges = 0;
-      target = open_at + 1 + 11 * (landings % (edges + 1));
-      // The enable phase follows two pclk edges after the loop ends.
-      @(negedge pclk);
-      while (cyc + 21 < target) @(negedge pclk);
-      apb_checked(1'b1, addr, data, 4'hF, rdata, err);
-      landings++;
-      if (apb_enable_cycle - open_at < landing_min) landing_min = int'(apb_enable_cycle - open_at);
-      if (apb_enable_cycle - open_at > landing_max) landing_max = int'(apb_enable_cycle - open_at);
-      if (apb_enable_cycle <= open_at)
-        fail($sformatf("configuration line %0d for frame %0d enabled in cycle %0d, not after the take-up of frame %0d",
-                       i, frame, apb_enable_cycle - stream_start, frame - 1));
-      if (apb_done_cycle >= close_at)
-        fail($sformatf("configuration line %0d for frame %0d completed in cycle %0d, take-up in cycle %0d",
-                       i, frame, apb_done_cycle - stream_start, close_at - stream_start));
-    end else begin
-      apb_checked(1'b1, addr, data, 4'hF, rdata, err);
+    int addr = int'(cfg_mem[i][43:32]);
+    logic [31:0] value = config_value(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+    reg_kind_t kind = reg_kind(cfg_mem[i][43:32]);
+    bit known = staged.exists(addr);
+    if (!known && kind inside {REG_CTRL, REG_BAND_EN, REG_STEP, REG_DELAY}) begin
+      staged[addr] = kind == REG_BAND_EN ? 32'hFFFF : 32'd0;
+      known = 1;
+    end
+    cfg_changes[i] = cfg_mem[i][63:48] == 0 || !known || kind == REG_ERRORS || staged[addr] != value;
+    cfg_after[i] = last_change.exists(addr) ? last_change[addr] : -1;
+    if (cfg_changes[i]) begin
+      staged[addr] = value;
+      last_change[addr] = i;
     end
   end
+endfunction
+
+int  landings = 0;
+int  landing_min = 1 << 30;
+int  landing_max = -1;
+int  cfg_late = 0;
+bit  cfg_done [CFG_MAX];
+
+task automatic config_line(input int i);
+  logic [31:0] rdata;
+  bit err;
+  apb_checked(1'b1, cfg_mem[i][43:32], cfg_mem[i][31:0], 4'hF, rdata, err);
+  cfg_done[i] = 1;
+endtask
+
+// Lines that change nothing, while the next window is far enough away.
+task automatic config_idle_lines(input longint deadline, input int stop_frame);
+  for (int i = 0; i < n_cfg; i++) begin
+    if (cfg_done[i] || cfg_changes[i] || int'(cfg_mem[i][63:48]) > stop_frame) continue;
+    if (cfg_after[i] >= 0 && !cfg_done[cfg_after[i]]) continue;
+    if (cyc + 11 * (apb_core_wait_max + 4) >= deadline) return;
+    config_line(i);
+  end
+endtask
+
+task automatic write_config(input bit before_stream, input int stop_frame = 1 << 30);
+  if (before_stream) begin
+    for (int i = 0; i < n_cfg; i++) begin
+      cfg_done[i] = 0;
+      if (cfg_mem[i][47:44] != 0) fail($sformatf("configuration line %0d: address %h", i, cfg_mem[i][47:32]));
+      if (cfg_mem[i][63:48] == 0) config_line(i);
+    end
+    return;
+  end
+  for (int i = 0; i < n_cfg; i++) begin
+    int frame = int'(cfg_mem[i][63:48]);
+    longint open_at, close_at, target;
+    int edges;
+    if (frame == 0 || !cfg_changes[i] || frame > stop_frame) continue;
+    if (frame >= n_frames) begin
+      fail($sformatf("configuration line %0d for frame %0d, past the stream", i, frame));
+      continue;
+    end
+    open_at = stream_start + frame_take_up(frame - 1);
+    close_at = stream_start + frame_take_up(frame) - 1;
+    config_idle_lines(open_at - 22, stop_frame);
+    for (int j = 0; j < i; j++)
+      if (!cfg_done[j] && cfg_mem[j][43:32] == cfg_mem[i][43:32]) config_line(j);
+
+    // The enable phase follows two pclk edges after the loop ends, and the
+    // core sees it one synchronizer later, after the take-up of frame m - 1.
+    edges = (int'(close_at - open_at) - 14 - 11 * apb_core_wait_max) / 11;
+    if (edges < 0) edges = 0;
+    target = open_at + 11 * (landings % (edges + 1));
+    @(negedge pclk);
+    while (cyc + 21 < target) @(negedge pclk);
+    config_line(i);
+    landings++;
+    if (apb_enable_cycle - open_at < landing_min) landing_min = int'(apb_enable_cycle - open_at);
+    if (apb_enable_cycle - open_at > landing_max) landing_max = int'(apb_enable_cycle - open_at);
+    if (apb_enable_cycle < open_at)
+      fail($sformatf("configuration line %0d for frame %0d enabled in cycle %0d, before the take-up of frame %0d",
+                     i, frame, apb_enable_cycle - stream_start, frame - 1));
+    if (apb_done_cycle >= close_at) begin
+      cfg_late++;
+      fail($sformatf("configuration line %0d for frame %0d completed in cycle %0d, after the take-up in cycle %0d",
+                     i, frame, apb_done_cycle - stream_start, close_at - stream_start));
+    end
+  end
+  config_idle_lines(1 << 62, stop_frame);
+  for (int i = 0; i < n_cfg; i++)
+    if (!cfg_done[i] && int'(cfg_mem[i][63:48]) <= stop_frame) config_line(i);
 endtask
 
 // Weights, errors and the staged configuration after the stream.
