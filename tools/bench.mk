@@ -10,7 +10,8 @@ BENCH_PERIOD   ?= 0.941
 BENCH_RUNS     := workload strobes resync bulkdelay config quiet saturate \
                   core_reset apb_reset bridge phase registers
 BENCH_RUN      ?= workload
-BENCH_RTL      ?= rtl/lubin_tables_pkg.sv $(filter-out rtl/lubin_tables_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_RTL      ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*_pkg.sv)) \
+                  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_MODELS   ?= $(wildcard models/*.sv) $(wildcard sim/cells/*.sv)
 BENCH_FILES    := tb/lubin_nlec_tb.sv
 BENCH_INCLUDES := $(wildcard tb/*.svh)
