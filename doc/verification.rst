@@ -82,7 +82,7 @@ file                digits  line
                             whole slot
 ``cfg.hex``         16      ``{frame[15:0], addr[15:0], data[31:0]}``, written before the lane
                             pass of ``frame``; frame 0 lines go before the stream
-``clean.hex``       16      ``{src_cycle[31:0], clean_i, clean_q}``, where ``src_cycle`` is the
+``clean.hex``       16      ``{src_cycle[31:0], clean_q, clean_i}``, where ``src_cycle`` is the
                             strobe cycle of receive sample t - 63, or ``ffffffff`` for t < 63
 ``outcycle.hex``    8       cycle of ``clean_valid`` for each line of ``clean.hex``
 ``weights.hex``     8       the 128 WEIGHT registers in address order after the stream
