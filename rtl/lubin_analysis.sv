@@ -56,6 +56,8 @@ module lubin_analysis
       read_word <= read_word + 6'd1;
     end
 
+  assert property (@(posedge clk) disable iff (!rst_n) pass_next |-> !busy);
+
   logic       read_enable;
   logic       add_enable;
   logic       add_first;

@@ -119,6 +119,11 @@ module lubin_fft
   assign column      = 2'(phase + 3'd1);
   assign column_chan = 2'((count - 6'd15) >> 3);
 
+  // Frames come at least 60 cycles apart, and term 3 finishes its even pairs, those
+  // of classes 0 and 1, in the even cycles of its stream.
+  assert property (@(posedge clk) disable iff (!rst_n) frame_tick |-> !active);
+  assert property (@(posedge clk) disable iff (!rst_n) term3_valid |-> active && term3_pair[0] == count[0]);
+
   always_comb
     case (phase)
       3'd0: class_index = 2'd1;
@@ -345,25 +350,56 @@ module lubin_fft
   // Items in order (b, k1) = (1,1) (1,2) (1,3) (2,1) (2,3) (3,1) (3,2) (3,3). The
   // twiddle is split at its middle byte: the first cycle forms the high and low
   // product sums of each part, the second adds them with the bias 2^13 and rounds.
-  logic [1:0] item_k1;
-  logic [3:0] item_power;
+  logic        [1:0]        item_k1;
+  logic signed [G_BITS-1:0] g_i;
+  logic signed [G_BITS-1:0] g_q;
+  logic signed [15:0]       c_i;
+  logic signed [15:0]       c_q;
 
   always_comb
     case (item)
-      3'd0: begin item_k1 = 2'd1; item_power = 4'd1; end
-      3'd1: begin item_k1 = 2'd2; item_power = 4'd2; end
-      3'd2: begin item_k1 = 2'd3; item_power = 4'd3; end
-      3'd3: begin item_k1 = 2'd1; item_power = 4'd2; end
-      3'd4: begin item_k1 = 2'd3; item_power = 4'd6; end
-      3'd5: begin item_k1 = 2'd1; item_power = 4'd3; end
-      3'd6: begin item_k1 = 2'd2; item_power = 4'd6; end
-      default: begin item_k1 = 2'd3; item_power = 4'd9; end
+      3'd0: begin
+        item_k1 = 2'd1;
+        c_i     = TWIDDLE_I[1];
+        c_q     = TWIDDLE_Q[1];
+      end
+      3'd1: begin
+        item_k1 = 2'd2;
+        c_i     = TWIDDLE_I[2];
+        c_q     = TWIDDLE_Q[2];
+      end
+      3'd2: begin
+        item_k1 = 2'd3;
+        c_i     = TWIDDLE_I[3];
+        c_q     = TWIDDLE_Q[3];
+      end
+      3'd3: begin
+        item_k1 = 2'd1;
+        c_i     = TWIDDLE_I[2];
+        c_q     = TWIDDLE_Q[2];
+      end
+      3'd4: begin
+        item_k1 = 2'd3;
+        c_i     = TWIDDLE_I[6];
+        c_q     = TWIDDLE_Q[6];
+      end
+      3'd5: begin
+        item_k1 = 2'd1;
+        c_i     = TWIDDLE_I[3];
+        c_q     = TWIDDLE_Q[3];
+      end
+      3'd6: begin
+        item_k1 = 2'd2;
+        c_i     = TWIDDLE_I[6];
+        c_q     = TWIDDLE_Q[6];
+      end
+      default: begin
+        item_k1 = 2'd3;
+        c_i     = TWIDDLE_I[9];
+        c_q     = TWIDDLE_Q[9];
+      end
     endcase
 
-  logic signed [G_BITS-1:0]    g_i;
-  logic signed [G_BITS-1:0]    g_q;
-  logic signed [15:0]          c_i;
-  logic signed [15:0]          c_q;
   logic signed [PART_BITS-1:0] real_high;
   logic signed [PART_BITS-1:0] real_low;
   logic signed [PART_BITS-1:0] imag_high;
@@ -371,8 +407,6 @@ module lubin_fft
 
   assign g_i = $signed(held_i[item_k1]);
   assign g_q = $signed(held_q[item_k1]);
-  assign c_i = $signed(TWIDDLE_I[item_power]);
-  assign c_q = $signed(TWIDDLE_Q[item_power]);
 
   always_ff @(posedge twist_clk)
     if (!rst_n) begin
