@@ -100,24 +100,34 @@ unit-synthesis-verilator: $(SYNTHESIS_BIN)
 	done; exit $$status
 
 # FRONT: basis generator, analysis channels and analysis DFT
-FRONT_DIR   := build/front
-FRONT_FILES := tests/unit/front/files.f
-FRONT_BIN   := $(FRONT_DIR)/verilator/lubin_front_tb
-FRONT_RUNS  := "+case=workload" "+case=strobes" "+case=resync" "+case=saturate" \
-               "+case=quiet" "+case=bulkdelay" "+case=config" "+case=short" \
-               "+case=short +reset_at=1000"
+# The front bench runs the model's cases; the DFT bench its own random sums.
+FRONT_DIR       := build/front
+FRONT_FILES     := tests/unit/front/files.f
+FRONT_BIN       := $(FRONT_DIR)/verilator/lubin_front_tb
+FRONT_RUNS      := "+case=workload" "+case=strobes" "+case=resync" "+case=saturate" \
+                   "+case=quiet" "+case=bulkdelay" "+case=config" "+case=short" \
+                   "+case=short +reset_at=1000"
+FRONT_FFT_FILES := tests/unit/front/fft_files.f
+FRONT_FFT_BIN   := $(FRONT_DIR)/fft/verilator/lubin_fft_tb
+FRONT_FFT_RUNS  := "+seed=1" "+seed=2" "+seed=3 +frames=1000"
 
 .PHONY: unit-front unit-front-sim unit-front-verilator
 
 unit-front: unit-front-sim unit-front-verilator
 
 unit-front-sim:
-	@mkdir -p $(FRONT_DIR)
+	@mkdir -p $(FRONT_DIR)/fft
 	@status=0; for run in $(FRONT_RUNS); do \
 	  poppy sim --timescale 1ns/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
 	    --cache $(FRONT_DIR)/poppy --top lubin_front_tb -f $(FRONT_FILES) $$run \
 	    > $(FRONT_DIR)/sim.log 2>&1 || status=1; \
 	  echo "$$run: $$(grep -h 'passed,' $(FRONT_DIR)/sim.log || tail -5 $(FRONT_DIR)/sim.log)"; \
+	done; \
+	for run in $(FRONT_FFT_RUNS); do \
+	  poppy sim --timescale 1ns/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
+	    --cache $(FRONT_DIR)/fft/poppy --top lubin_fft_tb -f $(FRONT_FFT_FILES) $$run \
+	    > $(FRONT_DIR)/fft/sim.log 2>&1 || status=1; \
+	  echo "dft $$run: $$(grep -h 'passed,' $(FRONT_DIR)/fft/sim.log || tail -5 $(FRONT_DIR)/fft/sim.log)"; \
 	done; exit $$status
 
 $(FRONT_BIN): $(shell cat $(FRONT_FILES) 2>/dev/null)
@@ -127,8 +137,19 @@ $(FRONT_BIN): $(shell cat $(FRONT_FILES) 2>/dev/null)
 	  -f $(FRONT_FILES) > $(FRONT_DIR)/verilator.log 2>&1 \
 	  || { tail -40 $(FRONT_DIR)/verilator.log; exit 1; }
 
-unit-front-verilator: $(FRONT_BIN)
+$(FRONT_FFT_BIN): $(shell cat $(FRONT_FFT_FILES) 2>/dev/null)
+	@mkdir -p $(FRONT_DIR)/fft/verilator
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j $(UNIT_THREADS) \
+	  --top-module lubin_fft_tb -Mdir $(FRONT_DIR)/fft/verilator -o lubin_fft_tb \
+	  -f $(FRONT_FFT_FILES) > $(FRONT_DIR)/fft/verilator.log 2>&1 \
+	  || { tail -40 $(FRONT_DIR)/fft/verilator.log; exit 1; }
+
+unit-front-verilator: $(FRONT_BIN) $(FRONT_FFT_BIN)
 	@status=0; for run in $(FRONT_RUNS); do \
 	  $(FRONT_BIN) $$run > $(FRONT_DIR)/run.log 2>&1 || status=1; \
 	  echo "$$run: $$(grep -h 'passed,' $(FRONT_DIR)/run.log || tail -5 $(FRONT_DIR)/run.log)"; \
+	done; \
+	for run in $(FRONT_FFT_RUNS); do \
+	  $(FRONT_FFT_BIN) $$run > $(FRONT_DIR)/fft/run.log 2>&1 || status=1; \
+	  echo "dft $$run: $$(grep -h 'passed,' $(FRONT_DIR)/fft/run.log || tail -5 $(FRONT_DIR)/fft/run.log)"; \
 	done; exit $$status
