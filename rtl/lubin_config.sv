@@ -230,8 +230,10 @@ module lubin_config (
   assign cfg_rdata = wread_req ? wread_data : {16'h0000, register_value};
 
   // CHECKS
-  // The bridge waits for cfg_done, so a request never meets a weight read in flight.
-  a_request_alone : assert property (@(posedge clk) disable iff (!rst_n) cfg_req |-> !wread_req);
-  a_ack_requested : assert property (@(posedge clk) disable iff (!rst_n) wread_ack |-> wread_req);
+  // The bridge waits for cfg_done, so a request never meets a weight read in
+  // flight. The checks rest until the reset is known, which its synchronizer
+  // gives only after two edges.
+  a_request_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_req |-> !wread_req);
+  a_ack_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wread_ack |-> wread_req);
 
 endmodule
