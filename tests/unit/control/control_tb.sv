@@ -502,8 +502,15 @@ module control_tb;
     return 12'h400 + 12'(4 * (8 * band + 2 * tap + term));
   endfunction
 
+  // The stand-in kernel answers with a pattern of the address. The real one,
+  // with +real_kernel, holds zero weights wherever this bench reads them,
+  // because adaptation is off from the last core reset on.
+  bit real_kernel;
+
+  initial real_kernel = $test$plusargs("real_kernel");
+
   function automatic logic [31:0] weight_word(int band, int tap, int term);
-    if (tap == 3) return 32'h0;
+    if (tap == 3 || real_kernel) return 32'h0;
     return {8'h5A, 4'h0, 4'(band), 6'h00, 2'(tap), 7'h00, 1'(term)};
   endfunction
 
