@@ -20,6 +20,7 @@ CONTROL_UNITS  := $(if $(CONTROL_REAL),$(filter-out $(CONTROL_RTL) $(CONTROL_STU
                     $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))))
 CONTROL_BENCH  := $(wildcard models/*.sv) sim/cells/ICGx1_ASAP7_75t_L.sv \
                   $(CONTROL_STUBS) $(CONTROL_UNITS) tests/unit/control/control_tb.sv
+CONTROL_ARGS   := +seed=$(CONTROL_SEED) $(if $(filter kernel,$(CONTROL_REAL)),+real_kernel)
 CONTROL_BUILD  := $(CONTROL_DIR)/$(if $(CONTROL_REAL),with_$(subst $(space),_,$(strip $(CONTROL_REAL))),stubs)
 CONTROL_BIN    := $(CONTROL_BUILD)/verilator/control_tb
 
@@ -31,7 +32,7 @@ unit-control-sim:
 	@mkdir -p $(CONTROL_BUILD)
 	poppy sim --timescale 1ps/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
 	  --cache $(CONTROL_BUILD)/poppy --top control_tb --seed $(CONTROL_SEED) \
-	  $(CONTROL_BENCH) $(CONTROL_RTL) +seed=$(CONTROL_SEED) > $(CONTROL_BUILD)/sim.log 2>&1; \
+	  $(CONTROL_BENCH) $(CONTROL_RTL) $(CONTROL_ARGS) > $(CONTROL_BUILD)/sim.log 2>&1; \
 	  status=$$?; tail -20 $(CONTROL_BUILD)/sim.log; exit $$status
 
 $(CONTROL_BIN): $(CONTROL_BENCH) $(CONTROL_RTL)
@@ -42,11 +43,11 @@ $(CONTROL_BIN): $(CONTROL_BENCH) $(CONTROL_RTL)
 	  || { tail -40 $(CONTROL_BUILD)/verilator.log; exit 1; }
 
 unit-control-verilator: $(CONTROL_BIN)
-	$(CONTROL_BIN) +seed=$(CONTROL_SEED) > $(CONTROL_BUILD)/run.log 2>&1; \
+	$(CONTROL_BIN) $(CONTROL_ARGS) > $(CONTROL_BUILD)/run.log 2>&1; \
 	  status=$$?; tail -20 $(CONTROL_BUILD)/run.log; exit $$status
 
 # The top with every unit in rtl/: Verilator's lint and the simulator's elaboration.
-LINT_RTL       = rtl/lubin_tables_pkg.sv $(filter-out rtl/lubin_tables_pkg.sv,$(wildcard rtl/*.sv))
+LINT_RTL       = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LINT_MODELS    = $(wildcard models/*.sv) $(wildcard sim/cells/*.sv)
 
 lint-control:
