@@ -44,7 +44,7 @@ module lubin_kernel #(
   logic [4:0]       load_position;
   logic             weight_read_valid;
   logic             weight_read_bank;
-  logic [5:0]       weight_read_address;
+  logic [4:0]       weight_read_address;
   logic [1:0]       op_valid;
   logic [1:0]       op_update;
   logic [1:0][2:0]  op_entry;
@@ -61,7 +61,7 @@ module lubin_kernel #(
   logic [3:0]       capture_band;
   logic             wb_valid;
   logic             wb_bank;
-  logic [5:0]       wb_address;
+  logic [4:0]       wb_address;
   logic             wb_pair;
 
   lubin_sched u_sched (

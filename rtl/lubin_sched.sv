@@ -17,7 +17,7 @@ module lubin_sched
   output logic [4:0]       load_position,
   output logic             weight_read_valid,
   output logic             weight_read_bank,
-  output logic [5:0]       weight_read_address,
+  output logic [4:0]       weight_read_address,   // {band[3:1], tap}
   output logic [1:0]       op_valid,           // per lane pair
   output logic [1:0]       op_update,
   output logic [1:0][2:0]  op_entry,
@@ -34,7 +34,7 @@ module lubin_sched
   output logic [3:0]       capture_band,
   output logic             wb_valid,
   output logic             wb_bank,
-  output logic [5:0]       wb_address,
+  output logic [4:0]       wb_address,
   output logic             wb_pair
 );
 
@@ -239,7 +239,7 @@ module lubin_sched
       load_slot           <= load_next.slot;
       weight_read_valid   <= weight_next.valid;
       weight_read_bank    <= weight_next.band[0];
-      weight_read_address <= {1'b0, weight_next.band[3:1], slot_tap(weight_next.slot)};
+      weight_read_address <= {weight_next.band[3:1], slot_tap(weight_next.slot)};
       acc_valid           <= acc_next.valid;
       acc_last            <= acc_next.valid & (acc_next.slot == 2'd2);
       acc_pair            <= acc_next.band[1];
@@ -252,7 +252,7 @@ module lubin_sched
       capture_band        <= capture_next.band;
       wb_valid            <= wb_next.valid & keep_adapt[wb_next.band[1:0]];
       wb_bank             <= wb_next.band[0];
-      wb_address          <= {1'b0, wb_next.band[3:1], slot_tap(wb_next.slot)};
+      wb_address          <= {wb_next.band[3:1], slot_tap(wb_next.slot)};
       wb_pair             <= wb_next.band[1];
     end
   end

@@ -198,8 +198,9 @@ module lubin_step
   end
 
   // RECIPROCAL (band cycle 7)
+  // Every R[i] lies in [2^15, 2^16), so its top bit is not stored.
   logic        recip_clk;
-  logic [15:0] recip;
+  logic [14:0] recip;
   logic [4:0]  recip_exponent;
   logic        recip_valid;
 
@@ -215,7 +216,7 @@ module lubin_step
       recip          <= '0;
       recip_exponent <= '0;
     end else begin
-      recip          <= RECIP[table_index];
+      recip          <= RECIP[table_index][14:0];
       recip_exponent <= table_exponent;
     end
   end
@@ -225,7 +226,7 @@ module lubin_step
   logic        mantissa_clk;
   logic [31:0] scaled_step;
 
-  assign scaled_step = band_step[stage_parity[2]] * recip;
+  assign scaled_step = band_step[stage_parity[2]] * {1'b1, recip};
 
   lubin_clock_gate u_mantissa_gate (
     .clk         (clk),

@@ -9,11 +9,11 @@ module lubin_weights #(
   input  logic [7:0]             sweep_addr,
   input  logic                   read_valid,       // filter read of a band's tap word
   input  logic                   read_bank,
-  input  logic [5:0]             read_address,
+  input  logic [4:0]             read_address,     // {band[3:1], tap}
   output logic [63:0]            lane_weight,      // the word read in the last cycle
   input  logic                   wb_valid,
   input  logic                   wb_bank,
-  input  logic [5:0]             wb_address,
+  input  logic [4:0]             wb_address,
   input  logic                   wb_pair,
   input  logic [LANES-1:0][31:0] weight_new,
   input  logic                   wread_req,
@@ -71,12 +71,12 @@ module lubin_weights #(
 
     assign lane_read               = read_valid & (read_bank == 1'(bank));
     assign bank_read[bank]         = lane_read | (readback_issue & (wread_band[0] == 1'(bank)));
-    assign bank_read_address[bank] = lane_read ? read_address : {1'b0, wread_band[3:1], wread_tap};
+    assign bank_read_address[bank] = {1'b0, lane_read ? read_address : {wread_band[3:1], wread_tap}};
     assign bank_write[bank]        = sweep | (wb_valid & (wb_bank == 1'(bank)));
   end
 
   // A band's two lanes write their halves of the tap word in the same cycle.
-  assign write_address = sweep ? sweep_addr[5:0] : wb_address;
+  assign write_address = sweep ? sweep_addr[5:0] : {1'b0, wb_address};
   assign write_data    = sweep ? '0 : {weight_new[2 * wb_pair + 1], weight_new[2 * wb_pair]};
 
   lubin_tp_ram u_bank0 (
