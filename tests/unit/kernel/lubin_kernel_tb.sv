@@ -16,11 +16,14 @@ module lubin_kernel_tb;
   // +delays=random   a new random bulk delay for every band and frame; the band
   //                  values are then not the model's, so only order, deadlines
   //                  and the kernel's assertions are checked
+  // +reset_at=F     a core reset in the middle of the pass before frame F, then
+  //                  the whole case again from a fresh sweep
   // +seed=N
   string case_name;
   string timing;
   string delays;
   int    gap;
+  int    reset_at;
   int    seed;
   bit    readback;
   bit    values_checked;
@@ -30,6 +33,7 @@ module lubin_kernel_tb;
     if (!$value$plusargs("timing=%s", timing)) timing = "random";
     if (!$value$plusargs("gap=%d", gap)) gap = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
     if (!$value$plusargs("delays=%s", delays)) delays = "case";
     readback       = $test$plusargs("readback");
     values_checked = (delays == "case");
@@ -120,6 +124,9 @@ module lubin_kernel_tb;
   int cycle = 0;
   int passed = 0;
   int failed = 0;
+  int take_ups = 0;
+  int out_frame = 0;
+  int out_band = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -239,14 +246,13 @@ module lubin_kernel_tb;
   endtask
 
   // STIMULUS
-  initial begin
+  // play() runs the sweep and the frames of the case; with stop_frame >= 0 it
+  // returns in cycle T + 30 of that frame, in the middle of the previous pass.
+  task automatic play(input int stop_frame);
     int at [12];
     int group [12];
     int t;
     int spacing;
-    void'($urandom(seed));
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
 
     // memory sweep, as the frame unit runs it after reset
     for (int n = 0; n < 256; n++) begin
@@ -270,6 +276,11 @@ module lubin_kernel_tb;
         spacing = 60 + $urandom_range(gap, 1);
       end
       for (int c = 0; c < spacing; c++) begin
+        if (f == stop_frame && c == 30) begin
+          frame_tick = 1'b0;
+          band_valid = 1'b0;
+          return;
+        end
         // this negedge precedes cycle t + c
         frame_tick = (c == 1);
         band_valid = 1'b0;
@@ -290,12 +301,42 @@ module lubin_kernel_tb;
       band_valid = 1'b0;
       t += spacing;
     end
+  endtask
+
+  // A core reset clears the configuration as well.
+  task automatic restart();
+    rst_n          = 1'b0;
+    adapt_en       = 1'b0;
+    cancel_en      = 1'b0;
+    band_en        = 16'hffff;
+    step           = '0;
+    delay          = '0;
+    staged_adapt   = 1'b0;
+    staged_cancel  = 1'b0;
+    staged_band_en = 16'hffff;
+    staged_step    = '0;
+    staged_delay   = '0;
+    next_write     = 0;
+    repeat (8) @(negedge clk);
+    out_frame = 0;
+    out_band  = 0;
+    take_ups  = 0;
+    rst_n     = 1'b1;
+  endtask
+
+  initial begin
+    void'($urandom(seed));
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    if (reset_at >= 0) begin
+      play(reset_at);
+      restart();
+    end
+    play(-1);
     stream_done = 1'b1;
   end
 
   // TAKE-UP
-  int take_ups = 0;
-
   always @(posedge clk) begin
     if (rst_n && take_up) begin
       if (take_ups >= frames_sent || cycle != frame_start[take_ups] + 47) begin
@@ -306,8 +347,6 @@ module lubin_kernel_tb;
   end
 
   // BAND OUTPUTS
-  int out_frame = 0;
-  int out_band = 0;
   int latest_slack = 1000;
 
   function automatic int band_start(input int band);
