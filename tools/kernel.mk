@@ -13,7 +13,8 @@ KERNEL_RUNS  := "+case=workload +timing=random +seed=1" \
                 "+case=resync +timing=late +gap=7 +seed=5" \
                 "+case=strobes +timing=random +seed=6" \
                 "+case=workload +timing=burst +delays=random +seed=7" \
-                "+case=workload +timing=late +delays=random +seed=8"
+                "+case=workload +timing=late +delays=random +seed=8" \
+                "+case=short +timing=late +reset_at=12 +seed=9"
 
 .PHONY: unit-kernel unit-kernel-sim unit-kernel-verilator
 
