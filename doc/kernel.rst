@@ -341,8 +341,9 @@ Timing
 ------
 
 Synthesis of the kernel alone, at the slow corner with the flow's libraries
-and settings, gives 21,571 cells of which 4,761 are flops, and meets 941 ps
-with 20 ps to spare by its layout estimate after trading the rest for area.
+and settings, gives 21,457 cells of which 4,756 are flops and 90 are clock
+gates, and meets 941 ps by its layout estimate after trading the spare time
+for area.
 The same kernel built for 700 ps misses by 2 ps, so every stage has some
 240 ps of room at 941 ps before layout. The deepest logic per stage, as the
 period at which it would just close in the 700 ps build (ideal clocks,
@@ -373,10 +374,10 @@ unit             cells   flops
 lane (each)      2,772   465
 history          3,314   1,552
 register file    883     384
-step control     2,985   620
+step control     2,956   619
 error unit       3,345   203
-weights          320     38
-scheduler        612     102
+weights          319     38
+scheduler        622     100
 ===============  ======  =====
 
 The history's flops are mostly the receive band sets (1,024) and the queue
@@ -392,12 +393,13 @@ register writes as the configuration unit does, and checks each E_b against
 and the 128 WEIGHT words against ``weights.hex`` at the end. Plusargs choose
 the delivery of the band cycles (random, early, late with band 0's group
 last, or a burst of the eight basis cycles), frame gaps, read-backs during
-the stream and random bulk delays; with random delays the band values are
-not the model's and only order, deadlines and the assertions are checked.
+the stream, random bulk delays, and a core reset in the middle of a pass
+followed by the whole case again. With random delays the band values are
+not the model's, and only order, deadlines and the assertions are checked.
 
-``make unit-kernel`` runs ten lines of plusargs in the simulator and in
-Verilator. All twenty runs pass; the least slack to a band deadline is 8
-cycles and the slowest read-back 5 cycles.
+``make unit-kernel`` runs eleven lines of plusargs in the simulator and in
+Verilator. All 22 runs pass; the least slack to a band deadline is 8 cycles
+and the slowest read-back 5 cycles.
 
-Not covered by the bench: a reset in the middle of a pass, scan, and
-``LANES`` other than 4.
+Not covered by the bench: scan, the sweep against a pass in flight (the
+frame unit never overlaps them), and ``LANES`` other than 4.
