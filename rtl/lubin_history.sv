@@ -117,11 +117,27 @@ module lubin_history
     logic [1:0]  head_index;
     logic [7:0]  write_word;
 
+    logic [2:0]  queued_tag;
+    logic [23:0] queued_data;
+
+    // The read pointer stays below DEPTH; the last slot also answers the
+    // codes above it, so that every pointer value reads a defined slot.
+    always_comb begin
+      queued_tag  = slot_tag[DEPTH - 1];
+      queued_data = slot_data[DEPTH - 1][bank];
+      for (int s = 0; s < DEPTH - 1; s++) begin
+        if (read_pointer[bank] == 3'(s)) begin
+          queued_tag  = slot_tag[s];
+          queued_data = slot_data[s][bank];
+        end
+      end
+    end
+
     // An arrival for an empty queue goes straight to a free bank.
     assign empty       = (pending[bank] == '0);
     assign drain[bank] = !read_hit[bank] & (!empty | arrival) & !sweep;
-    assign head_tag    = empty ? {arrival_term, band_k1} : slot_tag[read_pointer[bank]];
-    assign head_data   = empty ? arrival_data[bank] : slot_data[read_pointer[bank]][bank];
+    assign head_tag    = empty ? {arrival_term, band_k1} : queued_tag;
+    assign head_data   = empty ? arrival_data[bank] : queued_data;
     assign head_index  = 2'(bank) - write_frame[1:0] - {head_tag[2], 1'b0} - head_tag[1:0];
     assign write_word  = {head_index, head_tag[1:0], head_tag[2], write_frame[4:2]};
 

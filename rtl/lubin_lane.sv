@@ -181,7 +181,16 @@ module lubin_lane (
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
 
-  assign weight_old = kept[3 * complex_store[2] + 32'(complex_store[1:0])];
+  // Places are {band[0], slot} with slot 0 to 2; the last place also answers slot code 3.
+  always_comb begin
+    weight_old = kept[5];
+    for (int n = 0; n < 5; n++) begin
+      if (complex_store == 3'(4 * (n / 3) + n % 3)) begin
+        weight_old = kept[n];
+      end
+    end
+  end
+
   assign carry_i    = complex_i[11] & (!complex_i[28] | (complex_i[10:0] != '0));
   assign carry_q    = complex_q[11] & (!complex_q[28] | (complex_q[10:0] != '0));
   assign sum_i      = 18'($signed(weight_old[15:0])) + 18'($signed(complex_i[28:12])) + 18'(carry_i);
