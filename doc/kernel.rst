@@ -272,7 +272,8 @@ t   stage
 8   M = rnd(step_b R[i], 16) and E - 4, to the error unit
 ==  =======================================================================
 
-M is ready one cycle before the mu*e product needs it.
+M and E - 4 arrive in band cycle 8, the cycle in which the mu*e product uses
+them, so the step control has no spare stage.
 
 Band output
 -----------
