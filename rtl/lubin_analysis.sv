@@ -14,7 +14,7 @@ module lubin_analysis
   input  logic [15:0]              line_q,
   input  logic                     pass_next,    // word reads start in the next cycle
   input  logic [5:0]               pass_word,    // word of the oldest pair
-  input  logic [2:0]               pair_select,  // pair read out after the pass
+  input  logic [2:0]               pair_select,  // pair read out after the pass, a cycle ahead
   output logic                     sum_valid,    // a pair takes its last product
   output logic [2:0]               sum_pair,
   output logic [3:0][SUM_BITS-1:0] sum_data,
@@ -62,15 +62,23 @@ module lubin_analysis
   logic       add_enable;
   logic       add_first;
   logic [4:0] tap_word;
-  logic [5:0] add_word;
-  logic [2:0] add_pair;
+  logic [5:0] next_word;
 
   assign read_enable = busy && step <= 6'(LAST_READ);
   assign add_enable  = busy && step >= 6'(FIRST_ADD);
   assign add_first   = step < 6'(FIRST_ADD + 8);
   assign tap_word    = 5'(step - 6'd1);
-  assign add_word    = read_word - 6'(FIRST_ADD);
-  assign add_pair    = add_word[2:0];
+  assign next_word   = read_word - 6'(FIRST_ADD - 1);
+
+  // Pair of the accumulating stage, or of the DFT's read a cycle later. The DFT's
+  // address crosses the die, so it ends in this register and not in the adders.
+  logic [2:0] select;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      select <= '0;
+    else
+      select <= busy ? next_word[2:0] : pair_select;
 
   // DELAY LINE
   // The sweep clears every word; a sample writes its half of a word.
@@ -154,11 +162,9 @@ module lubin_analysis
   // The first product of a pair starts from the rounding bias instead of the old sum.
   // After the pass the pair multiplexer serves the DFT's reads.
   logic [3:0][SUM_BITS-1:0]      pair [8];
-  logic [2:0]                    select;
   logic [3:0][SUM_BITS-1:0]      held;
   logic [3:0][SUM_BITS-1:0]      sum;
 
-  assign select    = busy ? add_pair : pair_select;
   assign held      = pair[select];
   assign pair_data = held;
 
@@ -169,16 +175,15 @@ module lubin_analysis
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_pair
-    logic pair_clk;
+    logic                     pair_clk;
+    logic [3:0][SUM_BITS-1:0] value;
 
     lubin_clock_gate u_pair_gate (
       .clk         (clk),
-      .enable      ((add_enable && add_pair == 3'(p)) || !rst_n),
+      .enable      ((add_enable && select == 3'(p)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
     );
-
-    logic [3:0][SUM_BITS-1:0] value;
 
     always_ff @(posedge pair_clk)
       if (!rst_n)
@@ -190,7 +195,7 @@ module lubin_analysis
   end
 
   assign sum_valid = busy && step >= 6'(FINAL_ADD);
-  assign sum_pair  = add_pair;
+  assign sum_pair  = select;
   assign sum_data  = sum;
 
 endmodule

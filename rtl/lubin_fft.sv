@@ -9,7 +9,7 @@ module lubin_fft
   input  logic                     term3_valid,   // term-3 pair streamed as it finishes
   input  logic [2:0]               term3_pair,
   input  logic [3:0][SUM_BITS-1:0] term3_data,
-  output logic [2:0]               pair_select,   // read of the term-5 and receive channels
+  output logic [2:0]               pair_select,   // pair of term 5 and receive wanted next cycle
   input  logic [3:0][SUM_BITS-1:0] term5_data,
   input  logic [3:0][SUM_BITS-1:0] rx_data,
   output logic                     band_valid,
@@ -91,6 +91,7 @@ module lubin_fft
       count  <= count + 6'd1;
     end
 
+  logic [5:0] ahead;
   logic [5:0] late;
   logic [2:0] phase;
   logic [2:0] item;
@@ -105,13 +106,14 @@ module lubin_fft
   logic [1:0] column;
   logic [1:0] column_chan;
 
+  assign ahead       = count - 6'd8;
   assign late        = count - 6'd9;
   assign phase       = count[2:0];
   assign item        = late[2:0];
   assign result      = 3'(count - 6'd10);
   assign port_read   = active && count >= 6'd9 && count <= 6'd24;
   assign port_rx     = count >= 6'd17;
-  assign pair_select = {late[1:0], late[2]};
+  assign pair_select = {ahead[1:0], ahead[2]};
   assign class_read  = active && count >= 6'd8 && count <= 6'd29 && phase inside {3'd0, 3'd2, 3'd3, 3'd5};
   assign twist_run   = active && count >= 6'd9 && count <= 6'd32;
   assign twist_done  = active && count >= 6'd10 && count <= 6'd33;
@@ -220,7 +222,7 @@ module lubin_fft
       pair_slot <= term3_pair;
     end else begin
       pair_data <= port_rx ? rx_data : term5_data;
-      pair_slot <= pair_select;
+      pair_slot <= {late[1:0], late[2]};
     end
 
   always_ff @(posedge clk)
@@ -238,7 +240,8 @@ module lubin_fft
   logic [3:0][U_BITS-1:0] store [8];
 
   for (genvar p = 0; p < 8; p++) begin : g_store
-    logic store_clk;
+    logic                   store_clk;
+    logic [3:0][U_BITS-1:0] value;
 
     lubin_clock_gate u_store_gate (
       .clk         (clk),
@@ -246,8 +249,6 @@ module lubin_fft
       .test_enable (scan_en),
       .gated_clk   (store_clk)
     );
-
-    logic [3:0][U_BITS-1:0] value;
 
     always_ff @(posedge store_clk)
       if (!rst_n)

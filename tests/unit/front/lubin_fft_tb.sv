@@ -282,14 +282,19 @@ module lubin_fft_tb;
     end
   endtask
 
-  // The other two channels answer a pair read at once from their held sums.
+  // The other two channels answer a pair read in the next cycle from their held sums.
   function automatic logic [3:0][SUM_BITS-1:0] pair_word(input int c, input logic [2:0] p);
     return {SUM_BITS'(sum_q[c][2 * p + 1]), SUM_BITS'(sum_i[c][2 * p + 1]),
             SUM_BITS'(sum_q[c][2 * p]), SUM_BITS'(sum_i[c][2 * p])};
   endfunction
 
-  assign term5_data = pair_word(1, pair_select);
-  assign rx_data    = pair_word(2, pair_select);
+  logic [2:0] asked;
+
+  always_ff @(posedge clk)
+    asked <= pair_select;
+
+  assign term5_data = pair_word(1, asked);
+  assign rx_data    = pair_word(2, asked);
 
   // CHECKS
   // Inputs change and outputs are read at the falling edge; T is the cycle of slot 11.
