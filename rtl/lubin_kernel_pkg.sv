@@ -4,7 +4,7 @@ package lubin_kernel_pkg;
   // Band starts inside a group of four bands, 15 cycles a group
   localparam logic [3:0][4:0] BAND_OFFSET = {5'd11, 5'd8, 5'd4, 5'd0};
 
-  // Queue depth per history bank, derived in the kernel notes
+  // Depth of each history write queue (LUBIN-NLEC kernel, section Write queues)
   localparam int QUEUE_DEPTH = 5;
 
   // Tap read by each load slot. The newest tap is loaded in the middle slot so

@@ -17,8 +17,8 @@ module lubin_sched
   output logic [4:0]       load_position,
   output logic             weight_read_valid,
   output logic             weight_read_bank,
-  output logic [4:0]       weight_read_address,   // {band[3:1], tap}
-  output logic [1:0]       op_valid,           // per lane pair
+  output logic [4:0]       weight_read_address,  // {band[3:1], tap}
+  output logic [1:0]       op_valid,             // per lane pair
   output logic [1:0]       op_update,
   output logic [1:0][2:0]  op_entry,
   output logic [1:0][2:0]  op_store,
@@ -49,7 +49,7 @@ module lubin_sched
   localparam logic [4:0] AT_UPDATE  = 5'd9;
   localparam logic [4:0] AT_WB      = 5'd13;
 
-  localparam logic [5:0] LEAD_GO   = 6'd45;   // frame_tick + 45 is L - 2
+  localparam logic [5:0] LEAD_GO    = 6'd45;  // frame_tick + 45 is L - 2
   localparam logic [4:0] COUNT_NEXT = 5'd14;  // next group starts one count before 15
   localparam logic [4:0] COUNT_LAST = 5'd26;  // last write-back of the group's fourth band
 
