@@ -47,6 +47,9 @@ module lubin_basis (
       pass_stage <= {pass_stage[2:1], smp_valid && smp_index == 4'(PASS_SLOT)};
     end
 
+  // The held sample and the shared multiplier serve one sample for four cycles.
+  assert property (@(posedge clk) disable iff (!rst_n) smp_valid |-> stage[3:1] == '0);
+
   // CLOCK GATES
   logic input_clk;
   logic square_clk;
