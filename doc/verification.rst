@@ -130,8 +130,8 @@ resync         43      516    34      0x1f    five pauses, resuming at relative 
                                               then a phase jump without a pause
 bulkdelay      73      876    50      0x15    echo 29 frames late, DELAY written as 28, 29, 30,
                                               31, 0xFF and 0x3C, all stored as 28
-config         81      972    66      0x15    CTRL, BAND_EN, STEP and DELAY changes at frames
-                                              10 to 70, two CTRL writes in one frame, unused
+config         81      972    54      0x15    CTRL, BAND_EN, STEP and DELAY changes at frames
+                                              10 to 70, one write a frame at most, unused
                                               bits set
 quiet          41      492    34      0x15    zero reference, white receive; P stays at zero
 saturate       81      972    38      0x15    full-scale corners, large random values and a
@@ -151,7 +151,7 @@ workload       b3 (8), b5 (8), μe (19)
 strobes        b3 (2), b5 (2), μe (29)
 resync         μe (40)
 bulkdelay      b3 (4), b5 (5), μe (9)
-config         b3 (2), b5 (2), μe (33)
+config         b3 (2), b5 (2), μe (28)
 quiet          μe (1105)
 saturate       m2 (46), m4 (79), b3 (161), b5 (163), X (4), d (8), w (10), e (61),
                μe (846), T' (2), p (7), A (2), clean (131)
