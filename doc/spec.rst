@@ -483,7 +483,8 @@ values ``adapt_en``, ``cancel_en``, ``band_en[15:0]``, ``step[16][15:0]``,
 ``wread_ack`` pulse with ``wread_data[31:0]``, within 16 cycles.
 
 Kernel to synthesis (``err_*``): ``err_valid``, ``err_band[3:0]``,
-``err_i/q`` (s16), bands in order 0..15, band b by ``L_m + s_b + 16``.
+``err_i/q`` (s16), exactly 16 bands for every ``frame_tick``, in order
+0..15, band b not before ``L_m + s_b`` and by ``L_m + s_b + 16``.
 
 Synthesis to frame unit (``out_*``): ``out_valid``, ``out_i/q`` (s16), in cycle
 ``T_m + 144 + 5n`` for clean sample ``N_m + n``; the frame unit's output
@@ -493,5 +494,8 @@ Frame unit to configuration: error pulses ``rx_missing``, ``rx_extra``,
 ``ref_missing``, ``ref_extra``, ``resync``; ``core_ready`` (sweep done).
 
 Bridge to configuration (core side): ``cfg_req`` pulse with ``cfg_write``,
-``cfg_addr[11:0]`` and ``cfg_wdata[31:0]``; ``cfg_done`` pulse with
-``cfg_rdata[31:0]``, within 20 cycles.
+``cfg_weight`` (the WEIGHT window), ``cfg_addr[8:2]`` and ``cfg_wdata[15:0]``
+(no core register has more than 16 bits); ``cfg_done`` pulse with
+``cfg_rdata[31:0]``, valid in that cycle only, within 20 cycles. The APB half
+decodes the address map, so only valid core accesses cross, and the request
+fields are captured again on ``clk`` once the synchronized request rises.
