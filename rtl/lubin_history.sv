@@ -46,9 +46,9 @@ module lubin_history
   // ARRIVALS
   // One basis cycle brings bands k1 + 4j, j = 0..3, of one term, and they land
   // in four different banks: bank (p + 2t + k1 + j) mod 4.
-  logic            arrival;
-  logic            arrival_term;
-  logic [3:0][1:0] arrival_index;
+  logic             arrival;
+  logic             arrival_term;
+  logic [3:0][1:0]  arrival_index;
   logic [3:0][23:0] arrival_data;
 
   assign arrival      = band_valid & !band_chan[1];
@@ -62,9 +62,9 @@ module lubin_history
   // QUEUE SLOTS
   // The four banks take one write each from every arrival, so they share the
   // slots and the write pointer; each bank drains with its own read pointer.
-  logic [2:0]                    write_pointer;
-  logic [DEPTH-1:0][2:0]         slot_tag;     // {term, k1}
-  logic [DEPTH-1:0][3:0][23:0]   slot_data;
+  logic [2:0]                  write_pointer;
+  logic [DEPTH-1:0][2:0]       slot_tag;     // {term, k1}
+  logic [DEPTH-1:0][3:0][23:0] slot_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,7 +116,6 @@ module lubin_history
     logic [23:0] head_data;
     logic [1:0]  head_index;
     logic [7:0]  write_word;
-
     logic [2:0]  queued_tag;
     logic [23:0] queued_data;
 
