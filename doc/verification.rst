@@ -131,7 +131,7 @@ resync         43      516    34      0x1f    five pauses, resuming at relative 
 bulkdelay      73      876    50      0x15    echo 29 frames late, DELAY written as 28, 29, 30,
                                               31, 0xFF and 0x3C, all stored as 28
 config         81      972    54      0x15    CTRL, BAND_EN, STEP and DELAY changes at frames
-                                              10 to 70, one write a frame at most, unused
+                                              10 to 70, two frames apart at least, unused
                                               bits set
 quiet          41      492    34      0x15    zero reference, white receive; P stays at zero
 saturate       81      972    38      0x15    full-scale corners, large random values and a

@@ -234,29 +234,29 @@ def bulk_delay():
 
 
 def config():
-    # One write a frame at most: a core write takes about as long as a frame,
-    # so the bench cannot land two of them between the same two take-ups.
+    # Two frames between writes: a core write takes about as long as a frame,
+    # so the bench lands each one between the two take-ups around it.
     writes = [
         (0, lm.ADDR_CTRL, 1),
         *all_bands(lm.ADDR_STEP, 0x4000),
         *all_bands(lm.ADDR_DELAY, 2),
         (10, lm.ADDR_CTRL, 3),
         (20, lm.ADDR_BAND_EN, 0xA5A5),
-        (25, lm.ADDR_STEP + 0, 0x1000),
-        (26, lm.ADDR_STEP + 4 * 5, 0x7000),
+        (23, lm.ADDR_STEP + 0, 0x1000),
+        (25, lm.ADDR_STEP + 4 * 5, 0x7000),
         (27, lm.ADDR_STEP + 4 * 15, 0xFFFF),
-        (30, lm.ADDR_DELAY + 4 * 1, 3),
+        (29, lm.ADDR_DELAY + 4 * 1, 3),
         (31, lm.ADDR_DELAY + 4 * 2, 1),
-        (32, lm.ADDR_DELAY + 4 * 3, 0x3F),
-        (33, lm.ADDR_DELAY + 4 * 4, 0x25),
-        (35, lm.ADDR_CTRL, 0),
-        (36, lm.ADDR_CTRL, 2),
+        (33, lm.ADDR_DELAY + 4 * 3, 0x3F),
+        (35, lm.ADDR_DELAY + 4 * 4, 0x25),
+        (37, lm.ADDR_CTRL, 0),
+        (39, lm.ADDR_CTRL, 2),
         (45, lm.ADDR_CTRL, 0xFFFFFFFD),
-        (46, lm.ADDR_BAND_EN, 0x12345678),
-        (47, lm.ADDR_STEP + 4 * 15, 0x12344000),
+        (47, lm.ADDR_BAND_EN, 0x12345678),
+        (49, lm.ADDR_STEP + 4 * 15, 0x12344000),
         (55, lm.ADDR_BAND_EN, 0xFFFF),
-        *[(56 + band, lm.ADDR_DELAY + 4 * band, 2) for band in range(1, 5)],
-        (65, lm.ADDR_CTRL, 0),
+        *[(55 + 2 * band, lm.ADDR_DELAY + 4 * band, 2) for band in range(1, 5)],
+        (67, lm.ADDR_CTRL, 0),
         (70, lm.ADDR_CTRL, 3),
     ]
     return echo_case("config", 80, 1005, writes)
