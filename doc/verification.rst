@@ -151,7 +151,7 @@ workload       b3 (8), b5 (8), μe (19)
 strobes        b3 (2), b5 (2), μe (29)
 resync         μe (40)
 bulkdelay      b3 (4), b5 (5), μe (9)
-config         b3 (2), b5 (2), μe (28)
+config         b3 (2), b5 (2), μe (32)
 quiet          μe (1105)
 saturate       m2 (46), m4 (79), b3 (161), b5 (163), X (4), d (8), w (10), e (61),
                μe (846), T' (2), p (7), A (2), clean (131)
