@@ -402,5 +402,13 @@ not the model's, and only order, deadlines and the assertions are checked.
 Verilator. All 22 runs pass; the least slack to a band deadline is 8 cycles
 and the slowest read-back 5 cycles.
 
+The kernel's netlist from the synthesis run above passes four of these
+runs (workload, saturate, the reset run and a burst run with random delays)
+in the simulator with the kit's cell models, from registers that start at
+zero, at one and at random. Verilator is not usable for that netlist with
+the kit's cell models: their flops are user primitives, and Verilator
+updates a primitive's output at once, so in a shift register the second
+flop already takes the first one's new value.
+
 Not covered by the bench: scan, the sweep against a pass in flight (the
 frame unit never overlaps them), and ``LANES`` other than 4.
