@@ -269,11 +269,11 @@ module lubin_history
   endfunction
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    !(pending[bank] == 3'(DEPTH) && arrival && !drain[bank]))
       else $error("history write queue of bank %0d overflows", bank);
 
-    a_read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+    a_read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                          read_hit[bank] |-> !queued(bank, read_word[bank]) && !arriving(bank, read_word[bank]))
       else $error("history bank %0d reads word %0h while its write is queued", bank, read_word[bank]);
   end

@@ -283,7 +283,7 @@ module lubin_sched
       end
     end
 
-    a_pair_alone: assert property (@(posedge clk) disable iff (!rst_n) !(filter_here && update_here))
+    a_pair_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(filter_here && update_here))
       else $error("filter and update slots meet on lane pair %0d", p);
   end
 
@@ -347,15 +347,15 @@ module lubin_sched
     return found;
   endfunction
 
-  a_occupancy: assert property (@(posedge clk) disable iff (!rst_n) live_count() <= 5'd16)
+  a_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) live_count() <= 5'd16)
     else $error("register file holds more than 16 live entries");
 
-  a_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                  written_entry() == '0 || !pending_entries()[written_entry()[2:0]])
     else $error("register-file entry %0d written while a read of it is due", written_entry()[2:0]);
 
   // DR-5: no tap window reaches the slot that the next frame is writing.
-  a_window_clear: assert property (@(posedge clk) disable iff (!rst_n)
+  a_window_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    load_valid && frame_number != pass_frame |-> load_position != frame_number)
     else $error("band %0d reads history slot %0d while it is written", load_band, load_position);
 
