@@ -41,7 +41,7 @@ module lubin_kernel_tb;
 
   // CLOCK AND DUT
   logic              clk = 1'b0;
-  logic              rst_n = 1'b0;
+  logic              rst_n = 1'bx;    // unknown until the core's reset synchronizer has clocked twice
   logic              sweep = 1'b0;
   logic [7:0]        sweep_addr = '0;
   logic              frame_tick = 1'b0;
@@ -326,7 +326,16 @@ module lubin_kernel_tb;
 
   initial begin
     void'($urandom(seed));
-    repeat (8) @(negedge clk);
+    // the other units' outputs are unknown too until the reset is known
+    frame_tick = 1'bx;
+    band_valid = 1'bx;
+    wread_req  = 1'bx;
+    repeat (2) @(negedge clk);
+    frame_tick = 1'b0;
+    band_valid = 1'b0;
+    wread_req  = 1'b0;
+    rst_n      = 1'b0;
+    repeat (6) @(negedge clk);
     rst_n = 1'b1;
     if (reset_at >= 0) begin
       play(reset_at);
