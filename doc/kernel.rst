@@ -397,6 +397,9 @@ last, or a burst of the eight basis cycles), frame gaps, read-backs during
 the stream, random bulk delays, and a core reset in the middle of a pass
 followed by the whole case again. With random delays the band values are
 not the model's, and only order, deadlines and the assertions are checked.
+Every run starts with the reset and the inputs unknown for two edges, as
+the top's reset synchronizer gives them, so the assertions rest until the
+reset is known.
 
 ``make unit-kernel`` runs eleven lines of plusargs in the simulator and in
 Verilator. All 22 runs pass; the least slack to a band deadline is 8 cycles
