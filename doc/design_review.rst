@@ -146,3 +146,23 @@ written.
      - The polyphase reads run oldest pair first from T - 25, since 52 of
        the 64 samples are already in the delay line; the latency is 460.
      - the workload and phase runs (``FIGURE latency_cycles``)
+   * - DR-16
+     - minor
+     - The plan's history write queue of four overflows: eight back-to-back
+       basis cycles from the DFT against bands starting at 8, 11 and 15 of
+       a group leave five writes queued (56 overflows in 200 frames of the
+       kernel's burst runs), and with the newest tap loaded first a band 0
+       read met a still-queued write 3 to 7 times in 200 frames.
+     - Queue depth five, found by exhausting the delivery times; taps
+       loaded in the order 1, 0, 2.
+     - RTL assertions on queue room and on reads of queued words; the
+       kernel unit bench's burst runs
+   * - DR-17
+     - minor
+     - Four read ports, each a 16-to-1 mux over 24 bits across the whole
+       array, set the register-file read path and its wiring.
+     - The file is two halves of eight entries, one per basis term with
+       its own write port; each lane reads one half through an 8-to-1
+       mux. Capacity, ports and the one-cycle read are unchanged.
+     - the register-file read-path check and the 60 um read-net check on
+       the routed design

@@ -119,7 +119,7 @@ register-file write and read of one entry in a cycle   the read takes the old va
                                                        meet its next write
 history read and a queued write on one bank            the read goes first and the write waits in the bank's queue
 history read of a word whose write is still queued     cannot happen by the schedule; an assertion holds it
-history write queue full                               cannot happen (depth four); an assertion holds it
+history write queue full                               cannot happen (depth five); an assertion holds it
 weight write-back and read of one word in a cycle      the read returns the old value
 lane weight read and APB weight read on one bank       the lane goes first; the APB read takes the next free read cycle,
                                                        within 16 cycles

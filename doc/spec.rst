@@ -311,7 +311,9 @@ for term 3 and 1 for term 5. A band's six reads then use no bank more than
 twice, and the four bands k, k + 4, k + 8, k + 12 that one stage-2 butterfly
 emits go to four different banks. The banks are single-port and the
 register-file loads follow a fixed schedule, so history writes wait in a
-queue per bank that yields to reads.
+queue per bank that yields to reads. A band loads its taps in the order 1,
+0, 2, so that a write still queued when a lane pass starts drains before
+band 0 reads it.
 
 Frame m + 1 writes its samples while the late bands of frame m still load,
 into the slot that holds frame m - 31. A tap window reaches back
@@ -342,11 +344,14 @@ update loop, from a band's last filter read to its first update read, is 5
 cycles: product, six-term sum with ``e = d - ŷ``, ``μe``, the lane's update
 operand. An entry may be rewritten in the cycle of its last read, the read
 taking the old value. With these rules the peak occupancy is 16 entries.
-The slot schedule, the entry allocation and the peak are tabulated in the
-kernel section below.
+The slot schedule, the entry allocation, the peak and the history queue
+depth (five) are tabulated in the kernel notes (LUBIN-NLEC kernel).
 
-A read takes one cycle, from the address register through the 16-to-1 mux to
-the lane's operand register, with no timing exception. Each lane is a complex
+The register file is built as two halves of eight entries, one for each
+basis term, each with one of the two write ports. A lane reads one half, so
+its read port is an 8-to-1 mux. A read takes one cycle, from the address
+register through that mux to the lane's operand register, with no timing
+exception. Each lane is a complex
 multiplier of a 16-bit weight or scaled error by a 12-bit sample, with its
 operand registers beside it. Filter slots form ``w · x`` and update slots
 form ``μe · conj(x)``.
