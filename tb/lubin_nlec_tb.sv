@@ -79,7 +79,12 @@ module lubin_nlec_tb;
   `include "lubin_tb_apb.svh"
   `include "lubin_tb_stream.svh"
 
+  bit finished = 0;
+
+  // A run ends here; the caller is held so that nothing prints after the verdict.
   task automatic finish_run();
+    if (finished) forever #1000.0;
+    finished = 1;
     if (latency_count > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
       if (latency_min != latency_max)
@@ -95,6 +100,7 @@ module lubin_nlec_tb;
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d checks failed)", fails);
     $finish;
+    forever #1000.0;
   endtask
 
   // CLOCKS
@@ -271,7 +277,7 @@ module lubin_nlec_tb;
   // APB RESET RUN
 
   task automatic run_apb_reset();
-    int span, in_stream = 0;
+    int span, in_stream = 0, completed = 0;
     load_case("short");
     watchdog_after(3.0 * case_budget_ns());
     expect_latency = 1;
@@ -297,6 +303,7 @@ module lubin_nlec_tb;
               apb_idle();
               if (!dropped && (err || (!write && data != model_band_en)))
                 fail($sformatf("access caught by presetn at pclk %0d: %h, pslverr %0b", offset, data, err));
+              completed += !dropped;
             end
             begin
               repeat (offset) @(negedge pclk);
@@ -321,57 +328,81 @@ module lubin_nlec_tb;
         end
     join
     if (in_stream < 4) fail($sformatf("only %0d presetn pulses during the stream", in_stream));
-    $display("%0d presetn pulses, %0d during the stream", 2 * span, in_stream);
+    $display("%0d presetn pulses, %0d during the stream; %0d caught accesses completed, the rest dropped",
+             2 * span, in_stream, completed);
     check_final_state();
   endtask
 
   // BRIDGE RUN
 
-  task automatic run_bridge();
+  int bridge_outcome [2][2] = '{'{0, 0}, '{0, 0}};   // [write][pslverr]
+
+  // One core access with rst_n asserted after a number of pclk edges from
+  // its setup, or of core cycles from its enable phase. The access may
+  // complete or end with pslverr, and must end soon after the reset
+  // reaches the APB side. The reset clears the register either way.
+  task automatic bridge_reset_case(input bit write, input bit core_steps, input int offset);
     logic [31:0] data, old_value;
     bit err, dropped;
-    int waits, edges, span;
+    int waits, edges;
+    old_value = 32'h0000_5A00 + 32'(offset) + (core_steps ? 32'h80 : 32'h0);
+    if (write) reg_write(ADDR_STEP + 4, old_value);
+    else reg_write(ADDR_BAND_EN, old_value);
+    fork
+      begin
+        if (write) apb_access(1'b1, ADDR_STEP + 4, ~old_value & 32'hFFFF, 4'hF, data, err, waits, dropped, edges);
+        else apb_access(1'b0, ADDR_BAND_EN, 0, 4'hF, data, err, waits, dropped, edges);
+        apb_idle();
+        if (dropped) fail("access dropped without presetn");
+        if (err && data != 0) fail($sformatf("prdata %h with pslverr", data));
+        if (!err && !write && data != old_value)
+          fail($sformatf("read caught by rst_n at %0d returns %h, expected %h", offset, data, old_value));
+        if (!err && edges >= 4)
+          fail($sformatf("access completed without error %0d pclk edges into rst_n", edges));
+        if (waits > (core_steps ? 8 : offset + 5))
+          fail($sformatf("access caught by rst_n at %0d ended after %0d wait states", offset, waits));
+        bridge_outcome[write][err]++;
+      end
+      if (core_steps) begin
+        @(posedge penable);
+        repeat (offset) @(negedge clk);
+        rst_n = 1'b0;
+        core_up = 0;
+        repeat (43) @(negedge clk);
+        rst_n = 1'b1;
+      end else begin
+        repeat (offset) @(negedge pclk);
+        rst_n = 1'b0;
+        core_up = 0;
+        repeat (4) @(negedge pclk);
+        rst_n = 1'b1;
+      end
+    join
+    model_reset();
+    wait_ready();
+    reg_expect(ADDR_STEP + 4, 32'd0, "after rst_n");
+    reg_expect(ADDR_BAND_EN, 32'hFFFF, "after rst_n");
+  endtask
+
+  task automatic run_bridge();
+    logic [31:0] data;
+    bit err, dropped;
+    int waits, edges;
     int frame;
     load_case("short");
-    watchdog_after(4.0 * case_budget_ns());
+    watchdog_after(5.0 * case_budget_ns());
     expect_latency = 1;
     power_up();
 
-    // rst_n in each pclk cycle of a transfer and of its return to idle
+    // rst_n in each pclk cycle of a transfer and of its return to idle, and
+    // in each core cycle of the core half's handshake
     reg_write(ADDR_STEP + 4, 32'h0000_7777);
-    span = apb_core_wait_max + 8;
-    for (int write = 0; write < 2; write++)
-      for (int offset = 1; offset <= span; offset++) begin
-        old_value = 32'h0000_5A00 + 32'(offset);
-        if (write) reg_write(ADDR_STEP + 4, old_value);
-        else reg_write(ADDR_BAND_EN, old_value);
-        fork
-          begin
-            if (write) apb_access(1'b1, ADDR_STEP + 4, ~old_value & 32'hFFFF, 4'hF, data, err, waits, dropped, edges);
-            else apb_access(1'b0, ADDR_BAND_EN, 0, 4'hF, data, err, waits, dropped, edges);
-            apb_idle();
-            if (dropped) fail("access dropped without presetn");
-            if (err && data != 0) fail($sformatf("prdata %h with pslverr", data));
-            if (!err && !write && data != old_value)
-              fail($sformatf("read caught by rst_n at pclk %0d returns %h, expected %h", offset, data, old_value));
-            if (!err && edges >= 4)
-              fail($sformatf("access completed without error %0d pclk edges into rst_n", edges));
-            if (waits > offset + 5)
-              fail($sformatf("access caught by rst_n at pclk %0d ended after %0d wait states", offset, waits));
-          end
-          begin
-            repeat (offset) @(negedge pclk);
-            rst_n = 1'b0;
-            core_up = 0;
-            repeat (4) @(negedge pclk);
-            rst_n = 1'b1;
-          end
-        join
-        model_reset();
-        wait_ready();
-        reg_expect(ADDR_STEP + 4, 32'd0, "after rst_n");
-        reg_expect(ADDR_BAND_EN, 32'hFFFF, "after rst_n");
-      end
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 1; offset <= apb_core_wait_max + 8; offset++) bridge_reset_case(write, 0, offset);
+      for (int offset = 0; offset <= 10; offset++) bridge_reset_case(write, 1, offset);
+    end
+    $display("rst_n during a transfer: reads %0d completed, %0d pslverr; writes %0d completed, %0d pslverr",
+             bridge_outcome[0][0], bridge_outcome[0][1], bridge_outcome[1][0], bridge_outcome[1][1]);
 
     // Both resets at once, during traffic and a core access
     frame = n_frames / 2;
@@ -544,6 +575,7 @@ module lubin_nlec_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     void'($value$plusargs("messages=%d", messages));
+    void'($value$plusargs("cases=%s", case_root));
     $display("run %s, clk period %0.4f ns", test_name, period_ns);
     case (test_name)
       "workload": begin

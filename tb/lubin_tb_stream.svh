@@ -9,7 +9,7 @@ localparam int FIRST_OUT  = 200;       // strobe of slot 0 to clean sample 0 of 
 
 logic [75:0] stim_mem   [STIM_MAX];    // {ctrl, ref_i, ref_q, rx_i, rx_q}
 logic [63:0] cfg_mem    [CFG_MAX];     // {frame, addr, data}
-logic [63:0] clean_mem  [CLEAN_MAX];   // {src_cycle, clean_i, clean_q}
+logic [63:0] clean_mem  [CLEAN_MAX];   // {src_cycle, clean_q, clean_i}
 logic [31:0] due_mem    [CLEAN_MAX];   // cycle of each clean sample
 logic [31:0] weight_mem [128];
 logic [31:0] error_mem  [1];
@@ -18,6 +18,7 @@ int n_stim = 0;
 int n_cfg = 0;
 int n_clean = 0;
 string case_name = "";
+string case_root = "tests/cases";     // +cases=DIR for another set of vectors
 
 function automatic bit file_exists(string path);
   int fd = $fopen(path, "r");
@@ -27,7 +28,7 @@ function automatic bit file_exists(string path);
 endfunction
 
 task automatic load_case(input string name);
-  string dir = {"tests/cases/", name, "/"};
+  string dir = {case_root, "/", name, "/"};
   string files [7] = '{"counts.hex", "stim.hex", "cfg.hex", "clean.hex", "outcycle.hex", "weights.hex",
                        "errors.hex"};
   case_name = name;
@@ -172,9 +173,9 @@ function automatic void check_sample(int k);
   if (cyc != due)
     fail($sformatf("clean sample %0d (frame %0d) in cycle %0d, due in cycle %0d", k, frame,
                    cyc - exp_start, due - exp_start));
-  if ({clean_i, clean_q} !== want)
-    fail($sformatf("clean sample %0d (frame %0d): %h %h, expected %h %h", k, frame, clean_i,
-                   clean_q, want[31:16], want[15:0]));
+  if ({clean_q, clean_i} !== want)
+    fail($sformatf("clean sample %0d (frame %0d): I %h Q %h, expected I %h Q %h", k, frame, clean_i,
+                   clean_q, want[15:0], want[31:16]));
   samples_checked++;
   if (!exp_zero && k < n_clean && due_mem[k] != due - exp_start)
     fail($sformatf("clean sample %0d: the strobe rules give cycle %0d, outcycle.hex %0d", k,
