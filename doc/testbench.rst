@@ -1,0 +1,168 @@
+LUBIN-NLEC testbench
+====================
+
+The top-level testbench, ``lubin_nlec_tb``, drives ``lubin_nlec`` at its
+ports and checks it bit-exact against the case vectors that the model
+writes (LUBIN-NLEC verification, "Vector files" and "Cases"). It was
+written from the specification and the interface document alone, and it
+knows nothing of the units inside. Each run is chosen with a plusarg
+(``+test=workload``) and ends with ``BENCH PASS`` only when every check of
+the run has passed. Every failed check prints a ``CHECK FAILED`` line with
+its time and core cycle. ``+messages=N`` raises the number printed from 40,
+and ``+cases=DIR`` plays another copy of the vectors.
+
+Set-up
+------
+
+``clk`` runs at ``+period_ns`` (0.941 ns at sign-off) and ``pclk`` at
+10 ns, with its first edge at 3.3001 ns. The bench runs on a 1 fs grid, so
+the two clocks never share an edge and no input change races a sampling
+edge. Inputs change on the falling edge of their own clock. Outputs are
+sampled on the rising edge, and a core cycle is counted from one rising
+edge of ``clk`` to the next. ``scan_en`` and ``test_mode`` are held low,
+``scan_in`` and ``pprot`` carry random values, and the sample and APB data
+inputs carry random values whenever their strobe or ``psel`` is low.
+
+A stream run brings the block up with both resets for 8 pclk cycles and
+polls STATUS until ``core_ready`` is set. It then writes the frame-0 lines
+of ``cfg.hex`` and plays ``stim.hex`` from the next core cycle, which is
+cycle 0 of the vectors. The bench finds the frames on its own, applying
+the strobe rules of the specification to the ``rx_valid`` pattern, and
+times every expected output and configuration write from these frames.
+
+Checks
+------
+
+These checks are made in every run, once a reset has held for eight edges
+of the clock concerned. A gate-level run that starts from random or
+all-ones state is therefore judged only after its first reset.
+
+=================================  ==========================================================================
+what                               check
+=================================  ==========================================================================
+clean samples                      Every ``clean_valid`` carries the next sample of ``clean.hex``, bit-exact,
+                                   in cycle ``T_m + 145 + 5n`` of the bench's own frame timing. That cycle
+                                   must equal ``outcycle.hex``, and ``src_cycle`` must be the strobe of
+                                   receive sample ``t - 63``. A missing, extra or late sample fails.
+latency                            460 cycles for every sample whose receive sample lies in the same
+                                   unbroken run of frames. A resync pause lengthens it by design, so those
+                                   samples are held to their due cycle alone.
+frame rhythm                       ``clean_valid`` every 5 cycles within the 12 samples of a frame, and at
+                                   least 5 cycles apart between frames.
+clean port hold                    ``clean_i`` and ``clean_q`` change only with ``clean_valid``. All three
+                                   are zero during a core reset and from then until the first sample.
+APB outputs                        ``pready`` only in an access phase and never while the APB side is in
+                                   reset. ``pslverr`` and ``prdata`` are zero outside a completing cycle,
+                                   and ``prdata`` is zero on errors and writes. These are not judged in the
+                                   first three pclk edges of ``presetn``, when the APB side may still
+                                   complete the access that the master has dropped.
+APB responses                      Each access is judged against the register map. Errors and APB-side
+                                   registers answer with no wait state. A core register waits between 1 and
+                                   16 states. An access set up in the first cycle after ``presetn`` rises
+                                   must wait.
+``scan_out``                       zero while ``scan_en`` is low
+after a stream                     the 128 WEIGHT registers against ``weights.hex``, ERRORS against
+                                   ``errors.hex``, and CTRL, BAND_EN, STEP and DELAY against the writes made
+=================================  ==========================================================================
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A ``cfg.hex`` line for frame ``m`` that changes its register must be
+performed after the take-up of frame ``m - 1`` and before that of frame
+``m``. The bench puts its enable phase on a pclk edge at or after
+``L_(m-1)``. The core sees the request only through its synchronizer, so
+the write lands after that take-up cycle. The write must then complete
+(``pready``) before cycle ``L_m - 1``, otherwise the run fails.
+Successive lines are moved to later pclk edges of their window while they
+still fit, so the writes land at different points of the lane pass. A line
+that leaves its register as it is changes no output wherever it lands. Such
+a line is written in idle time, after the register's previous change and
+before its next.
+
+A core write takes six pclk cycles (four wait states), about 64 core
+cycles, while take-ups are 60 cycles apart. At most one changing write
+therefore fits a window.
+
+Runs
+----
+
+=============  =========  ===================================================================  ===========
+run            case       what it adds                                                         review
+=============  =========  ===================================================================  ===========
+workload       workload   200 frames at the full rate. Prints ``cycles_per_sample`` over the   DR-1, DR-7,
+                          longest unbroken run of frames.                                      DR-14, DR-15
+strobes        strobes    missing, extra, late and doubled strobes, a lone ``ref_valid``       DR-4
+                          before the start
+resync         resync     pauses resumed at the five relative phases and a phase jump, with    DR-13
+                          the outputs matching again after each re-arm
+bulkdelay      bulkdelay  every band at delay 28, written as 28 to 31, 0xFF and 0x3C           DR-5
+config         config     writes during the stream, each in its take-up window, at several     DR-6
+                          points of the lane pass
+quiet          quiet      zero reference from the start                                        DR-8
+saturate       saturate   full-scale corners and saturation at most quantization points
+core_reset     short      ``rst_n`` alone for 4 pclk cycles in mid-frame, with ID and STATUS   DR-2, DR-3
+                          read inside it and a CTRL write in the first cycle after it
+                          (``pslverr``, nothing written). The strobes go on through the reset
+                          and part of the sweep and must set no ERRORS bit. Every register
+                          and weight is then read at its reset value, and the case is played
+                          again from a fresh state.
+apb_reset      short      ``presetn`` alone for 4 pclk cycles at each pclk cycle of a core     DR-3
+                          read and write and of their return to idle, the first half during
+                          the stream. The caught access completes or is dropped. The next,
+                          set up in the first cycle after ``presetn`` rises, waits and is
+                          served. The stream stays bit-exact and keeps its configuration.
+bridge         short      ``rst_n`` at each pclk cycle of a core read and write and of their   DR-2, DR-3
+                          return to idle, and at each of the first 11 core cycles after
+                          ``penable``. The access completes with the old value or ends with
+                          ``pslverr``, within 5 pclk cycles of the reset, and the register is
+                          at its reset value after the sweep. Then both resets together for
+                          4 pclk cycles mid-frame and mid-access, reset values, and the case
+                          played again.
+phase          short      ``rst_n`` released on the core clock so that the stream starts at    DR-4, DR-15
+                          each of the five phases against it. The latency must be the same
+                          each time.
+registers      none       ID and STATUS during the core reset, core registers refused in the   DR-2, DR-3
+                          reset and the sweep, reset values, patterns with the unused bits,
+                          the DELAY limit for 0 to 31, sub-word writes, 26 unmapped and
+                          misaligned addresses, writes to ID, STATUS and WEIGHT, and each
+                          ERRORS bit set by a stream of zeros and cleared alone
+=============  =========  ===================================================================  ===========
+
+The ``short`` case is 30 frames of the workload's echo. In the reset runs it
+is played up to the reset, and then again from a fresh state to the end.
+
+Figures
+-------
+
+=====================  =====  ================================================================
+figure                 value  printed by
+=====================  =====  ================================================================
+``latency_cycles``     460    every run that plays a case (all but registers)
+``cycles_per_sample``  5      workload
+=====================  =====  ================================================================
+
+The register run also prints ``apb_core_wait_cycles``, the most wait states
+of a core register access (4).
+
+Running it
+----------
+
+``make bench`` builds the bench and runs all twelve runs, and
+``make bench-one BENCH_RUN=phase`` runs one. The targets and the simulator
+behind them are in ``tools/``. All twelve runs take about 4 s together.
+
+Limits
+------
+
+* The bench cannot see when the core performs a write. It bounds that
+  instant by the access's enable phase and its ``pready``. A faster bridge
+  would widen the windows.
+* ``test_mode`` and ``scan_en`` stay low, so the scan paths are left to
+  sign-off's scan checks.
+* Two cases named in the interface document are not reached from the
+  ports. These are an ERRORS clear in the cycle of a new event, and the
+  order of a weight read against that frame's update of the same word
+  (read-back happens only after the stream).
+* Two writes to one register between two take-ups cannot be made while
+  frames run, because a second write does not fit a window.
