@@ -24,8 +24,11 @@ estimate_parasitics -placement
 file mkdir $out/reports
 report_wns > $out/reports/6_wns.txt
 report_tns > $out/reports/6_tns.txt
-report_wns -min > $out/reports/6_hold_wns.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $out/reports/6_setup_paths.txt
+report_worst_slack -max > $out/reports/6_worst_slack.txt
+report_worst_slack -min >> $out/reports/6_worst_slack.txt
+report_checks -path_delay max -path_group clk -group_path_count 200 -format end > $out/reports/6_clk_ends.txt
+report_checks -path_delay max -path_group clk -group_path_count 5 -fields {slew capacitance fanout} > $out/reports/6_clk_paths.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out/reports/6_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 > $out/reports/6_hold_paths.txt
 report_failing_paths -format tsv -file $out/reports/6_failing.tsv
 report_design_area > $out/reports/6_area.txt

@@ -142,8 +142,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 set strip_cells [lsort -unique $strip_cells]
-set region [odb::dbRegion_create $block east_strip]
-lassign $::plan::east_strip x1 y1 x2 y2
+set region [odb::dbRegion_create $block east_band]
+lassign $::plan::east_band x1 y1 x2 y2
 odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 set group [odb::dbGroup_create $region east_strip_registers]
@@ -151,6 +151,26 @@ foreach name $strip_cells {
     $group addInst [$block findInst $name]
 }
 puts "east strip: [llength $strip_cells] port registers"
+
+# REGISTER FILE AND LANE OPERANDS
+# A read goes from the entry registers through the 16-to-1 mux to the lane's
+# operand register in one cycle, with no exception, and its routed net must
+# stay under 60 um: both ends are held in one box at the die centre.
+set centre_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_flop $inst] && ([string match u_kernel.u_regfile.* $name] ||
+                            [regexp {^u_kernel\.g_lane.*\.u_lane\.sample_[iq]} $name])} {
+        lappend centre_cells $inst
+    }
+}
+set region [odb::dbRegion_create $block register_file]
+lassign $::plan::regfile_box x1 y1 x2 y2
+odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+set group [odb::dbGroup_create $region register_file_operands]
+foreach inst $centre_cells { $group addInst $inst }
+puts "register file: [llength $centre_cells] entry and operand registers at the centre"
 
 # SAVE
 write_db $out/2_floorplan.odb

@@ -78,6 +78,7 @@ def main():
     halo = float(os.environ["MACRO_HALO"])
     channel = float(os.environ["MACRO_CHANNEL"])
     strip = float(os.environ["EAST_STRIP"])
+    band = float(os.environ["EAST_REGISTER_BAND"])
     site_width = measure["site_width"]
     row_height = measure["row_height"]
 
@@ -160,8 +161,18 @@ def main():
         boxes.append((name, box))
 
     # EAST STRIP
-    east_strip = (round(margin + width - strip, 4), margin,
-                  round(margin + width, 4), round(margin + height, 4))
+    # The port registers are fenced into a band at the east edge of the strip;
+    # the rest of the strip is free for logic but closed to macros.
+    east_band = (round(margin + width - band, 4), margin,
+                 round(margin + width, 4), round(margin + height, 4))
+
+    # REGISTER FILE
+    # The register file and the lanes' operand registers share a box at the
+    # die centre, so that each read port stays short.
+    box_width, box_height = (float(v) for v in os.environ["REGFILE_BOX"].split())
+    centre_x, centre_y = margin + width / 2, margin + height / 2
+    regfile_box = (round(centre_x - box_width / 2, 4), round(centre_y - box_height / 2, 4),
+                   round(centre_x + box_width / 2, 4), round(centre_y + box_height / 2, 4))
 
     # PINS
     die_width = width + 2 * margin
@@ -193,7 +204,8 @@ def main():
         for box in channels:
             handle.write("  {%.4f %.4f %.4f %.4f}\n" % box)
         handle.write("}\n")
-        handle.write("set ::plan::east_strip {%.4f %.4f %.4f %.4f}\n" % east_strip)
+        handle.write("set ::plan::east_band {%.4f %.4f %.4f %.4f}\n" % east_band)
+        handle.write("set ::plan::regfile_box {%.4f %.4f %.4f %.4f}\n" % regfile_box)
         handle.write("set ::plan::pins {\n")
         for name, edge, begin, end, members in pins:
             handle.write(f"  {{{name} {edge} {begin} {end} {{{' '.join(members)}}}}}\n")
@@ -206,7 +218,8 @@ def main():
         "core_um": [round(sites * site_width, 3), round(rows * row_height, 3)],
         "die_um": [round(die_width, 3), round(die_height, 3)],
         "utilization_pct": round(100 * (cell_area + macro_area) / (sites * site_width * rows * row_height), 2),
-        "east_strip": east_strip,
+        "east_band": east_band,
+        "regfile_box": regfile_box,
         "macros": [{"name": n, "x": x, "y": y, "orient": o} for n, x, y, o in placements],
         "pins": {name: {"edge": edge, "from": begin, "to": end} for name, edge, begin, end, _ in pins},
     }
