@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import shutil
+import sys
+
+import check_scan
+import netlist as reader
+
+
+def instance_span(text, name):
+    found = re.search(r"\s\\?" + re.escape(name) + r"\s+\(", text)
+    if not found:
+        sys.exit(f"no instance {name} in the netlist")
+    return found.start(), text.index(");", found.end()) + 2
+
+
+def set_pin(text, name, pin, net):
+    start, end = instance_span(text, name)
+    block, count = re.subn(r"\." + pin + r"\([^()]*\)", f".{pin}({net})", text[start:end])
+    if count != 1:
+        sys.exit(f"{name} has no single {pin} pin")
+    return text[:start] + block + text[end:]
+
+
+def pin_net(text, name, pin):
+    start, end = instance_span(text, name)
+    found = re.search(r"\." + pin + r"\(\s*([^()]*?)\s*\)", text[start:end])
+    return found.group(1)
+
+
+def chain_flops(args):
+    design = reader.read(args.netlist)
+    outputs = check_scan.read_outputs(args.lef)
+    design.index(lambda master: outputs.get(master, set()))
+    tracer = check_scan.Tracer(design)
+    flops = []
+    net = f"scan_in[{args.chain}]"
+    while True:
+        steps = tracer.next_steps(net, f"scan_out[{args.chain}]")
+        if len(steps) != 1 or steps[0][0] == "end":
+            return flops
+        flops.append(steps[0][1].name)
+        net = steps[0][1].pins["QN"][0]
+
+
+# SCAN: ONE CHAIN CUT, OR TWO FLOPS SWAPPED
+def scan_cut(args):
+    flops = chain_flops(args)
+    victim = flops[len(flops) // 2]
+    with open(args.netlist) as handle:
+        text = handle.read()
+    text = set_pin(text, victim, "SI", "1'b0")
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"chain {args.chain} cut at flop {len(flops) // 2} of {len(flops)}: SI of {victim} tied low")
+
+
+def scan_swap(args):
+    flops = chain_flops(args)
+    first, second = len(flops) // 2, len(flops) // 2 + args.apart
+    with open(args.netlist) as handle:
+        text = handle.read()
+    one, other = flops[first], flops[second]
+    one_net, other_net = pin_net(text, one, "SI"), pin_net(text, other, "SI")
+    text = set_pin(set_pin(text, one, "SI", other_net), other, "SI", one_net)
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"chain {args.chain}: flops {first} and {second} of {len(flops)} swapped ({one}, {other})")
+
+
+# TOO MANY SLVT CELLS
+def slvt(args):
+    with open(args.netlist) as handle:
+        lines = handle.readlines()
+    cell = re.compile(r"^ (\w+)_ASAP7_75t_(L|SL|R) ")
+    logic = [number for number, line in enumerate(lines)
+             if cell.match(line) and not reader.PHYSICAL.match(line.strip())]
+    fast = [number for number in logic if cell.match(lines[number]).group(2) == "SL"]
+    wanted = int(len(logic) * args.share_pct / 100) + 1 - len(fast)
+    changed = 0
+    for number in logic:
+        if changed >= wanted:
+            break
+        if cell.match(lines[number]).group(2) == "L":
+            lines[number] = lines[number].replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ", 1)
+            changed += 1
+    with open(args.out, "w") as handle:
+        handle.writelines(lines)
+    print(f"{changed} LVT cells made SLVT: {len(fast) + changed} of {len(logic)} cells")
+
+
+# ONE OPERAND REGISTER MOVED AWAY
+def move(args):
+    with open(args.def_file) as handle:
+        text = handle.read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x_low, y_low, x_high, y_high = map(int, die.groups())
+    escaped = args.instance.replace("[", r"\[").replace("]", r"\]")
+    pattern = re.compile(r"(- " + re.escape(escaped) + r" \S+ \+ PLACED \( )(\d+) (\d+)( \))")
+    found = pattern.search(text)
+    if not found:
+        sys.exit(f"no placed component {args.instance} in {args.def_file}")
+    x, y = int(found.group(2)), int(found.group(3))
+    far_x = x_low + 2000 if x > (x_low + x_high) / 2 else x_high - 4000
+    far_y = y_low + 2000 if y > (y_low + y_high) / 2 else y_high - 4000
+    text = text[:found.start()] + f"{found.group(1)}{far_x} {far_y}{found.group(4)}" + text[found.end():]
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"{args.instance} moved from ({x}, {y}) to ({far_x}, {far_y})")
+
+
+# A MULTICYCLE PATH ON ONE READ PATH
+def multicycle(args):
+    shutil.copyfile(args.sdc, args.out)
+    with open(args.out, "a") as handle:
+        handle.write(f"\nset_multicycle_path 2 -setup -from [get_pins {{{args.start}}}] -to [get_pins {{{args.end}}}]\n")
+    print(f"{args.out}: {args.sdc} with a multicycle path from {args.start} to {args.end}")
+
+
+# A LATENCY THAT DIFFERS BETWEEN RUNS
+def latency(args):
+    folder = os.path.dirname(args.report)
+    logs = sorted(glob.glob(os.path.join(folder, "gatesim", "*", "run.*.log")))
+    if not logs:
+        sys.exit(f"no gate-level run logs beside {args.report}")
+    os.makedirs(args.out, exist_ok=True)
+    shutil.copyfile(args.report, os.path.join(args.out, "report.json"))
+    changed = None
+    for path in logs:
+        target = os.path.join(args.out, os.path.relpath(path, folder))
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        with open(path, errors="replace") as handle:
+            text = handle.read()
+        found = re.search(r"^FIGURE latency_cycles (\d+)$", text, re.M)
+        if changed is None and found:
+            text = text[:found.start(1)] + str(int(found.group(1)) + 1) + text[found.end(1):]
+            changed = f"{os.path.relpath(path, folder)}: latency {found.group(1)} made {int(found.group(1)) + 1}"
+        with open(target, "w") as handle:
+            handle.write(text)
+    if changed is None:
+        sys.exit("no run printed a latency")
+    print(f"{len(logs)} run logs copied to {args.out}, {changed}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    kinds = parser.add_subparsers(dest="kind", required=True)
+    for name in ("scan-cut", "scan-swap"):
+        kind = kinds.add_parser(name)
+        kind.add_argument("--netlist", required=True)
+        kind.add_argument("--lef", nargs="+", required=True)
+        kind.add_argument("--chain", type=int, default=1)
+        kind.add_argument("--apart", type=int, default=7)
+        kind.add_argument("--out", required=True)
+    kind = kinds.add_parser("slvt")
+    kind.add_argument("--netlist", required=True)
+    kind.add_argument("--share-pct", type=float, default=40.0)
+    kind.add_argument("--out", required=True)
+    kind = kinds.add_parser("move")
+    kind.add_argument("--def", dest="def_file", required=True)
+    kind.add_argument("--instance", required=True)
+    kind.add_argument("--out", required=True)
+    kind = kinds.add_parser("multicycle")
+    kind.add_argument("--sdc", required=True)
+    kind.add_argument("--start", required=True)
+    kind.add_argument("--end", required=True)
+    kind.add_argument("--out", required=True)
+    kind = kinds.add_parser("latency")
+    kind.add_argument("--report", required=True)
+    kind.add_argument("--out", required=True)
+    args = parser.parse_args()
+    {"scan-cut": scan_cut, "scan-swap": scan_swap, "slvt": slvt, "move": move,
+     "multicycle": multicycle, "latency": latency}[args.kind](args)
+
+
+if __name__ == "__main__":
+    main()
