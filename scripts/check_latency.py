@@ -113,7 +113,8 @@ def main():
     for fault in faults:
         print(f"fault: {fault}")
     if faults:
-        verdict("FAIL", f"{len(faults)} faults; first: {faults[0]}")
+        more = f" ({len(faults) - 1} more faults above)" if len(faults) > 1 else ""
+        verdict("FAIL", f"{faults[0]}{more}")
     latency_value = next(iter(latency))
     verdict("PASS", f"latency {latency_value:g} cycles in all {sum(map(len, latency.values()))} figures "
                     f"(limit {args.max_latency:g}), at most {max(per_sample):g} cycles a sample "

@@ -136,4 +136,4 @@ if {$held == [llength $operands] && [llength $rows] == 0} {
 }
 
 foreach fault [lrange $faults 0 19] { puts "fault: $fault" }
-result FAIL "[llength $faults] of $count pairs are not ordinary setup paths of clk; first: [lindex $faults 0]"
+result FAIL "[lindex $faults 0] ([llength $faults] of $count pairs are not ordinary setup paths of clk)"

@@ -405,7 +405,8 @@ def judge(args):
         print(f"fault: {fault}")
     lengths = "/".join(str(record[index]["length"]) for index in range(width))
     if faults:
-        verdict("FAIL", f"{len(faults)} faults in {width} chains (lengths {lengths}); first: {faults[0]}")
+        more = f" ({len(faults) - 1} more faults above)" if len(faults) > 1 else ""
+        verdict("FAIL", f"{faults[0]}{more}; chain lengths {lengths}")
     verdict("PASS", f"{width} chains of {lengths} flops shift a {prepared['cycles']}-cycle pattern out whole, "
                     f"each after exactly its length and with the polarity its inversions give")
 
