@@ -43,7 +43,30 @@ modes = ["func"]
 reason = "outside pins; each raw reset enters a two-flop synchronizer in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds both resets released while it shifts"
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.ack", "u_frame.core_ready"]
+reason = "level signals of the four-phase bridge handshake and the core-ready flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_write", "u_bridge.request_weight", "u_bridge.request_addr", "u_bridge.request_data"]
+to = ["u_bridge.cfg_write", "u_bridge.cfg_weight", "u_bridge.cfg_addr", "u_bridge.cfg_wdata"]
+reason = "request fields held stable on pclk while the request is high; the core captures them behind a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata"]
+to = ["u_apb.prdata"]
+reason = "read data held on clk from the acknowledge until the request falls; the APB slave takes it when the synchronized acknowledge is seen"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "the APB protection bits are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register has more than 16 bits, so the upper half of the write data is not stored"
