@@ -1,7 +1,6 @@
 # PROJECT CHECKS
-# What sign-off does not measure: scan shift, SLVT share, the register-file
-# read wires and read paths, and the bench's latency on netlists. Each target
-# ends on one line, CHECK NAME PASS or CHECK NAME FAIL, and fails with it.
+# Each target ends on one line, CHECK NAME PASS or CHECK NAME FAIL, and fails
+# with it.
 
 CHECKS_DIR      := build/checks
 CHECKS_OUT      ?= $(CHECKS_DIR)
@@ -37,8 +36,8 @@ checks:
 	done; exit $$status
 
 # SCAN SHIFT
-# The flow's netlist in the simulator, with the kit's cell models renamed for
-# the L and SL flavours; no timing checks, from X.
+# The kit's cell models are renamed for the L and SL cells, and the netlist
+# runs from X without timing checks.
 SCAN_OUT        = $(CHECKS_OUT)/scan
 
 check-scan:
