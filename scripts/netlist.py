@@ -10,7 +10,6 @@ TOKEN = re.compile(r"""
 """, re.X | re.S)
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
-SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 
 
 class NetlistError(Exception):
