@@ -31,7 +31,7 @@ placement.
 =====================  ==============
 setup WNS / TNS        +51.3 / 0 ps
 hold WNS               +8.4 ps
-utilization            54.1%
+utilization            53.3%
 global place overflow  0.10
 =====================  ==============
 

@@ -10,7 +10,7 @@ each run that decided something.
 run    what                         stage       WNS (ps)  TNS (ps)  hold    overflow  DRC    cell area
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 001    first synthesis, LANES = 4   synthesis   -11 (1)   n/a       n/a     n/a       n/a    10,429 um²
-002    first placement              placement   +51.3     0         +8.4    0.10 (2)  n/a    12,068 um²
+002    first placement              placement   +51.3     0         +8.4    0.10 (2)  n/a    12,121 um²
 003    register file box 28 x 20    placement   +45.3     0         +10.0   0.10 (2)  n/a    12,085 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
