@@ -19,7 +19,13 @@ foreach line [split $setup \n] {
         continue
     }
     if {![string match *unconstrained* $heading] || ![regexp {^\s+(\S+)$} $line -> name]} continue
-    with_output_to_variable path { report_checks -to [get_pins $name] -format end }
+    set object [get_ports -quiet $name]
+    if {$object eq ""} { set object [get_pins -quiet $name] }
+    if {$object eq ""} {
+        lappend faults "timing: unconstrained endpoint $name"
+        continue
+    }
+    with_output_to_variable path { report_checks -to $object -format end }
     if {![regexp {\((MET|VIOLATED)\)} $path]} {
         lappend faults "timing: unconstrained endpoint $name"
     }
