@@ -25,6 +25,7 @@ PIN_SIDES = {
 }
 EAST_STRIP_PORTS = ["rx_valid", "rx_i", "rx_q", "clean_valid", "clean_i", "clean_q"]
 ASYNC_INPUTS = ["rst_n", "presetn"]
+SLVT_SHARE_MAX = 35.0
 CHAIN_CLOCKS = {"clk": "SCAN_CHAINS_CORE", "pclk": "SCAN_CHAINS_APB"}
 
 # Sides of the DEF orientations for a macro whose pins lie on its west edge.
@@ -340,6 +341,18 @@ def check(design, masters, config, report, stage):
     ceiling = target + (3 if stage == "floorplan" else 15)
     if not target - 1 <= utilization <= ceiling:
         report.fail(f"utilization: {utilization:.1f}% lies outside {target - 1:.0f} to {ceiling:.0f}%")
+
+    # THRESHOLD VOLTAGES
+    logic = [c["master"] for c in components.values()
+             if masters[c["master"]]["class"] == "CORE" and c["master"].endswith(("_L", "_SL", "_R"))]
+    slvt = sum(1 for m in logic if m.endswith("_SL"))
+    share = 100 * slvt / max(1, len(logic))
+    report.note(f"threshold: {slvt} of {len(logic)} cells are SLVT ({share:.1f}%)")
+    if share > SLVT_SHARE_MAX:
+        report.fail(f"threshold: {share:.1f}% of the cells are SLVT, over {SLVT_SHARE_MAX:.0f}%")
+    regular = [m for m in logic if m.endswith("_R")]
+    if regular:
+        report.fail(f"threshold: {len(regular)} RVT cells, such as {regular[0]}; the flow uses LVT and SLVT")
 
     # MACROS
     halo = float(config["MACRO_HALO"])
