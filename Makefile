@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/config.mk
+include model/model.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -22,7 +23,7 @@ export SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_CELL_MAP SCAN_GATE_CELL SCAN_BAND A
 # changes only when they do, so a fresh checkout or a touched file rebuilds
 # nothing that is already built from the same content.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins global place pictures check-floorplan check-place flow-check ci early equiv clean FORCE
+.PHONY: all synth floorplan pdn pins global place pictures check-floorplan check-place flow-check ci signoff-function early equiv clean FORCE
 all: place pictures
 
 SETTINGS_SYNTH  = $(DESIGN_PARAMETERS) $(SYNTH_DONT_USE)
@@ -127,13 +128,25 @@ check-place: $(FLOW_DIR)/6_place.odb
 flow-check: global check-floorplan
 
 # CI
-# The landing checks: the sources, the flow through global placement with its
-# own checks, the early sign-off on that layout and the proof of its netlist.
+# The landing checks: the model and its vectors, the sources and the bench
+# with mutants, the flow through global placement with its own checks, the
+# early sign-off on that layout and the proof of its netlist. Every step runs
+# even after one fails, and the last line counts them.
+CI_STEPS := model-test model-check signoff-function flow-check early equiv
+
 ci:
-	signoff run signoff/lubin_nlec.toml --only lock,design,bench
-	$(MAKE) flow-check
-	$(MAKE) early
-	$(MAKE) equiv
+	@passed=0; failed=0; names=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); names="$$names $$step"; fi; \
+	done; \
+	if [ -n "$$names" ]; then echo "failed steps:$$names"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-function:
+	signoff run signoff/lubin_nlec.toml --only lock,design,bench,mutants --out build/signoff/ci-function
 
 early: $(FLOW_DIR)/5_global.odb
 	signoff run signoff/lubin_nlec.toml --early $(FLOW_DIR)/5_global.def
