@@ -19,9 +19,10 @@ Set-up
 the two clocks never share an edge and no input change races a sampling
 edge. Inputs change on the falling edge of their own clock. Outputs are
 sampled on the rising edge, and a core cycle is counted from one rising
-edge of ``clk`` to the next. ``scan_en`` and ``test_mode`` are held low,
-``scan_in`` and ``pprot`` carry random values, and the sample and APB data
-inputs carry random values whenever their strobe or ``psel`` is low.
+edge of ``clk`` to the next. ``scan_en`` is held low, and so is
+``test_mode`` except for one reset in the core-reset run. The inputs
+``scan_in`` and ``pprot`` carry random values. So do the sample data
+outside a stream and the APB address and data while ``psel`` is low.
 
 A stream run brings the block up with both resets for 8 pclk cycles and
 polls STATUS until ``core_ready`` is set. It then writes the frame-0 lines
@@ -106,7 +107,8 @@ core_reset     short      ``rst_n`` alone for 4 pclk cycles in mid-frame, with I
                           (``pslverr``, nothing written). The strobes go on through the reset
                           and part of the sweep and must set no ERRORS bit. Every register
                           and weight is then read at its reset value, and the case is played
-                          again from a fresh state.
+                          again from a fresh state. Last, a reset in test mode must clear the
+                          clean port at its first edge.
 apb_reset      short      ``presetn`` alone for 4 pclk cycles at each pclk cycle of a core     DR-3
                           read and write and of their return to idle, the first half during
                           the stream. The caught access completes or is dropped. The next,
@@ -158,8 +160,8 @@ Limits
 * The bench cannot see when the core performs a write. It bounds that
   instant by the access's enable phase and its ``pready``. A faster bridge
   would widen the windows.
-* ``test_mode`` and ``scan_en`` stay low, so the scan paths are left to
-  sign-off's scan checks.
+* ``scan_en`` stays low, so the scan paths and the clock gates' test
+  enable are left to sign-off's scan checks.
 * Two cases named in the interface document are not reached from the
   ports. These are an ERRORS clear in the cycle of a new event, and the
   order of a weight read against that frame's update of the same word

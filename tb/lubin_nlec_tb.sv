@@ -272,6 +272,33 @@ module lubin_nlec_tb;
     play_case();
     finish_stream();
     check_final_state();
+
+    // Test mode bypasses the reset synchronizers, so rst_n clears the clean
+    // port at its first edge, where the synchronizers take three. The reset
+    // follows a non-zero sample, so that the port has something to clear.
+    core_reset_pulse();
+    wait_ready();
+    play_case(3);
+    wait_cycle(stream_start + frame_start[3] + FIRST_OUT);
+    while ({hold_i, hold_q} == 0 && cyc < stream_start + frame_start[5]) @(posedge clk);
+    if ({hold_i, hold_q} == 0) fail("no non-zero clean sample before the test-mode reset");
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_up = 0;
+    repeat (2) @(posedge clk);
+    if (clean_valid || clean_i != 0 || clean_q != 0)
+      fail($sformatf("clean port %b %h %h one edge into rst_n in test mode", clean_valid, clean_i, clean_q));
+    repeat (43) @(negedge clk);
+    rst_n = 1'b1;
+    stream_stop = cyc;
+    repeat (8) @(negedge clk);
+    test_mode = 1'b0;
+    model_reset();
+    wait_ready();
+    check_config_regs("after the test-mode reset");
+    reg_expect(ADDR_ERRORS, 32'd0, "after the test-mode reset");
   endtask
 
   // APB RESET RUN
