@@ -19,6 +19,8 @@ int n_cfg = 0;
 int n_clean = 0;
 string case_name = "";
 string case_root = "tests/cases";     // +cases=DIR for another set of vectors
+int frame_start [FRAME_MAX];           // strobe of slot 0, from stream cycle 0
+int n_frames = 0;
 
 function automatic bit file_exists(string path);
   int fd = $fopen(path, "r");
@@ -58,9 +60,6 @@ task automatic load_case(input string name);
 endtask
 
 // FRAME SEQUENCER MODEL
-
-int frame_start [FRAME_MAX];           // strobe of slot 0, from stream cycle 0
-int n_frames = 0;
 
 function automatic bit stim_rx_valid(int c);
   if (c < 0 || c >= 5 * n_stim) return 0;
