@@ -18,13 +18,16 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL EAST_ST
 export TAP_DISTANCE TAP_CELL SITE PDN_M5_PITCH PDN_M6_PITCH PDN_MESH_PITCH
 export PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_CELL_MAP SCAN_GATE_CELL SCAN_BAND ASYNC_INPUTS
+export ROUTE_ADJUSTMENTS ROUTE_TIME_LIMIT FILL_CELLS RCX_RULES ECO_ROUNDS
+export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_SINK_SLEW HOLD_MARGIN
 
 # Each stage depends on a stamp of its inputs' content and settings, which
 # changes only when they do, so a fresh checkout or a touched file rebuilds
 # nothing that is already built from the same content.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins global place pictures check-floorplan check-place flow-check ci signoff-function early equiv clean FORCE
-all: place pictures
+.PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place flow-check ci signoff-function early equiv clean FORCE
+all: gds pictures
 
 SETTINGS_SYNTH  = $(DESIGN_PARAMETERS) $(SYNTH_DONT_USE)
 SETTINGS_PLAN   = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) \
@@ -33,7 +36,13 @@ SETTINGS_PDN    = $(PDN_M5_PITCH) $(PDN_M6_PITCH) $(PDN_MESH_PITCH)
 SETTINGS_PINS   = $(PIN_LAYER_HOR) $(PIN_LAYER_VER)
 SETTINGS_PLACE  = $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_CHAINS_CORE) \
                   $(SCAN_CHAINS_APB) $(SCAN_GATE_CELL) $(SCAN_BAND) $(ASYNC_INPUTS)
+SETTINGS_CTS    = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MACRO_BUFFER) $(CTS_MAX_SKEW) $(CTS_SINK_SLEW) \
+                  $(HOLD_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+SETTINGS_ROUTE  = $(ROUTE_ADJUSTMENTS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGIN)
+SETTINGS_DETAIL = $(ROUTE_ADJUSTMENTS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_TIME_LIMIT) $(FILL_CELLS)
+SETTINGS_ECO    = $(SETTINGS_DETAIL) $(ECO_ROUNDS) $(HOLD_MARGIN)
 PNR_COMMON      = flow/libraries.tcl flow/constraints.tcl $(SDC_FUNC)
+PNR_CORNERS     = flow/corners.tcl flow/constraints.tcl $(SDC_FUNC)
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -98,10 +107,65 @@ $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/place.stamp
 
 $(FLOW_DIR)/6_place.def: $(FLOW_DIR)/6_place.odb
 
+# CLOCK TREE
+cts: $(FLOW_DIR)/7_cts.odb
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/6_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/6_place.odb flow/cts.tcl $(PNR_CORNERS) -- $(SETTINGS_CTS)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)
+	@cat $(FLOW_DIR)/reports/7_worst_slack.txt $(FLOW_DIR)/reports/7_tns.txt $(FLOW_DIR)/reports/7_area.txt
+
+$(FLOW_DIR)/7_cts.def $(FLOW_DIR)/7_cts.v: $(FLOW_DIR)/7_cts.odb
+
+# GLOBAL ROUTE
+groute: $(FLOW_DIR)/8_groute.odb
+
+$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/7_cts.odb flow/groute.tcl $(PNR_CORNERS) -- $(SETTINGS_ROUTE)
+
+$(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/groute.stamp
+	$(PNR_RUN) flow/groute.tcl > $(LOG_DIR)/8_groute.log 2>&1 || (tail -20 $(LOG_DIR)/8_groute.log; exit 1)
+	@cat $(FLOW_DIR)/reports/8_worst_slack.txt $(FLOW_DIR)/reports/8_tns.txt $(FLOW_DIR)/reports/8_area.txt
+
+$(FLOW_DIR)/8_groute.def: $(FLOW_DIR)/8_groute.odb
+
+# DETAILED ROUTE AND FILL
+route: $(FLOW_DIR)/9_route.odb
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/8_groute.odb flow/route.tcl $(PNR_CORNERS) -- $(SETTINGS_DETAIL)
+
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/route.stamp
+	$(PNR_RUN) flow/route.tcl > $(LOG_DIR)/9_route.log 2>&1 || (tail -20 $(LOG_DIR)/9_route.log; exit 1)
+	@cat $(FLOW_DIR)/reports/9_worst_slack.txt $(FLOW_DIR)/reports/9_tns.txt
+
+$(FLOW_DIR)/9_route.def $(FLOW_DIR)/9_route.v: $(FLOW_DIR)/9_route.odb
+
+# ECO ON THE ROUTED DESIGN
+eco: $(FLOW_DIR)/10_final.odb
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/9_route.odb flow/eco.tcl $(PNR_CORNERS) -- $(SETTINGS_ECO)
+
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/eco.stamp
+	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/10_eco.log 2>&1 || (tail -20 $(LOG_DIR)/10_eco.log; exit 1)
+	@cat $(FLOW_DIR)/reports/10_worst_slack.txt $(FLOW_DIR)/reports/10_tns.txt
+
+$(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v: $(FLOW_DIR)/10_final.odb
+
+# GDS
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_final.def flow/gds.py
+	$(CPU_PIN) $(PYTHON_EXE) flow/gds.py $< $@ > $(LOG_DIR)/11_gds.log 2>&1 || (tail -20 $(LOG_DIR)/11_gds.log; exit 1)
+	@tail -1 $(LOG_DIR)/11_gds.log
+
 # PICTURES
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
-pictures: $(FLOW_DIR)/3_pdn.png $(FLOW_DIR)/6_place.png
+pictures: $(FLOW_DIR)/3_pdn.png $(FLOW_DIR)/6_place.png $(FLOW_DIR)/10_final.png
 
 $(FLOW_DIR)/3_pdn.def: $(FLOW_DIR)/3_pdn.odb
 
@@ -111,6 +175,10 @@ $(FLOW_DIR)/3_pdn.png: $(FLOW_DIR)/3_pdn.def flow/picture.tcl flow/picture_view.
 
 $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.def flow/picture.tcl flow/picture_view.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_GRID=0 $(PICTURE) > $(LOG_DIR)/6_place_picture.log 2>&1
+	@test -s $@
+
+$(FLOW_DIR)/10_final.png: $(FLOW_DIR)/10_final.def flow/picture.tcl flow/picture_view.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_GRID=0 PICTURE_ROUTES=1 $(PICTURE) > $(LOG_DIR)/10_final_picture.log 2>&1
 	@test -s $@
 
 # CHECKS
@@ -144,6 +212,25 @@ ci:
 	if [ -n "$$names" ]; then echo "failed steps:$$names"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+# Every stage to GDS, the whole sign-off in both modes and at every corner,
+# then the project's own checks on the final layout and the four-state reset
+# check. Each step runs even after one fails, and any failure fails the target.
+SIGNOFF_OUT   := build/signoff/lubin_nlec
+SIGNOFF_JOBS  ?= 4
+FINAL_CHECKS   = CHECK_NETLIST=$(FLOW_DIR)/10_final.v CHECK_DEF=$(FLOW_DIR)/10_final.def \
+                 LATENCY_REPORT=$(SIGNOFF_OUT)/report.json
+SIGNOFF_STEPS := check-scan check-slvt check-read-wires check-read-paths check-latency xcheck
+
+signoff: gds
+	@failed=""; \
+	$(CPU_PIN) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(FINAL_CHECKS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off and project checks passed"
 
 signoff-function:
 	signoff run signoff/lubin_nlec.toml --only lock,design,bench,mutants --out build/signoff/ci-function

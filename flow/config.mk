@@ -76,3 +76,31 @@ SCAN_CELL_MAP     := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 SCAN_GATE_CELL    := AND2x2_ASAP7_75t_L
 SCAN_BAND         := 10.8
 ASYNC_INPUTS      := rst_n presetn
+
+# CLOCK TREE
+# LVT buffers like the registers. The skew bound leaves room under the 5% port
+# window; the sink slew aim keeps the typical corner under the 60 ps limit.
+CTS_BUFFERS       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
+CTS_LEAF_BUFFER   := BUFx4_ASAP7_75t_L
+CTS_MACRO_BUFFER  := BUFx6f_ASAP7_75t_L
+CTS_MAX_SKEW      := 40
+CTS_SINK_SLEW     := 70
+HOLD_MARGIN       := 5
+
+# ROUTING
+ROUTE_ADJUSTMENTS := M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ROUTE_TIME_LIMIT  := 4200
+FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+RCX_RULES         := $(KIT_DIR)/rcx_patterns.rules
+
+# GDS
+# The macros are abstracts with no layout of their own.
+PYTHON_EXE        ?= python3
+KLAYOUT_TECH      := $(KIT_DIR)/KLayout/asap7.lyt
+CELL_GDS          := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                     $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_ALLOW_EMPTY   := fakeram fakeregfile
+
+# ECO
+ECO_ROUNDS        := 3
