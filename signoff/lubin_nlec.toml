@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/lubin_nlec.v"
-def = "build/flow/6_place.def"
+def = "build/flow/10_final.def"
 gds = "build/flow/final.gds"
 
 # MODES
@@ -15,6 +15,46 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# POWER
+# Bumps stand 40 um apart on each rail, VDD and VSS offset by 20 um, each over
+# an M9 strap of its net. A 16 um pad feeds its strap at three points.
+
+[power]
+sources.VDD = [
+    ["M9", 29.36, 23.0], ["M9", 29.36, 29.0], ["M9", 29.36, 35.0],
+    ["M9", 29.36, 63.0], ["M9", 29.36, 69.0], ["M9", 29.36, 75.0],
+    ["M9", 29.36, 103.0], ["M9", 29.36, 109.0], ["M9", 29.36, 115.0],
+    ["M9", 69.36, 23.0], ["M9", 69.36, 29.0], ["M9", 69.36, 35.0],
+    ["M9", 69.36, 63.0], ["M9", 69.36, 69.0], ["M9", 69.36, 75.0],
+    ["M9", 69.36, 103.0], ["M9", 69.36, 109.0], ["M9", 69.36, 115.0],
+    ["M9", 109.36, 23.0], ["M9", 109.36, 29.0], ["M9", 109.36, 35.0],
+    ["M9", 109.36, 63.0], ["M9", 109.36, 69.0], ["M9", 109.36, 75.0],
+    ["M9", 109.36, 103.0], ["M9", 109.36, 109.0], ["M9", 109.36, 115.0],
+    ["M9", 149.36, 23.0], ["M9", 149.36, 29.0], ["M9", 149.36, 35.0],
+    ["M9", 149.36, 63.0], ["M9", 149.36, 69.0], ["M9", 149.36, 75.0],
+    ["M9", 149.36, 103.0], ["M9", 149.36, 109.0], ["M9", 149.36, 115.0],
+    ["M9", 189.36, 23.0], ["M9", 189.36, 29.0], ["M9", 189.36, 35.0],
+    ["M9", 189.36, 63.0], ["M9", 189.36, 69.0], ["M9", 189.36, 75.0],
+    ["M9", 189.36, 103.0], ["M9", 189.36, 109.0], ["M9", 189.36, 115.0],
+]
+sources.VSS = [
+    ["M9", 6.16, 43.0], ["M9", 6.16, 49.0], ["M9", 6.16, 55.0],
+    ["M9", 6.16, 83.0], ["M9", 6.16, 89.0], ["M9", 6.16, 95.0],
+    ["M9", 6.16, 123.0], ["M9", 6.16, 129.0], ["M9", 6.16, 135.0],
+    ["M9", 46.16, 43.0], ["M9", 46.16, 49.0], ["M9", 46.16, 55.0],
+    ["M9", 46.16, 83.0], ["M9", 46.16, 89.0], ["M9", 46.16, 95.0],
+    ["M9", 46.16, 123.0], ["M9", 46.16, 129.0], ["M9", 46.16, 135.0],
+    ["M9", 86.16, 43.0], ["M9", 86.16, 49.0], ["M9", 86.16, 55.0],
+    ["M9", 86.16, 83.0], ["M9", 86.16, 89.0], ["M9", 86.16, 95.0],
+    ["M9", 86.16, 123.0], ["M9", 86.16, 129.0], ["M9", 86.16, 135.0],
+    ["M9", 126.16, 43.0], ["M9", 126.16, 49.0], ["M9", 126.16, 55.0],
+    ["M9", 126.16, 83.0], ["M9", 126.16, 89.0], ["M9", 126.16, 95.0],
+    ["M9", 126.16, 123.0], ["M9", 126.16, 129.0], ["M9", 126.16, 135.0],
+    ["M9", 166.16, 43.0], ["M9", 166.16, 49.0], ["M9", 166.16, 55.0],
+    ["M9", 166.16, 83.0], ["M9", 166.16, 89.0], ["M9", 166.16, 95.0],
+    ["M9", 166.16, 123.0], ["M9", 166.16, 129.0], ["M9", 166.16, 135.0],
+]
 
 # MACROS
 
