@@ -7,6 +7,13 @@ SYNTH_REF      = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach p,$(DESIGN_PARAMETER
 # PLACE AND ROUTE
 PNR           := laypnr
 PNR_RUN        = $(CPU_PIN) $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+# Options and commands of the layout tool's own, beyond OpenROAD's: the tree's
+# skew bound and sink slew aim, the router's time limit, the loop of repair and
+# routing on extracted wires, and the router's check-only pass.
+PNR_CTS_ARGS   = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_SINK_SLEW)
+PNR_ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
+PNR_ECO_SCRIPT := tools/eco_rounds.tcl
+PNR_ROUTE_CHECK_SCRIPT := tools/route_check.tcl
 
 # EQUIVALENCE
 EQUIV         := eqcheck
