@@ -20,6 +20,7 @@ export PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_CELL_MAP SCAN_GATE_CELL SCAN_BAND ASYNC_INPUTS
 export ROUTE_ADJUSTMENTS ROUTE_TIME_LIMIT FILL_CELLS RCX_RULES ECO_ROUNDS
 export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
+export PNR_CTS_ARGS PNR_ROUTE_ARGS PNR_ECO_SCRIPT PNR_ROUTE_CHECK_SCRIPT
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_SINK_SLEW HOLD_MARGIN
 
 # Each stage depends on a stamp of its inputs' content and settings, which
@@ -111,7 +112,7 @@ $(FLOW_DIR)/6_place.def: $(FLOW_DIR)/6_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/6_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/6_place.odb flow/cts.tcl $(PNR_CORNERS) -- $(SETTINGS_CTS)
+	@$(STAMP) $@ $(FLOW_DIR)/6_place.odb flow/cts.tcl $(PNR_CORNERS) -- $(SETTINGS_CTS) $(PNR_CTS_ARGS)
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)
@@ -135,7 +136,7 @@ $(FLOW_DIR)/8_groute.def: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/9_route.odb
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/8_groute.odb flow/route.tcl $(PNR_CORNERS) -- $(SETTINGS_DETAIL)
+	@$(STAMP) $@ $(FLOW_DIR)/8_groute.odb flow/route.tcl $(PNR_CORNERS) -- $(SETTINGS_DETAIL) $(PNR_ROUTE_ARGS)
 
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/route.stamp
 	$(PNR_RUN) flow/route.tcl > $(LOG_DIR)/9_route.log 2>&1 || (tail -20 $(LOG_DIR)/9_route.log; exit 1)
@@ -147,7 +148,7 @@ $(FLOW_DIR)/9_route.def $(FLOW_DIR)/9_route.v: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_final.odb
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/9_route.odb flow/eco.tcl $(PNR_CORNERS) -- $(SETTINGS_ECO)
+	@$(STAMP) $@ $(FLOW_DIR)/9_route.odb flow/eco.tcl $(PNR_ECO_SCRIPT) $(PNR_ROUTE_CHECK_SCRIPT) $(PNR_CORNERS) -- $(SETTINGS_ECO) $(PNR_ROUTE_ARGS)
 
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/eco.stamp
 	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/10_eco.log 2>&1 || (tail -20 $(LOG_DIR)/10_eco.log; exit 1)

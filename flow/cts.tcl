@@ -40,7 +40,7 @@ puts "macro clock pins taken off: [llength $macro_pins]"
 # sink slew aim keeps the register clock pins under 60 ps at the typical
 # corner with the slow corner's margin.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW)
+    {*}$::env(PNR_CTS_ARGS)
 
 # MACROS ONTO THE REGISTER TREE
 # Each macro gets a buffer of its own at its clock pins, driven from the net

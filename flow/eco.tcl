@@ -14,17 +14,14 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 # Each round extracts, repairs setup, hold and limits, then routes the
 # touched nets again. The fillers come out first to leave room for hold cells.
 remove_fillers
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
-                     -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+source $::env(PNR_ECO_SCRIPT)
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-detailed_route -check_only -output_drc $out/reports/10_final_drc.rpt
+set ::env(ROUTE_CHECK_REPORT) $out/reports/10_final_drc.rpt
+source $::env(PNR_ROUTE_CHECK_SCRIPT)
 
 # SAVE
 write_db $out/10_final.odb

@@ -8,8 +8,8 @@ source $::env(RC_SETUP)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # GUIDES
-# The saved database keeps no guides, so the unchanged placement is routed
-# globally once more, with the same adjustments.
+# The placement of stage 8 is routed globally once more, with the same
+# adjustments, to give the detailed router its guides.
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -18,8 +18,7 @@ global_route
 # DETAILED ROUTE
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-    -output_drc $out/reports/9_route_drc.rpt -verbose 1
+    -output_drc $out/reports/9_route_drc.rpt -verbose 1 {*}$::env(PNR_ROUTE_ARGS)
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this check can find
