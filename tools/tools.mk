@@ -8,10 +8,13 @@ SYNTH_REF      = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach p,$(DESIGN_PARAMETER
 PNR           := laypnr
 PNR_RUN        = $(CPU_PIN) $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 # Options and commands of the layout tool's own, beyond OpenROAD's: the tree's
-# skew bound and sink slew aim, the router's time limit, the loop of repair and
-# routing on extracted wires, and the router's check-only pass.
+# skew bound and sink slew aim, the router's time limit, exact pricing of every
+# net in extraction, the loop of repair and routing on extracted wires, and the
+# router's check-only pass. Without -exact the extractor prices most nets
+# quickly, and hold into the macros read 35 ps worse than sign-off's (run 007).
 PNR_CTS_ARGS   = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_SINK_SLEW)
 PNR_ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
+PNR_EXTRACT_ARGS = -exact
 PNR_ECO_SCRIPT := tools/eco_rounds.tcl
 PNR_ROUTE_CHECK_SCRIPT := tools/route_check.tcl
 
