@@ -20,7 +20,7 @@ export PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_CELL_MAP SCAN_GATE_CELL SCAN_BAND ASYNC_INPUTS
 export ROUTE_ADJUSTMENTS ROUTE_TIME_LIMIT FILL_CELLS RCX_RULES ECO_ROUNDS
 export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
-export PNR_CTS_ARGS PNR_ROUTE_ARGS PNR_ECO_SCRIPT PNR_ROUTE_CHECK_SCRIPT
+export PNR_CTS_ARGS PNR_ROUTE_ARGS PNR_EXTRACT_ARGS PNR_ECO_SCRIPT PNR_ROUTE_CHECK_SCRIPT
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_SINK_SLEW HOLD_MARGIN
 
 # Each stage depends on a stamp of its inputs' content and settings, which
@@ -43,7 +43,7 @@ SETTINGS_ROUTE  = $(ROUTE_ADJUSTMENTS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_M
 SETTINGS_DETAIL = $(ROUTE_ADJUSTMENTS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_TIME_LIMIT) $(FILL_CELLS)
 SETTINGS_ECO    = $(SETTINGS_DETAIL) $(ECO_ROUNDS) $(HOLD_MARGIN)
 PNR_COMMON      = flow/libraries.tcl flow/constraints.tcl $(SDC_FUNC)
-PNR_CORNERS     = flow/corners.tcl flow/constraints.tcl $(SDC_FUNC)
+PNR_CORNERS     = flow/corners.tcl flow/constraints.tcl flow/extract.tcl $(SDC_FUNC)
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -136,7 +136,7 @@ $(FLOW_DIR)/8_groute.def: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/9_route.odb
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/8_groute.odb flow/route.tcl $(PNR_CORNERS) -- $(SETTINGS_DETAIL) $(PNR_ROUTE_ARGS)
+	@$(STAMP) $@ $(FLOW_DIR)/8_groute.odb flow/route.tcl $(PNR_CORNERS) -- $(SETTINGS_DETAIL) $(PNR_ROUTE_ARGS) $(PNR_EXTRACT_ARGS)
 
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/route.stamp
 	$(PNR_RUN) flow/route.tcl > $(LOG_DIR)/9_route.log 2>&1 || (tail -20 $(LOG_DIR)/9_route.log; exit 1)
@@ -148,11 +148,15 @@ $(FLOW_DIR)/9_route.def $(FLOW_DIR)/9_route.v: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_final.odb
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/9_route.odb flow/eco.tcl $(PNR_ECO_SCRIPT) $(PNR_ROUTE_CHECK_SCRIPT) $(PNR_CORNERS) -- $(SETTINGS_ECO) $(PNR_ROUTE_ARGS)
+	@$(STAMP) $@ $(FLOW_DIR)/9_route.odb flow/eco.tcl flow/eco_shift.tcl flow/report.tcl $(PNR_ECO_SCRIPT) \
+	  $(PNR_ROUTE_CHECK_SCRIPT) $(PNR_CORNERS) $(SDC_SHIFT) -- $(SETTINGS_ECO) $(PNR_ROUTE_ARGS) $(PNR_EXTRACT_ARGS)
 
+# Rounds in func first, then hold in shift, then the final func reports.
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/eco.stamp
 	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/10_eco.log 2>&1 || (tail -20 $(LOG_DIR)/10_eco.log; exit 1)
-	@cat $(FLOW_DIR)/reports/10_worst_slack.txt $(FLOW_DIR)/reports/10_tns.txt
+	$(PNR_RUN) flow/eco_shift.tcl > $(LOG_DIR)/10_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/10_eco_shift.log; exit 1)
+	$(PNR_RUN) flow/report.tcl > $(LOG_DIR)/10_report.log 2>&1 || (tail -20 $(LOG_DIR)/10_report.log; exit 1)
+	@cat $(FLOW_DIR)/reports/10_worst_slack.txt $(FLOW_DIR)/reports/10_tns.txt $(FLOW_DIR)/reports/10_shift_worst_slack.txt
 
 $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v: $(FLOW_DIR)/10_final.odb
 

@@ -40,7 +40,7 @@ write_def $out/9_route.def
 write_verilog $out/9_route.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source flow/extract.tcl
 report_wns > $out/reports/9_wns.txt
 report_tns > $out/reports/9_tns.txt
 report_worst_slack -max > $out/reports/9_worst_slack.txt
