@@ -10,8 +10,8 @@ PNR_RUN        = $(CPU_PIN) $(PNR) -exit -no_init -no_splash -threads $(FLOW_THR
 # Options and commands of the layout tool's own, beyond OpenROAD's: the tree's
 # skew bound and sink slew aim, the router's time limit, exact pricing of every
 # net in extraction, the loop of repair and routing on extracted wires, and the
-# router's check-only pass. Without -exact the extractor prices most nets
-# quickly, and hold into the macros read 35 ps worse than sign-off's (run 007).
+# router's check-only pass. Without -exact the extractor prices only the nets
+# near the worst slack exactly, and the rest to within 2 to 5%.
 PNR_CTS_ARGS   = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_SINK_SLEW)
 PNR_ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
 PNR_EXTRACT_ARGS = -exact
