@@ -83,7 +83,11 @@ before its next.
 
 A core write takes six pclk cycles (four wait states), about 64 core
 cycles, while take-ups are 60 cycles apart. At most one changing write
-therefore fits a window.
+therefore fits a window. A resync pause stretches a window, and a window
+with no line of its own that is long enough for two writes gets a pair:
+STEP or CTRL is written with its complement and then with its staged
+value. The outputs stay bit-exact only if the later write wins and no
+take-up falls between the two.
 
 Runs
 ----
@@ -95,8 +99,9 @@ workload       workload   200 frames at the full rate. Prints ``cycles_per_sampl
                           longest unbroken run of frames.                                      DR-14, DR-15
 strobes        strobes    missing, extra, late and doubled strobes, a lone ``ref_valid``       DR-4
                           before the start
-resync         resync     pauses resumed at the five relative phases and a phase jump, with    DR-13
-                          the outputs matching again after each re-arm
+resync         resync     pauses resumed at the five relative phases and a phase jump, with    DR-6, DR-13
+                          the outputs matching again after each re-arm. The two longest
+                          pauses take a write pair.
 bulkdelay      bulkdelay  every band at delay 28, written as 28 to 31, 0xFF and 0x3C           DR-5
 config         config     writes during the stream, each in its take-up window, at several     DR-6
                           points of the lane pass
@@ -166,5 +171,6 @@ Limits
   ports. These are an ERRORS clear in the cycle of a new event, and the
   order of a weight read against that frame's update of the same word
   (read-back happens only after the stream).
-* Two writes to one register between two take-ups cannot be made while
-  frames run, because a second write does not fit a window.
+* Two writes to one register between two take-ups are made only in the
+  resync pauses, because a second write does not fit a window while
+  frames run.

@@ -95,6 +95,7 @@ module lubin_nlec_tb;
     if (landings > 0)
       $display("%0d configuration writes enabled %0d to %0d cycles after the take-up before theirs",
                landings, landing_min, landing_max);
+    if (pairs > 0) $display("%0d write pairs in long take-up windows", pairs);
     $display("run %s: %0d clean samples checked, %0d APB accesses, core accesses up to %0d wait states",
              test_name, samples_checked, apb_accesses, apb_core_wait_max);
     if (fails == 0) $display("BENCH PASS");

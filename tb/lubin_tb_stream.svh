@@ -322,6 +322,15 @@ task automatic config_idle_lines(input longint deadline, input int stop_frame);
   end
 endtask
 
+int  pairs = 0;
+
+// The enable phase of the next access falls two pclk edges after this
+// returns, at or after cycle target.
+task automatic config_align(input longint target);
+  @(negedge pclk);
+  while (cyc + 21 < target) @(negedge pclk);
+endtask
+
 task automatic write_config(input bit before_stream, input int stop_frame = 1 << 30);
   if (before_stream) begin
     for (int i = 0; i < n_cfg; i++) begin
@@ -331,39 +340,51 @@ task automatic write_config(input bit before_stream, input int stop_frame = 1 <<
     end
     return;
   end
-  for (int i = 0; i < n_cfg; i++) begin
-    int frame = int'(cfg_mem[i][63:48]);
-    longint open_at, close_at, target;
-    int edges;
-    if (frame == 0 || !cfg_changes[i] || frame > stop_frame) continue;
-    if (frame >= n_frames) begin
-      fail($sformatf("configuration line %0d for frame %0d, past the stream", i, frame));
-      continue;
-    end
-    open_at = stream_start + frame_take_up(frame - 1);
-    close_at = stream_start + frame_take_up(frame) - 1;
+  for (int m = 1; m < n_frames && m <= stop_frame; m++) begin
+    longint open_at = stream_start + frame_take_up(m - 1);
+    longint close_at = stream_start + frame_take_up(m) - 1;
+    int lines = 0;
     config_idle_lines(open_at - 22, stop_frame);
-    for (int j = 0; j < i; j++)
-      if (!cfg_done[j] && cfg_mem[j][43:32] == cfg_mem[i][43:32]) config_line(j);
 
-    // The enable phase follows two pclk edges after the loop ends, and the
-    // core sees it one synchronizer later, after the take-up of frame m - 1.
-    edges = (int'(close_at - open_at) - 14 - 11 * apb_core_wait_max) / 11;
-    if (edges < 0) edges = 0;
-    target = open_at + 11 * (landings % (edges + 1));
-    @(negedge pclk);
-    while (cyc + 21 < target) @(negedge pclk);
-    config_line(i);
-    landings++;
-    if (apb_enable_cycle - open_at < landing_min) landing_min = int'(apb_enable_cycle - open_at);
-    if (apb_enable_cycle - open_at > landing_max) landing_max = int'(apb_enable_cycle - open_at);
-    if (apb_enable_cycle < open_at)
-      fail($sformatf("configuration line %0d for frame %0d enabled in cycle %0d, before the take-up of frame %0d",
-                     i, frame, apb_enable_cycle - stream_start, frame - 1));
-    if (apb_done_cycle >= close_at) begin
-      cfg_late++;
-      fail($sformatf("configuration line %0d for frame %0d completed in cycle %0d, after the take-up in cycle %0d",
-                     i, frame, apb_done_cycle - stream_start, close_at - stream_start));
+    for (int i = 0; i < n_cfg; i++) begin
+      int edges;
+      if (int'(cfg_mem[i][63:48]) != m || !cfg_changes[i]) continue;
+      for (int j = 0; j < i; j++)
+        if (!cfg_done[j] && cfg_mem[j][43:32] == cfg_mem[i][43:32]) config_line(j);
+      // Later pclk edges of the window while the write still fits.
+      edges = (int'(close_at - open_at) - 14 - 11 * apb_core_wait_max) / 11;
+      if (edges < 0) edges = 0;
+      config_align(open_at + 11 * (landings % (edges + 1)));
+      config_line(i);
+      lines++;
+      landings++;
+      if (apb_enable_cycle - open_at < landing_min) landing_min = int'(apb_enable_cycle - open_at);
+      if (apb_enable_cycle - open_at > landing_max) landing_max = int'(apb_enable_cycle - open_at);
+      if (apb_enable_cycle < open_at)
+        fail($sformatf("configuration line %0d for frame %0d enabled in cycle %0d, before the take-up of frame %0d",
+                       i, m, apb_enable_cycle - stream_start, m - 1));
+      if (apb_done_cycle >= close_at)
+        fail($sformatf("configuration line %0d for frame %0d completed in cycle %0d, after the take-up in cycle %0d",
+                       i, m, apb_done_cycle - stream_start, close_at - stream_start));
+    end
+
+    // A long window, as in a resync pause, takes a write and its undoing:
+    // the later write must win, and no take-up may fall between the two.
+    if (lines == 0 && close_at - open_at >= 11 * (2 * apb_core_wait_max + 4) + 14) begin
+      logic [11:0] addr = (pairs % 2) ? ADDR_CTRL : ADDR_STEP + 12'(4 * (m % 16));
+      logic [31:0] keep = model_read(addr);
+      logic [31:0] rdata;
+      bit err;
+      longint first_enable;
+      config_align(open_at + 1);
+      apb_checked(1'b1, addr, ~keep, 4'hF, rdata, err, 1);
+      first_enable = apb_enable_cycle;
+      apb_checked(1'b1, addr, keep, 4'hF, rdata, err);
+      pairs++;
+      if (first_enable < open_at || apb_done_cycle >= close_at)
+        fail($sformatf("write pair in the window of frame %0d ran from cycle %0d to %0d, outside %0d to %0d",
+                       m, first_enable - stream_start, apb_done_cycle - stream_start,
+                       open_at - stream_start, close_at - stream_start));
     end
   end
   config_idle_lines(1 << 62, stop_frame);
