@@ -8,6 +8,29 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first. buffer_ports leaves out the
+# test ports that func holds constant, so each of those gets one here.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+set block [ord::get_db_block]
+set index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set input_side [expr {[$bterm getIoType] eq "INPUT"}]
+        if {$input_side != [$iterm isOutputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name port_buffer_$index -net_name port_net_$index
+    incr index
+}
+puts "port buffers by hand: $index"
+
 # REPAIR
 # scan_en and the other test ports are under case analysis in func, so their
 # nets are buffered on request: scan_en gets its tree here.

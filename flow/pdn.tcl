@@ -10,17 +10,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps sparse enough to leave most tracks to
 # signals, M7 straps under the M8 and M9 mesh, which carries the block's pins.
+# M8 and M9 are resistive and allow straps of 2 um at most, so the mesh is
+# dense: each net takes 2 um of every 6.4 um on both layers.
 set m5_pitch $::env(PDN_M5_PITCH)
 set m6_pitch $::env(PDN_M6_PITCH)
 set mesh_pitch $::env(PDN_MESH_PITCH)
+set top_pitch $::env(PDN_TOP_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch $top_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,10 +1,13 @@
 include = "signoff/lubin_nlec.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"             # a trial layout: signoff run ... -D flow=build/NAME
+
 [files]
-synth = "build/flow/synth/lubin_nlec.v"
-def = "build/flow/10_final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/lubin_nlec.v"
+def = "$flow/10_final.def"
+gds = "$flow/final.gds"
 
 # MODES
 
@@ -17,43 +20,82 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # POWER
-# Bumps stand 40 um apart on each rail, VDD and VSS offset by 20 um, each over
-# an M9 strap of its net. A 16 um pad feeds its strap at three points.
+# Bumps stand 40 um apart on each rail, VDD and VSS rows 20 um apart, each pad
+# 16 um across. A pad feeds every M9 strap of its net under it at three points.
 
 [power]
 sources.VDD = [
-    ["M9", 29.36, 23.0], ["M9", 29.36, 29.0], ["M9", 29.36, 35.0],
-    ["M9", 29.36, 63.0], ["M9", 29.36, 69.0], ["M9", 29.36, 75.0],
-    ["M9", 29.36, 103.0], ["M9", 29.36, 109.0], ["M9", 29.36, 115.0],
-    ["M9", 69.36, 23.0], ["M9", 69.36, 29.0], ["M9", 69.36, 35.0],
-    ["M9", 69.36, 63.0], ["M9", 69.36, 69.0], ["M9", 69.36, 75.0],
-    ["M9", 69.36, 103.0], ["M9", 69.36, 109.0], ["M9", 69.36, 115.0],
-    ["M9", 109.36, 23.0], ["M9", 109.36, 29.0], ["M9", 109.36, 35.0],
-    ["M9", 109.36, 63.0], ["M9", 109.36, 69.0], ["M9", 109.36, 75.0],
-    ["M9", 109.36, 103.0], ["M9", 109.36, 109.0], ["M9", 109.36, 115.0],
-    ["M9", 149.36, 23.0], ["M9", 149.36, 29.0], ["M9", 149.36, 35.0],
-    ["M9", 149.36, 63.0], ["M9", 149.36, 69.0], ["M9", 149.36, 75.0],
-    ["M9", 149.36, 103.0], ["M9", 149.36, 109.0], ["M9", 149.36, 115.0],
-    ["M9", 189.36, 23.0], ["M9", 189.36, 29.0], ["M9", 189.36, 35.0],
-    ["M9", 189.36, 63.0], ["M9", 189.36, 69.0], ["M9", 189.36, 75.0],
-    ["M9", 189.36, 103.0], ["M9", 189.36, 109.0], ["M9", 189.36, 115.0],
+    ["M9", 26.56, 23.0], ["M9", 26.56, 29.0], ["M9", 26.56, 35.0],
+    ["M9", 32.96, 23.0], ["M9", 32.96, 29.0], ["M9", 32.96, 35.0],
+    ["M9", 26.56, 63.0], ["M9", 26.56, 69.0], ["M9", 26.56, 75.0],
+    ["M9", 32.96, 63.0], ["M9", 32.96, 69.0], ["M9", 32.96, 75.0],
+    ["M9", 26.56, 103.0], ["M9", 26.56, 109.0], ["M9", 26.56, 115.0],
+    ["M9", 32.96, 103.0], ["M9", 32.96, 109.0], ["M9", 32.96, 115.0],
+    ["M9", 64.96, 23.0], ["M9", 64.96, 29.0], ["M9", 64.96, 35.0],
+    ["M9", 71.36, 23.0], ["M9", 71.36, 29.0], ["M9", 71.36, 35.0],
+    ["M9", 64.96, 63.0], ["M9", 64.96, 69.0], ["M9", 64.96, 75.0],
+    ["M9", 71.36, 63.0], ["M9", 71.36, 69.0], ["M9", 71.36, 75.0],
+    ["M9", 64.96, 103.0], ["M9", 64.96, 109.0], ["M9", 64.96, 115.0],
+    ["M9", 71.36, 103.0], ["M9", 71.36, 109.0], ["M9", 71.36, 115.0],
+    ["M9", 103.36, 23.0], ["M9", 103.36, 29.0], ["M9", 103.36, 35.0],
+    ["M9", 109.76, 23.0], ["M9", 109.76, 29.0], ["M9", 109.76, 35.0],
+    ["M9", 116.16, 23.0], ["M9", 116.16, 29.0], ["M9", 116.16, 35.0],
+    ["M9", 103.36, 63.0], ["M9", 103.36, 69.0], ["M9", 103.36, 75.0],
+    ["M9", 109.76, 63.0], ["M9", 109.76, 69.0], ["M9", 109.76, 75.0],
+    ["M9", 116.16, 63.0], ["M9", 116.16, 69.0], ["M9", 116.16, 75.0],
+    ["M9", 103.36, 103.0], ["M9", 103.36, 109.0], ["M9", 103.36, 115.0],
+    ["M9", 109.76, 103.0], ["M9", 109.76, 109.0], ["M9", 109.76, 115.0],
+    ["M9", 116.16, 103.0], ["M9", 116.16, 109.0], ["M9", 116.16, 115.0],
+    ["M9", 148.16, 23.0], ["M9", 148.16, 29.0], ["M9", 148.16, 35.0],
+    ["M9", 154.56, 23.0], ["M9", 154.56, 29.0], ["M9", 154.56, 35.0],
+    ["M9", 148.16, 63.0], ["M9", 148.16, 69.0], ["M9", 148.16, 75.0],
+    ["M9", 154.56, 63.0], ["M9", 154.56, 69.0], ["M9", 154.56, 75.0],
+    ["M9", 148.16, 103.0], ["M9", 148.16, 109.0], ["M9", 148.16, 115.0],
+    ["M9", 154.56, 103.0], ["M9", 154.56, 109.0], ["M9", 154.56, 115.0],
+    ["M9", 186.56, 23.0], ["M9", 186.56, 29.0], ["M9", 186.56, 35.0],
+    ["M9", 192.96, 23.0], ["M9", 192.96, 29.0], ["M9", 192.96, 35.0],
+    ["M9", 186.56, 63.0], ["M9", 186.56, 69.0], ["M9", 186.56, 75.0],
+    ["M9", 192.96, 63.0], ["M9", 192.96, 69.0], ["M9", 192.96, 75.0],
+    ["M9", 186.56, 103.0], ["M9", 186.56, 109.0], ["M9", 186.56, 115.0],
+    ["M9", 192.96, 103.0], ["M9", 192.96, 109.0], ["M9", 192.96, 115.0],
 ]
 sources.VSS = [
-    ["M9", 6.16, 43.0], ["M9", 6.16, 49.0], ["M9", 6.16, 55.0],
-    ["M9", 6.16, 83.0], ["M9", 6.16, 89.0], ["M9", 6.16, 95.0],
-    ["M9", 6.16, 123.0], ["M9", 6.16, 129.0], ["M9", 6.16, 135.0],
-    ["M9", 46.16, 43.0], ["M9", 46.16, 49.0], ["M9", 46.16, 55.0],
-    ["M9", 46.16, 83.0], ["M9", 46.16, 89.0], ["M9", 46.16, 95.0],
-    ["M9", 46.16, 123.0], ["M9", 46.16, 129.0], ["M9", 46.16, 135.0],
-    ["M9", 86.16, 43.0], ["M9", 86.16, 49.0], ["M9", 86.16, 55.0],
-    ["M9", 86.16, 83.0], ["M9", 86.16, 89.0], ["M9", 86.16, 95.0],
-    ["M9", 86.16, 123.0], ["M9", 86.16, 129.0], ["M9", 86.16, 135.0],
-    ["M9", 126.16, 43.0], ["M9", 126.16, 49.0], ["M9", 126.16, 55.0],
-    ["M9", 126.16, 83.0], ["M9", 126.16, 89.0], ["M9", 126.16, 95.0],
-    ["M9", 126.16, 123.0], ["M9", 126.16, 129.0], ["M9", 126.16, 135.0],
-    ["M9", 166.16, 43.0], ["M9", 166.16, 49.0], ["M9", 166.16, 55.0],
-    ["M9", 166.16, 83.0], ["M9", 166.16, 89.0], ["M9", 166.16, 95.0],
-    ["M9", 166.16, 123.0], ["M9", 166.16, 129.0], ["M9", 166.16, 135.0],
+    ["M9", 4.16, 43.0], ["M9", 4.16, 49.0], ["M9", 4.16, 55.0],
+    ["M9", 10.56, 43.0], ["M9", 10.56, 49.0], ["M9", 10.56, 55.0],
+    ["M9", 16.96, 43.0], ["M9", 16.96, 49.0], ["M9", 16.96, 55.0],
+    ["M9", 4.16, 83.0], ["M9", 4.16, 89.0], ["M9", 4.16, 95.0],
+    ["M9", 10.56, 83.0], ["M9", 10.56, 89.0], ["M9", 10.56, 95.0],
+    ["M9", 16.96, 83.0], ["M9", 16.96, 89.0], ["M9", 16.96, 95.0],
+    ["M9", 4.16, 123.0], ["M9", 4.16, 129.0], ["M9", 4.16, 135.0],
+    ["M9", 10.56, 123.0], ["M9", 10.56, 129.0], ["M9", 10.56, 135.0],
+    ["M9", 16.96, 123.0], ["M9", 16.96, 129.0], ["M9", 16.96, 135.0],
+    ["M9", 48.96, 43.0], ["M9", 48.96, 49.0], ["M9", 48.96, 55.0],
+    ["M9", 55.36, 43.0], ["M9", 55.36, 49.0], ["M9", 55.36, 55.0],
+    ["M9", 48.96, 83.0], ["M9", 48.96, 89.0], ["M9", 48.96, 95.0],
+    ["M9", 55.36, 83.0], ["M9", 55.36, 89.0], ["M9", 55.36, 95.0],
+    ["M9", 48.96, 123.0], ["M9", 48.96, 129.0], ["M9", 48.96, 135.0],
+    ["M9", 55.36, 123.0], ["M9", 55.36, 129.0], ["M9", 55.36, 135.0],
+    ["M9", 87.36, 43.0], ["M9", 87.36, 49.0], ["M9", 87.36, 55.0],
+    ["M9", 93.76, 43.0], ["M9", 93.76, 49.0], ["M9", 93.76, 55.0],
+    ["M9", 87.36, 83.0], ["M9", 87.36, 89.0], ["M9", 87.36, 95.0],
+    ["M9", 93.76, 83.0], ["M9", 93.76, 89.0], ["M9", 93.76, 95.0],
+    ["M9", 87.36, 123.0], ["M9", 87.36, 129.0], ["M9", 87.36, 135.0],
+    ["M9", 93.76, 123.0], ["M9", 93.76, 129.0], ["M9", 93.76, 135.0],
+    ["M9", 125.76, 43.0], ["M9", 125.76, 49.0], ["M9", 125.76, 55.0],
+    ["M9", 132.16, 43.0], ["M9", 132.16, 49.0], ["M9", 132.16, 55.0],
+    ["M9", 125.76, 83.0], ["M9", 125.76, 89.0], ["M9", 125.76, 95.0],
+    ["M9", 132.16, 83.0], ["M9", 132.16, 89.0], ["M9", 132.16, 95.0],
+    ["M9", 125.76, 123.0], ["M9", 125.76, 129.0], ["M9", 125.76, 135.0],
+    ["M9", 132.16, 123.0], ["M9", 132.16, 129.0], ["M9", 132.16, 135.0],
+    ["M9", 164.16, 43.0], ["M9", 164.16, 49.0], ["M9", 164.16, 55.0],
+    ["M9", 170.56, 43.0], ["M9", 170.56, 49.0], ["M9", 170.56, 55.0],
+    ["M9", 176.96, 43.0], ["M9", 176.96, 49.0], ["M9", 176.96, 55.0],
+    ["M9", 164.16, 83.0], ["M9", 164.16, 89.0], ["M9", 164.16, 95.0],
+    ["M9", 170.56, 83.0], ["M9", 170.56, 89.0], ["M9", 170.56, 95.0],
+    ["M9", 176.96, 83.0], ["M9", 176.96, 89.0], ["M9", 176.96, 95.0],
+    ["M9", 164.16, 123.0], ["M9", 164.16, 129.0], ["M9", 164.16, 135.0],
+    ["M9", 170.56, 123.0], ["M9", 170.56, 129.0], ["M9", 170.56, 135.0],
+    ["M9", 176.96, 123.0], ["M9", 176.96, 129.0], ["M9", 176.96, 135.0],
 ]
 
 # MACROS
