@@ -59,8 +59,10 @@ sweeping.
 while frames are processed, and ``clean_i`` and ``clean_q`` carry the
 sample in that cycle. They change only in cycles with ``clean_valid`` high
 and hold their value in between. All three are zero after a core reset
-until the first clean sample. Clean sample s + 63 appears exactly 460
-cycles after the strobe cycle of receive sample s.
+until the first clean sample. Within a run of frames, clean sample s + 63
+appears exactly 460 cycles after the strobe cycle of receive sample s.
+Across a resync the samples that reconstruct receive samples from before
+the pause leave later by the length of the pause.
 
 APB
 ---
@@ -70,8 +72,11 @@ and for every error, and with wait states for core registers while the
 request crosses the bridge (about six ``pclk`` cycles). ``pprot`` is ignored.
 ``pslverr`` and ``prdata`` are zero except in the cycle in which ``pready``
 completes an access; ``prdata`` is also zero on an error and on a write.
-``pready`` is low while the APB side is in reset, so an access that starts
-in the first cycle after ``presetn`` rises waits and is then served.
+``pready`` is low outside access phases and while the APB side is in reset,
+so an access that starts in the first cycle after ``presetn`` rises waits
+and is then served. Because ``presetn`` is synchronized, the slave can still
+complete an access in the two or three ``pclk`` edges after ``presetn``
+falls, when the master may already have dropped it.
 
 An access ends with ``pslverr`` high and changes nothing when:
 
