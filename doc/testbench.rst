@@ -174,3 +174,26 @@ Limits
 * Two writes to one register between two take-ups are made only in the
   resync pauses, because a second write does not fit a window while
   frames run.
+
+Mutants
+-------
+
+Sign-off draws 50 mutants from the RTL and runs the twelve runs on each.
+The landing run of ``make ci`` caught enough of them to pass both bars and
+left four survivors. We read each against the RTL:
+
+* ``lubin_history.sv``, the clock enable of one group of receive band
+  samples with its channel test stuck at 1. The group then also loads the
+  two basis channels' values of that group, but the front end always
+  delivers the receive channel last, so the right values are in place
+  before any band reads them. No sequence at the ports reaches it.
+* ``lubin_lane.sv``, the low saturation bound written as -32767. Both
+  bounds give -32768 for every sum, so the mutant changes nothing.
+* ``lubin_analysis.sv``, the b5 delay line's read enable stuck at 1. The
+  extra reads land in cycles whose read data nothing takes.
+* ``lubin_synthesis_lane.sv``, bit 0 of the reset value of one overlap
+  sum. It adds one LSB at 2^-17 to one sum of the first frame after reset,
+  which changes a clean sample only when that sum sits on a rounding
+  boundary. None of the cases does, and no run was added for it. This one
+  is a weakness of the bench: a run that plays many short streams, each
+  from its own reset, would reach it.
