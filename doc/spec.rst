@@ -431,9 +431,12 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, long side east-west, sized at RTL freeze for
-52% utilization of standard cells and macros over the core: about
-170 × 113 um for 7,500 um² of cells and 2,574 um² of macros. Data enter west
-and east and meet in the middle.
+52% utilization of standard cells and macros over the core. The plan's
+estimate of 7,500 um² of cells gave about 170 × 113 um. The first full
+synthesis measured 10,429 um² of cells, 11,614 um² once the flops are scan
+flops, with 2,575 um² of macros, which gives a core of 202.18 × 133.92 um
+and a die of 206.50 × 138.24 um (``flow/plan.py`` derives it from the
+synthesized netlist). Data enter west and east and meet in the middle.
 
 ============================  ==============================  ============  ====================================
 macros                        place                           orientation   why
