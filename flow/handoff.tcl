@@ -1,0 +1,52 @@
+set out $::env(HANDOFF_DIR)
+set top $::env(DESIGN_TOP)
+read_db $::env(FLOW_DIR)/10_final.odb
+
+if {$::env(HANDOFF_STEP) eq "layout"} {
+    # ABSTRACT
+    # Every layer in use is closed over the whole die, and the M8 and M9
+    # blockages are then taken out again. Those layers hold only the supply
+    # mesh, whose straps are the block's supply pins. With a blockage over the
+    # whole die there, the top's grid drops every M8 and M9 strap that would
+    # cross the block.
+    write_abstract_lef -bloat_occupied_layers $out/abstract.lef
+    set handle [open $out/abstract.lef]
+    set text [read $handle]
+    close $handle
+    set obstructions [string first "\n  OBS\n" $text]
+    if {$obstructions < 0} { error "the abstract has no obstructions" }
+    set pins [string range $text 0 $obstructions]
+    set blockages [string range $text [expr {$obstructions + 1}] end]
+    regsub -all {\n *LAYER M[89] ;(\n *RECT [^\n]*)*} $blockages {} blockages
+    set handle [open $out/$top.lef w]
+    puts -nonewline $handle $pins$blockages
+    close $handle
+    file delete $out/abstract.lef
+
+    # PARASITICS
+    # The kit's extraction rules hold a single model, so this one extraction
+    # serves the slow and the fast corner alike, as it does in the flow.
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(PNR_EXTRACT_ARGS)
+    write_spef $out/$top.spef
+} else {
+    # ONE CORNER
+    # The session holds the libraries of one corner only. With both loaded,
+    # the fast view would carry the slow corner's clock-to-output.
+    set corner $::env(HANDOFF_CORNER)
+    foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
+    source flow/constraints.tcl
+    set ::clock_tree_built 1
+    read_constraints $::env(HANDOFF_SDC)
+    if {[llength $::flow_sdc_faults] > 0} {
+        error "the view constraints match nothing in [llength $::flow_sdc_faults] places"
+    }
+    read_spef $out/$top.spef
+
+    # TIMING ON EXTRACTED WIRES
+    report_worst_slack -max
+    report_worst_slack -min
+    report_clock_min_period
+
+    # TIMING VIEW
+    write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
+}
