@@ -1,0 +1,544 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from bisect import bisect_right
+
+from check_floorplan import PIN_SIDES, Report, base_name, read_config
+
+SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
+SUPPLY_LAYERS = {"M8", "M9"}
+SUPPLY_USES = {"VDD": "POWER", "VSS": "GROUND"}
+DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
+              "INPUT": "input", "OUTPUT": "output", "INOUT": "inout", "I": "input", "O": "output", "B": "inout"}
+FIGURE_PORTS = ["ref_valid", "rx_i[0]", "psel", "pwdata[0]", "rst_n"]
+
+
+def sorted_names(names, limit=5):
+    names = sorted(names)
+    more = f" and {len(names) - limit} more" if len(names) > limit else ""
+    return ", ".join(names[:limit]) + more
+
+
+# NETLIST PORTS
+def read_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
+    for found in declaration.finditer(text):
+        kind, msb, lsb, names = found.groups()
+        for name in (n.strip().lstrip("\\") for n in names.split(",")):
+            if msb is None:
+                ports[name] = kind
+                continue
+            high, low = int(msb), int(lsb)
+            step = -1 if high >= low else 1
+            for index in range(high, low + step, step):
+                ports[f"{name}[{index}]"] = kind
+    return ports
+
+
+# LEF ABSTRACT
+def read_lef(path):
+    with open(path) as handle:
+        words = re.findall(r"[^\s;]+|;", re.sub(r"#[^\n]*", "", handle.read()))
+    macro = {"name": None, "size": None, "pins": {}, "obstructions": {}}
+    at = 0
+    pin = None
+    layer = None
+    section = None
+    while at < len(words):
+        word = words[at]
+        if word == "MACRO":
+            macro["name"] = words[at + 1]
+        elif word == "SIZE":
+            macro["size"] = (float(words[at + 1]), float(words[at + 3]))
+        elif word == "PIN":
+            pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+            macro["pins"][words[at + 1]] = pin
+            section = "pin"
+        elif word == "OBS":
+            section = "obs"
+        elif word == "DIRECTION" and section == "pin":
+            pin["direction"] = DIRECTIONS.get(words[at + 1], words[at + 1])
+        elif word == "USE" and section == "pin":
+            pin["use"] = words[at + 1]
+        elif word == "LAYER":
+            layer = words[at + 1]
+        elif word == "RECT":
+            box = tuple(float(value) for value in words[at + 1:at + 5])
+            if section == "pin":
+                pin["shapes"].append((layer, box))
+            elif section == "obs":
+                macro["obstructions"].setdefault(layer, []).append(box)
+        elif word == "END" and section == "pin" and at + 1 < len(words) and words[at + 1] in macro["pins"]:
+            section = None
+        at += 1
+    return macro
+
+
+def side_of(shapes, size):
+    xs = [x for _, box in shapes for x in (box[0], box[2])]
+    ys = [y for _, box in shapes for y in (box[1], box[3])]
+    x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+    edges = {"west": x, "east": size[0] - x, "south": y, "north": size[1] - y}
+    return min(edges, key=edges.get)
+
+
+def check_lef(macro, top, ports, config, report):
+    if macro["name"] != top:
+        report.fail(f"lef: the macro is {macro['name']}, not {top}")
+    if macro["size"] is None:
+        report.fail("lef: the macro has no SIZE")
+        return
+    pins = macro["pins"]
+    signals = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    if signals - ports.keys():
+        report.fail(f"lef: pins that are no port of the netlist: {sorted_names(signals - ports.keys())}")
+    if ports.keys() - signals:
+        report.fail(f"lef: ports without a pin: {sorted_names(ports.keys() - signals)}")
+
+    for name in sorted(signals & ports.keys()):
+        pin = pins[name]
+        if pin["direction"] != ports[name]:
+            report.fail(f"lef: {name} is {pin['direction']}, the netlist makes it {ports[name]}")
+        if not pin["shapes"]:
+            report.fail(f"lef: {name} has no shape")
+            continue
+        layers = {layer for layer, _ in pin["shapes"]}
+        if layers - SIGNAL_LAYERS:
+            report.fail(f"lef: {name} lies on {sorted_names(layers - SIGNAL_LAYERS)}, above M7")
+        want = next((side for side, bases in PIN_SIDES.items() if base_name(name) in bases), None)
+        actual = side_of(pin["shapes"], macro["size"])
+        if want is None:
+            report.fail(f"lef: {name} belongs to no interface")
+        elif actual != want:
+            report.fail(f"lef: {name} is on the {actual} edge, not the {want}")
+        else:
+            layer = config["PIN_LAYER_HOR"] if want in ("west", "east") else config["PIN_LAYER_VER"]
+            if layers != {layer}:
+                report.fail(f"lef: {name} is on {sorted_names(layers)}, not {layer}")
+
+    for name, use in SUPPLY_USES.items():
+        pin = pins.get(name)
+        if pin is None or pin["use"] != use:
+            report.fail(f"lef: no {use} pin {name}")
+            continue
+        layers = {layer for layer, _ in pin["shapes"]}
+        if layers != SUPPLY_LAYERS:
+            report.fail(f"lef: supply pin {name} is on {sorted_names(layers) or 'no layer'}, not on M8 and M9")
+    extra = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")} - SUPPLY_USES.keys()
+    if extra:
+        report.fail(f"lef: supply pins beyond VDD and VSS: {sorted_names(extra)}")
+
+    die = (0.0, 0.0) + macro["size"]
+    for layer in sorted(SIGNAL_LAYERS):
+        if die not in [tuple(box) for box in macro["obstructions"].get(layer, [])]:
+            report.fail(f"lef: {layer} is not blocked over the whole die")
+    for layer in sorted(SUPPLY_LAYERS & macro["obstructions"].keys()):
+        report.fail(f"lef: {layer} has blockages, which would cut the top's straps")
+
+
+# LIBERTY
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+LIBERTY_TOKEN = re.compile(r'\s+|\\\n|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+def liberty_tokens(text):
+    for found in LIBERTY_TOKEN.finditer(text):
+        token = found.group(0)
+        if token.isspace() or token.startswith("/*") or token == "\\\n":
+            continue
+        yield token.strip('"') if token.startswith('"') else token
+
+
+def read_liberty(path):
+    with open(path) as handle:
+        tokens = list(liberty_tokens(handle.read()))
+    root = Group("root", [])
+    stack = [root]
+    at = 0
+    while at < len(tokens):
+        token = tokens[at]
+        if token == "}":
+            stack.pop()
+            at += 1
+            continue
+        if tokens[at + 1] == ":":
+            end = tokens.index(";", at + 2)
+            stack[-1].attributes[token] = " ".join(tokens[at + 2:end])
+            at = end + 1
+            continue
+        if tokens[at + 1] == "(":
+            end = tokens.index(")", at + 2)
+            args = [value for value in tokens[at + 2:end] if value != ","]
+            if end + 1 < len(tokens) and tokens[end + 1] == "{":
+                group = Group(token, args)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                at = end + 2
+            else:
+                stack[-1].attributes.setdefault(token, args)
+                at = end + 2 if end + 1 < len(tokens) and tokens[end + 1] == ";" else end + 1
+            continue
+        raise ValueError(f"{path}: cannot read the Liberty at token {at} ({token!r})")
+    if len(stack) != 1:
+        raise ValueError(f"{path}: the Liberty ends inside a group")
+    libraries = root.find("library")
+    if len(libraries) != 1:
+        raise ValueError(f"{path}: expected one library, found {len(libraries)}")
+    return libraries[0]
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[\s,]+", text.strip()) if value]
+
+
+class Table:
+    def __init__(self, group, templates):
+        template = templates.get(group.args[0]) if group.args else None
+        self.variables = []
+        self.indices = []
+        for axis in (1, 2):
+            index = group.attributes.get(f"index_{axis}")
+            if index is None and template is not None:
+                index = template.attributes.get(f"index_{axis}")
+            if index is None:
+                break
+            variable = template.attributes.get(f"variable_{axis}") if template else None
+            self.variables.append(variable)
+            self.indices.append(numbers(index[0]))
+        rows = [numbers(row) for row in group.attributes["values"]]
+        self.values = rows if len(self.indices) == 2 else [sum(rows, [])]
+
+    def at(self, point):
+        """Linear interpolation, held at the table's edges; point maps a variable to its value."""
+        if not self.indices:
+            return self.values[0][0]
+        if len(self.indices) == 1:
+            return interpolate(self.indices[0], self.values[0], point.get(self.variables[0], 0.0))
+        row = [interpolate(self.indices[1], values, point.get(self.variables[1], 0.0)) for values in self.values]
+        return interpolate(self.indices[0], row, point.get(self.variables[0], 0.0))
+
+
+def interpolate(index, values, x):
+    if len(index) == 1:
+        return values[0]
+    x = min(max(x, index[0]), index[-1])
+    upper = min(max(bisect_right(index, x), 1), len(index) - 1)
+    x0, x1 = index[upper - 1], index[upper]
+    y0, y1 = values[upper - 1], values[upper]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+class View:
+    def __init__(self, path, top):
+        library = read_liberty(path)
+        self.library = library.args[0] if library.args else None
+        self.templates = {group.args[0]: group for group in library.find("lu_table_template")}
+        cells = [cell for cell in library.find("cell") if cell.args and cell.args[0] == top]
+        if len(cells) != 1:
+            raise ValueError(f"{path}: no single cell {top}")
+        self.pins = {}
+        for pin in cells[0].find("pin"):
+            self.pins[pin.args[0]] = pin
+        for bus in cells[0].find("bus"):
+            for pin in bus.find("pin"):
+                self.pins[pin.args[0]] = pin
+
+    def arcs(self, name):
+        return self.pins[name].find("timing")
+
+    def value(self, arc, kind, point):
+        groups = arc.find(kind)
+        return Table(groups[0], self.templates).at(point) if groups else None
+
+    def clock_to_output(self, name, point):
+        """Late clock-to-output of an output pin by its clock, the larger of rise and fall."""
+        found = {}
+        for arc in self.arcs(name):
+            if arc.attributes.get("timing_type") not in ("rising_edge", "falling_edge"):
+                continue
+            if "sdf_cond" in arc.attributes:
+                continue
+            delays = [self.value(arc, kind, point) for kind in ("cell_rise", "cell_fall")]
+            delays = [delay for delay in delays if delay is not None]
+            if delays:
+                clock = arc.attributes["related_pin"]
+                found[clock] = max(found.get(clock, delays[0]), *delays)
+        return found
+
+    def constraint(self, name, kind, point):
+        """The larger of the rise and fall constraint of a setup or hold arc."""
+        for arc in self.arcs(name):
+            if arc.attributes.get("timing_type") == kind:
+                values = [self.value(arc, table, point) for table in ("rise_constraint", "fall_constraint")]
+                values = [value for value in values if value is not None]
+                if values:
+                    return arc.attributes["related_pin"], max(values)
+        return None
+
+    def scalar(self, pin, kind, point):
+        for arc in self.arcs(pin):
+            if arc.attributes.get("timing_type") == kind:
+                tables = [self.value(arc, table, point)
+                          for table in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
+                return max(value for value in tables if value is not None)
+        return None
+
+    def arc_kinds(self):
+        return {(name, arc.attributes.get("related_pin"), arc.attributes.get("timing_type"))
+                for name in self.pins for arc in self.arcs(name)}
+
+
+STA_SCRIPT = """\
+read_liberty {path}
+foreach cell [get_lib_cells */*] {{ puts "cell [get_name $cell]" }}
+foreach pin [get_lib_pins */*/*] {{ puts "pin [get_name $pin] [get_property $pin direction]" }}
+puts "read to the end"
+"""
+
+
+def read_in_sta(path):
+    """Pins and directions of a Liberty file as OpenSTA reads them; bus names are left out."""
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(STA_SCRIPT.format(path=os.path.abspath(path)))
+    try:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script.name],
+                             capture_output=True, text=True, timeout=300)
+    finally:
+        os.unlink(script.name)
+    lines = (run.stdout + run.stderr).splitlines()
+    errors = [line for line in lines if line.startswith("Error")]
+    if run.returncode != 0 or errors or "read to the end" not in lines:
+        reason = errors[0] if errors else f"exit {run.returncode}"
+        raise ValueError(f"OpenSTA cannot read {path}: {reason}")
+    cells = [line.split()[1] for line in lines if line.startswith("cell ")]
+    pins = dict(line.split()[1:3] for line in lines if line.startswith("pin "))
+    buses = {name for name in pins if any(other.startswith(name + "[") for other in pins)}
+    return cells, {name: direction for name, direction in pins.items() if name not in buses}
+
+
+def check_view(path, corner, top, ports, report):
+    try:
+        cells, pins = read_in_sta(path)
+        view = View(path, top)
+    except (OSError, ValueError, subprocess.SubprocessError) as error:
+        report.fail(f"{corner}: {error}")
+        return None
+    if cells != [top]:
+        report.fail(f"{corner}: OpenSTA reads the cells {sorted_names(cells)}, not {top} alone")
+    if pins.keys() - ports.keys():
+        report.fail(f"{corner}: pins that are no port of the netlist: {sorted_names(pins.keys() - ports.keys())}")
+    if ports.keys() - pins.keys():
+        report.fail(f"{corner}: ports without a pin: {sorted_names(ports.keys() - pins.keys())}")
+    for name in sorted(pins.keys() & ports.keys()):
+        if DIRECTIONS.get(pins[name], pins[name]) != ports[name]:
+            report.fail(f"{corner}: {name} is {pins[name]}, the netlist makes it {ports[name]}")
+    return view
+
+
+# SPEF AND GDS
+def check_spef(path, top, ports, report):
+    design = None
+    found = {}
+    with open(path) as handle:
+        section = None
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                design = line.split(None, 1)[1].strip().strip('"')
+            elif line.startswith("*"):
+                section = line.split()[0]
+                if section == "*D_NET":
+                    break
+            elif section == "*PORTS" and line.strip():
+                name, direction = line.split()[:2]
+                found[name] = DIRECTIONS.get(direction, direction)
+    if design != top:
+        report.fail(f"spef: the design is {design}, not {top}")
+    if found != ports:
+        missing = ports.keys() - found.keys()
+        wrong = {name for name in ports.keys() & found.keys() if found[name] != ports[name]}
+        report.fail(f"spef: ports differ from the netlist: {sorted_names(missing | wrong | (found.keys() - ports.keys()))}")
+
+
+def check_gds(path, top, size, report):
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        report.fail(f"gds: cannot read {path}: {error}")
+        return
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top]:
+        report.fail(f"gds: top cells {sorted_names(tops)}, not {top} alone")
+        return
+    box = layout.top_cell().dbbox()
+    if size and (box.left < -1e-6 or box.bottom < -1e-6 or box.right > size[0] + 1e-6 or box.top > size[1] + 1e-6):
+        report.fail(f"gds: the layout spans {box}, beyond the abstract's {size[0]} x {size[1]} um")
+
+
+# FIGURES
+def figures(macro, views, load):
+    point = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
+             "constrained_pin_transition": 0.0, "total_output_net_capacitance": load}
+    print(f"die {macro['size'][0]:g} x {macro['size'][1]:g} um, "
+          f"{sum(1 for p in macro['pins'].values() if p['use'] == 'SIGNAL')} signal pins and "
+          f"{sum(1 for p in macro['pins'].values() if p['use'] != 'SIGNAL')} supply pins")
+    print(f"figures at zero slew and {load:g} fF, in ps")
+    print(f"{'figure':<34}" + "".join(f"{corner:>10}" for corner in views))
+    for port in FIGURE_PORTS:
+        for kind in ("setup_rising", "hold_rising"):
+            found = [view.constraint(port, kind, point) if port in view.pins else None for view in views.values()]
+            clocks = {arc[0] for arc in found if arc}
+            if not clocks:
+                continue
+            row = "".join(f"{arc[1]:10.1f}" if arc else f"{'none':>10}" for arc in found)
+            print(f"{kind.split('_')[0] + ' ' + port + ' (' + ', '.join(sorted(clocks)) + ')':<34}" + row)
+    clocks = sorted({clock for view in views.values() for name in view.pins
+                     for clock in view.clock_to_output(name, point)})
+    for clock in clocks:
+        row = []
+        for view in views.values():
+            delays = [view.clock_to_output(name, point).get(clock) for name in view.pins]
+            delays = [delay for delay in delays if delay is not None]
+            row.append(f"{max(delays):10.1f}" if delays else f"{'none':>10}")
+        print(f"{'clock to output, worst (' + clock + ')':<34}" + "".join(row))
+    for clock in clocks:
+        for kind in ("max_clock_tree_path", "min_clock_tree_path", "minimum_period"):
+            row = []
+            for view in views.values():
+                value = view.scalar(clock, kind, point) if clock in view.pins else None
+                row.append(f"{value:10.1f}" if value is not None else f"{'none':>10}")
+            print(f"{kind.replace('_', ' ') + ' (' + clock + ')':<34}" + "".join(row))
+
+
+def compare_corners(slow, fast, load, report):
+    point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+    if slow.arc_kinds() != fast.arc_kinds():
+        differ = {f"{name} {kind}" for name, _, kind in slow.arc_kinds() ^ fast.arc_kinds()}
+        report.fail(f"the corners' views have different arcs: {sorted_names(differ)}")
+    compared = 0
+    for name in sorted(slow.pins.keys() & fast.pins.keys()):
+        slow_delays = slow.clock_to_output(name, point)
+        fast_delays = fast.clock_to_output(name, point)
+        for clock in slow_delays.keys() & fast_delays.keys():
+            compared += 1
+            if fast_delays[clock] >= slow_delays[clock]:
+                report.fail(f"{name}: clock-to-output from {clock} is {fast_delays[clock]:.1f} ps in the fast "
+                            f"view, not below the slow view's {slow_delays[clock]:.1f} ps")
+    if compared == 0:
+        report.fail("no output has a clock-to-output arc in both views")
+
+    # A view written with both corners loaded kept the slow minimum period.
+    clocks = [name for name, pin in slow.pins.items() if pin.attributes.get("clock") == "true"]
+    if not clocks:
+        report.fail("the slow view has no clock pin")
+    for clock in clocks:
+        for kind in ("minimum_period", "max_clock_tree_path"):
+            slow_value = slow.scalar(clock, kind, point)
+            fast_value = fast.scalar(clock, kind, point) if clock in fast.pins else None
+            if slow_value is None or fast_value is None:
+                report.fail(f"{clock}: no {kind} in {'the slow' if slow_value is None else 'the fast'} view")
+            elif fast_value >= slow_value:
+                report.fail(f"{clock}: {kind} is {fast_value:.1f} ps in the fast view, "
+                            f"not below the slow view's {slow_value:.1f} ps")
+    return compared
+
+
+def check(args):
+    report = Report()
+    config = read_config(args.config)
+    ports = read_ports(args.netlist)
+    if not ports:
+        report.fail(f"{args.netlist} declares no port")
+    with open(args.sdc) as handle:
+        found = re.search(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", handle.read(), re.M)
+    load = float(found.group(1)) if found else 0.0
+
+    macro = read_lef(args.lef)
+    check_lef(macro, args.top, ports, config, report)
+    check_spef(args.spef, args.top, ports, report)
+    check_gds(args.gds, args.top, macro["size"], report)
+    slow = check_view(args.slow, "slow view", args.top, ports, report)
+    fast = check_view(args.fast, "fast view", args.top, ports, report)
+    compared = 0
+    if slow and fast:
+        compared = compare_corners(slow, fast, load, report)
+        if macro["size"]:
+            figures(macro, {"SS": slow, "FF": fast}, load)
+
+    for fault in report.faults[:40]:
+        print(f"FAIL: {fault}")
+    if len(report.faults) > 40:
+        print(f"FAIL: {len(report.faults) - 40} faults more")
+    if report.faults:
+        count = len(report.faults)
+        print(f"CHECK handoff FAIL: {count} fault{'' if count == 1 else 's'} in the views")
+        sys.exit(1)
+    print(f"CHECK handoff PASS: {len(ports)} ports in the LEF, both views, the SPEF and the netlist; "
+          f"the fast clock-to-output is below the slow one on {compared} outputs")
+
+
+# A VIEW WITH ONE PORT TAKEN OUT
+def drop_port(args):
+    with open(args.liberty) as handle:
+        text = handle.read()
+    found = re.search(r'\n(\s*)pin\s*\(\s*"?' + re.escape(args.port) + r'"?\s*\)\s*\{', text)
+    if not found:
+        sys.exit(f"{args.liberty} has no pin {args.port}")
+    depth = 0
+    for at in range(found.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            break
+    with open(args.out, "w") as handle:
+        handle.write(text[:found.start()] + text[at + 1:])
+    print(f"{args.out}: {args.liberty} without the pin {args.port}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    views = commands.add_parser("check")
+    views.add_argument("--top", required=True)
+    views.add_argument("--config", required=True)
+    views.add_argument("--netlist", required=True)
+    views.add_argument("--lef", required=True)
+    views.add_argument("--slow", required=True)
+    views.add_argument("--fast", required=True)
+    views.add_argument("--spef", required=True)
+    views.add_argument("--gds", required=True)
+    views.add_argument("--sdc", required=True)
+    spoil = commands.add_parser("drop-port")
+    spoil.add_argument("--liberty", required=True)
+    spoil.add_argument("--port", required=True)
+    spoil.add_argument("--out", required=True)
+    args = parser.parse_args()
+    if args.command == "drop-port":
+        drop_port(args)
+        return
+    try:
+        check(args)
+    except (OSError, ValueError, ImportError) as error:
+        print(f"CHECK handoff FAIL: {error}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
