@@ -7,8 +7,8 @@ if {$::env(HANDOFF_STEP) eq "layout"} {
     # Every layer in use is closed over the whole die, and the M8 and M9
     # blockages are then taken out again. Those layers hold only the supply
     # mesh, whose straps are the block's supply pins. With a blockage over the
-    # whole die there, the top's grid drops every M8 and M9 strap that would
-    # cross the block.
+    # whole die there, the top's grid drops its straps that would cross the
+    # block.
     write_abstract_lef -bloat_occupied_layers $out/abstract.lef
     set handle [open $out/abstract.lef]
     set text [read $handle]
