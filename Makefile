@@ -251,3 +251,6 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# HAND-OFF VIEWS
+include flow/handoff.mk

@@ -69,9 +69,26 @@ Hand-off views
 --------------
 
 ``make signoff`` rebuilds the block to its GDS, routed netlist and DEF, and
-the sign-off extracts the parasitics from that layout. The constraints are
-``constraints/func.sdc`` and ``constraints/shift.sdc``. The LEF abstract and
-the SS and FF Liberty views are not written yet. When they are, each
-corner's view must come from a session with that corner alone, and from an
-SDC without the driving cells that name the slow library, so that the fast
-view carries the fast clock-to-output delays.
+the sign-off extracts the parasitics from that layout. ``make handoff`` then
+writes the views into ``build/handoff/`` from the final database:
+
+==========================  ===========================================================
+file                        content
+==========================  ===========================================================
+``lubin_nlec.gds``          the layout; the SRAM macros are empty cells, as the kit's
+``lubin_nlec.lef``          abstract: signal pins on M4 and M5 by edge, supply pins on
+                            the M8 and M9 straps, obstructions below
+``lubin_nlec_ss.lib``       timing model at SS 0.63 V 100 C
+``lubin_nlec_ff.lib``       timing model at FF
+``lubin_nlec.v``            the final netlist
+``lubin_nlec.spef``         parasitics extracted from the routed database
+``lubin_nlec.sdc``          the functional constraints as shipped
+==========================  ===========================================================
+
+Each corner's timing view comes from a session with that corner alone and
+from the functional constraints without the driving cells, so that the fast
+view carries the fast clock-to-output delays. ``make check-handoff`` holds
+the views to each other and to the netlist's ports. The shipped SDC sources
+the sign-off helper for its port budgets, and the timing views leave out
+the clock-crossing bounds, which are set with ``-to``. The top must build a
+macro grid onto the block's M9 straps.
