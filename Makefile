@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/config.mk
 include model/model.mk
