@@ -165,8 +165,9 @@ $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v: $(FLOW_DIR)/10_final.odb
 # GDS
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_final.def flow/gds.py
-	$(CPU_PIN) $(PYTHON_EXE) flow/gds.py $< $@ > $(LOG_DIR)/11_gds.log 2>&1 || (tail -20 $(LOG_DIR)/11_gds.log; exit 1)
+# The DEF comes with the database, so the database's date decides.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_final.odb flow/gds.py
+	$(CPU_PIN) $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/10_final.def $@ > $(LOG_DIR)/11_gds.log 2>&1 || (tail -20 $(LOG_DIR)/11_gds.log; exit 1)
 	@tail -1 $(LOG_DIR)/11_gds.log
 
 # PICTURES
@@ -184,8 +185,8 @@ $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.def flow/picture.tcl flow/picture_v
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_GRID=0 $(PICTURE) > $(LOG_DIR)/6_place_picture.log 2>&1
 	@test -s $@
 
-$(FLOW_DIR)/10_final.png: $(FLOW_DIR)/10_final.def flow/picture.tcl flow/picture_view.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_GRID=0 PICTURE_ROUTES=1 $(PICTURE) > $(LOG_DIR)/10_final_picture.log 2>&1
+$(FLOW_DIR)/10_final.png: $(FLOW_DIR)/10_final.odb flow/picture.tcl flow/picture_view.tcl
+	PICTURE_DEF=$(FLOW_DIR)/10_final.def PICTURE_PNG=$@ PICTURE_GRID=0 PICTURE_ROUTES=1 $(PICTURE) > $(LOG_DIR)/10_final_picture.log 2>&1
 	@test -s $@
 
 # CHECKS

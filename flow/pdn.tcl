@@ -34,11 +34,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The macros' supply pins are M4 stripes across their width; the core's M5
-# straps cross every macro at the M5 pitch and take them up.
+# The macros' supply pins are M4 stripes across their width. Each macro draws
+# several mW there, more than the core's sparse straps over it can carry, so
+# it gets its own dense M5, M6 and M7 straps, tied down to its pins and up to
+# the M8 mesh.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
