@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full design. Slack is at SS in func;
 before the clock tree the clocks are ideal and the wires are estimated from
-the placement. The records beside this file give the cause and the fix of
+the placement. Hold is at FF from run 005 on. Runs 007 and 008 give
+sign-off's own figures, on its extraction. The records beside this file give the cause and the fix of
 each run that decided something.
 
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
@@ -12,8 +13,13 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 001    first synthesis, LANES = 4   synthesis   -11 (1)   n/a       n/a     n/a       n/a    10,429 um²
 002    first placement              placement   +51.3     0         +8.4    0.10 (2)  n/a    12,121 um²
 003    register file box 28 x 20    placement   +45.3     0         +10.0   0.10 (2)  n/a    12,085 um²
+005    clock tree, macros own buf   clock tree  +19.7     0         +5.1    n/a       n/a    13,189 um²
+006    routed, one ECO round        routed      +26.1     0         +6.8    0 (3)     0      13,386 um²
+007    first whole sign-off         sign-off    +33.9     0         -56.1   0 (3)     0      13,259 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
-placement; a trial global route of run 003 had no overflow. Cell area
+placement; a trial global route of run 003 had no overflow. (3) Gcell edges
+over capacity after global routing. Run 007's hold is shift mode at SS on
+the scan inputs; func hold was +6.6 ps. Cell area
 counts standard cells and taps, without the macros' 2,575 um².
