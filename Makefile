@@ -205,7 +205,7 @@ flow-check: global check-floorplan
 
 # CI
 # The landing checks: the model and its vectors, the sources and the bench
-# with mutants, the flow through global placement with its own checks, the
+# with coverage and mutants, the flow through global placement with its own checks, the
 # early sign-off on that layout and the proof of its netlist. Every step runs
 # even after one fails, and the last line counts them.
 CI_STEPS := model-test model-check signoff-function flow-check early equiv
@@ -231,9 +231,11 @@ FINAL_CHECKS   = CHECK_NETLIST=$(FLOW_DIR)/10_final.v CHECK_DEF=$(FLOW_DIR)/10_f
                  LATENCY_REPORT=$(SIGNOFF_OUT)/report.json
 SIGNOFF_STEPS := check-scan check-slvt check-read-wires check-read-paths check-latency xcheck
 
+# Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
 signoff: gds
-	@failed=""; \
-	$(CPU_PIN) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	$(CPU_PIN) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(FINAL_CHECKS) || failed="$$failed $$step"; \
 	done; \
@@ -241,7 +243,7 @@ signoff: gds
 	echo "sign-off and project checks passed"
 
 signoff-function:
-	signoff run signoff/lubin_nlec.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/lubin_nlec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 early: $(FLOW_DIR)/5_global.odb
 	signoff run signoff/lubin_nlec.toml --early $(FLOW_DIR)/5_global.def

@@ -61,3 +61,45 @@ came out, and added 1,224 hold buffers and resized 259 cells (+0.6% area)
 where only the four scan inputs missed on extracted wires. func timing was
 unchanged by it (+26.3 ps setup and +7.5 ps hold in the flow's own report),
 but the pass should read the extracted SPEF first.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF FAIL lubin_nlec (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but record passed, in 41 minutes on eight cores with four jobs.
+record fails because runs/signoff.csv has no row yet. It is written by a
+whole run with ``--record``, which did not fit after this one, so it stands
+in the pending list.
+
+=====================  ==========================
+figure                 run 008
+=====================  ==========================
+power                  72.3 mW (macros 57.3 mW)
+static drop            1.6% (11.1 mV, VSS)
+clock latency, skew    219 ps, 57 ps
+clock slew (TT)        43.8 ps
+port skew              22 ps
+router violations      0
+drc                    0 (59 of 294 windows)
+wire                   452,403 um
+placed cells           84,345
+cell area              13,463 um²
+utilization            59.7%
+=====================  ==========================
+
+The project's checks on the final netlist and DEF all passed::
+
+    CHECK scan PASS: 4 chains of 5396/5396/5397/69 flops shift a 10922-cycle pattern out whole, ...
+    CHECK slvt-share PASS: 8.0% of 84345 cells are SLVT (6740), limit 35%
+    CHECK read-wires PASS: longest read-port net 29.5 um routed (...), limit 60 um
+    CHECK read-paths PASS: in func and shift no exception touches a register-file read path; ...
+    CHECK latency PASS: latency 460 cycles in all 88 figures (limit 480), at most 5 cycles a sample (limit 5), ...
+    xcheck: no unknown control output after reset
+
+Not checked: drc on the 235 windows that the deck did not draw, the
+macros' insides (black boxes with typical views only), dynamic drop and
+current density. The picture of run 006 shows the routed layout; the grid
+changes of this run are not drawn.
