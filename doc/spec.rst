@@ -462,13 +462,17 @@ end, so the receive ports' first and last registers sit in a strip along
 the east edge that holds no macro. Macros carry a halo for the pin channels
 and for hold buffers at their inputs.
 
-Power grid: M1 and M2 rails, vertical M5 and horizontal M6 straps, M7
-connections, and an M8 (horizontal) and M9 (vertical) mesh that carries the
-supply and forms the block's supply pins. The macros' supply pins are M4
-stripes across their 8.36 um width, so M5 straps cross every macro at a
-pitch of 8 um or less. Signals route on M1 to M7. Static drop is held to 2%
-per rail at the workload's power, with 1.5 mW for each 256x32 and 2 mW for
-each 64x64 macro.
+Power grid: M1 and M2 rails, vertical M5 and horizontal M6 straps at
+5.4 um, M7 connections, and an M8 (horizontal) and M9 (vertical) mesh of
+2 um straps every 6.4 um that carries the supply and forms the block's
+supply pins. The macros' supply pins are M4 stripes across their 8.36 um
+width, so each macro has its own dense grid of M5, M6 and M7 straps tied to
+those stripes and up to M8. Signals route on M1 to M7. Static drop is held
+to 2% per rail at the workload's power, with 1.5 mW for each 256x32 and
+2 mW for each 64x64 macro added to their Liberty power. The macros draw
+57 of the block's 72 mW, which is why the mesh is dense: with 1.6 um M8 and
+M9 straps every 20 um the drop was 6.6% (the run records, runs 007 and
+008).
 
 Internal interfaces
 -------------------
