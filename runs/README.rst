@@ -17,6 +17,7 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 006    routed, one ECO round        routed      +26.1     0         +6.8    0 (3)     0      13,386 um²
 007    first whole sign-off         sign-off    +33.9     0         -56.1   0 (3)     0      13,259 um²
 008    grid, port buffers, shift    sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+009    same layout, --record        sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -25,5 +26,6 @@ over capacity after global routing. Run 007's hold is shift mode at SS on
 the scan inputs; func hold was +6.6 ps. Cell area counts standard cells and
 taps, without the macros' 2,575 um².
 
-Run 008 passed every sign-off check but record, whose first row of
-runs/signoff.csv waits for a whole run with ``--record``.
+Run 008 passed every sign-off check but record. Run 009 wrote
+runs/signoff.csv with ``--record`` and failed only on the pending row that
+had waited for it, now removed.
