@@ -29,7 +29,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW
 # changes only when they do, so a fresh checkout or a touched file rebuilds
 # nothing that is already built from the same content.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place flow-check ci signoff-function early equiv clean FORCE
+.PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place check-final flow-check ci signoff-function early equiv clean FORCE
 all: gds pictures
 
 SETTINGS_SYNTH  = $(DESIGN_PARAMETERS) $(SYNTH_DONT_USE)
@@ -201,6 +201,16 @@ check-place: $(FLOW_DIR)/6_place.odb
 	$(FLOORPLAN_CHECK) --stage placed --def $(FLOW_DIR)/6_place.def > $(FLOW_DIR)/check_place.txt; \
 	status=$$?; cat $(FLOW_DIR)/check_place.txt; exit $$status
 
+# The same check on the final, filled layout: fill cells are not counted.
+FINAL_DEF ?= $(FLOW_DIR)/10_final.def
+
+check-final: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_OUT)
+	@$(FLOORPLAN_CHECK) --stage placed --def $(FINAL_DEF) > $(CHECKS_OUT)/final.txt; \
+	status=$$?; cat $(CHECKS_OUT)/final.txt; \
+	if [ $$status = 0 ]; then echo "CHECK final PASS"; else echo "CHECK final FAIL: see $(CHECKS_OUT)/final.txt"; fi; \
+	exit $$status
+
 flow-check: global check-floorplan
 
 # CI
@@ -229,7 +239,7 @@ SIGNOFF_OUT   := build/signoff/lubin_nlec
 SIGNOFF_JOBS  ?= 4
 FINAL_CHECKS   = CHECK_NETLIST=$(FLOW_DIR)/10_final.v CHECK_DEF=$(FLOW_DIR)/10_final.def \
                  LATENCY_REPORT=$(SIGNOFF_OUT)/report.json
-SIGNOFF_STEPS := check-scan check-slvt check-read-wires check-read-paths check-latency xcheck
+SIGNOFF_STEPS := check-final check-scan check-slvt check-read-wires check-read-paths check-latency xcheck
 
 # Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
 signoff: gds

@@ -145,6 +145,29 @@ def latency(args):
     print(f"{len(logs)} run logs copied to {args.out}, {changed}")
 
 
+# EVERY LOGIC CELL PLACED TWICE
+def crowd(args):
+    with open(args.def_file) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"no COMPONENTS section in {args.def_file}")
+    component = re.compile(r"^\s*- (\S+) (\S+)(.*?;)\n", re.M | re.S)
+    logic = re.compile(r"^(?!FILLER|TAPCELL|DECAP)\w+_ASAP7_75t_(L|SL|R)$")
+    copies = []
+    for found in component.finditer(section.group(2)):
+        if logic.match(found.group(2)):
+            copies.append(f"- {found.group(1)}_copy {found.group(2)}{found.group(3)}\n")
+    if not copies:
+        sys.exit(f"no logic cells in {args.def_file}")
+    count = int(section.group(1)) + len(copies)
+    body = section.group(2) + "".join(copies)
+    text = text[:section.start()] + f"COMPONENTS {count} ;\n{body}" + text[section.end(2):]
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"{len(copies)} logic cells placed twice: {count} components")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -171,8 +194,11 @@ def main():
     kind = kinds.add_parser("latency")
     kind.add_argument("--report", required=True)
     kind.add_argument("--out", required=True)
+    kind = kinds.add_parser("crowd")
+    kind.add_argument("--def", dest="def_file", required=True)
+    kind.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"scan-cut": scan_cut, "scan-swap": scan_swap, "slvt": slvt, "move": move,
+    {"crowd": crowd, "scan-cut": scan_cut, "scan-swap": scan_swap, "slvt": slvt, "move": move,
      "multicycle": multicycle, "latency": latency}[args.kind](args)
 
 

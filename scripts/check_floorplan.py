@@ -330,14 +330,20 @@ def check(design, masters, config, report, stage):
     report.note(f"outline: die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
 
     # UTILIZATION
+    # Fill cells (CLASS CORE SPACER) occupy rows but hold no logic: they are
+    # counted apart, so that a filled layout reads the same as a placed one.
     cell_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
-                    for c in components.values() if masters[c["master"]]["class"] != "BLOCK")
+                    for c in components.values()
+                    if masters[c["master"]]["class"] not in ("BLOCK", "CORE SPACER"))
+    fill_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
+                    for c in components.values() if masters[c["master"]]["class"] == "CORE SPACER")
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
                      for c in components.values() if masters[c["master"]]["class"] == "BLOCK")
     utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
     target = float(config["CORE_UTILIZATION"])
     report.note(f"utilization: {utilization:.1f}% ({cell_area:.0f} um2 of cells and taps, "
-                f"{macro_area:.0f} um2 of macros, over {core_width * core_height:.0f} um2)")
+                f"{macro_area:.0f} um2 of macros, over {core_width * core_height:.0f} um2; "
+                f"{fill_area:.0f} um2 of fill not counted)")
     ceiling = target + (3 if stage == "floorplan" else 15)
     if not target - 1 <= utilization <= ceiling:
         report.fail(f"utilization: {utilization:.1f}% lies outside {target - 1:.0f} to {ceiling:.0f}%")
