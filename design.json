@@ -82,7 +82,8 @@
    "+test=apb_reset",
    "+test=bridge",
    "+test=phase",
-   "+test=registers"
+   "+test=registers",
+   "+test=restarts"
   ]
  },
  "spec": "doc/spec.rst",

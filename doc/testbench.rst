@@ -134,10 +134,21 @@ registers      none       ID and STATUS during the core reset, core registers re
                           the DELAY limit for 0 to 31, sub-word writes, 26 unmapped and
                           misaligned addresses, writes to ID, STATUS and WEIGHT, and each
                           ERRORS bit set by a stream of zeros and cleared alone
+restarts       restarts   28 streams, the first after both resets and each later one after     DR-2
+                          an ``rst_n`` pulse of 4 pclk cycles and the sweep, with its frame-0
+                          writes made again. ERRORS and the weights of one band are read
+                          after each stream, and the whole final state after the last.
 =============  =========  ===================================================================  ===========
 
 The ``short`` case is 30 frames of the workload's echo. In the reset runs it
 is played up to the reset, and then again from a fresh state to the end.
+
+The ``restarts`` case is a set of 28 streams of 12 frames, 4368 clean
+samples in all. It is chosen so that the overlap sum of each of samples
+15 to 62, which the first frame after a reset starts, sits on a rounding
+boundary of the clean output in at least three streams (LUBIN-NLEC
+verification, "Cases"). A stream with failed checks is named in a line
+after it.
 
 Figures
 -------
@@ -155,9 +166,10 @@ of a core register access (4).
 Running it
 ----------
 
-``make bench`` builds the bench and runs all twelve runs, and
+``make bench`` builds the bench and runs all thirteen runs, and
 ``make bench-one BENCH_RUN=phase`` runs one. The targets and the simulator
-behind them are in ``tools/``. All twelve runs take about 4 s together.
+behind them are in ``tools/``. All thirteen runs take about 7 s together,
+of which the restarts run takes 1.4 to 1.8 s.
 
 Limits
 ------
@@ -178,7 +190,7 @@ Limits
 Mutants
 -------
 
-Sign-off draws 50 mutants from the RTL and runs the twelve runs on each.
+Sign-off draws 50 mutants from the RTL and runs every run on each.
 The landing run of ``make ci`` caught enough of them to pass both bars and
 left four survivors. We read each against the RTL:
 
@@ -191,9 +203,24 @@ left four survivors. We read each against the RTL:
   bounds give -32768 for every sum, so the mutant changes nothing.
 * ``lubin_analysis.sv``, the b5 delay line's read enable stuck at 1. The
   extra reads land in cycles whose read data nothing takes.
-* ``lubin_synthesis_lane.sv``, bit 0 of the reset value of one overlap
-  sum. It adds one LSB at 2^-17 to one sum of the first frame after reset,
-  which changes a clean sample only when that sum sits on a rounding
-  boundary. None of the cases does, and no run was added for it. This one
-  is a weakness of the bench: a run that plays many short streams, each
-  from its own reset, would reach it.
+* ``lubin_synthesis_lane.sv``, bit 0 of the reset value of entry 10 of
+  lane 1's overlap store. It adds one LSB to the I part of the sum of
+  sample 32, which the first frame after a reset starts, so it changes
+  clean sample 21 only when that sum sits on a rounding boundary. None of
+  the cases of the landing run did. The restarts run now kills it. We
+  built the bench against a copy of the RTL with exactly this mutation,
+  and the run failed in 9 of its 28 streams, the ones that the model puts
+  on the boundary::
+
+      CHECK FAILED at 16526.312 ns, cycle 17562: clean sample 21 (frame 1): I ff80 Q ff9f, expected I ff7f Q ff9f
+      ...
+      stream 3: 1 checks failed
+      BENCH FAIL (9 checks failed)
+
+  The other twelve runs pass on that copy, and all thirteen pass on the
+  RTL as it is. The case puts every first-frame sum of samples 15 to 62
+  on a boundary in at least three streams, so by the model the same
+  mutant in any store entry of either lane but entries 0 and 1 would fail
+  too. Only entry 10 of lane 1 was simulated. Entries 0 and 1 hold a sum
+  of zero after the first frame in every stream, and one LSB more leaves
+  the clean sample as it is.

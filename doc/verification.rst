@@ -94,7 +94,15 @@ file                digits  line
 ``kernel.hex``      8       per frame and band four lines: P (u25), ``{M[15:0], E[7:0]}``, e,
                             μe
 ``inverse.hex``     10      per frame 16 lines: z[0..15] of the inverse DFT (20 bits a part)
+``streams.hex``     24      in a stream set only, ``{stim[31:0], cfg[31:0], clean[31:0]}``,
+                            the line counts of one stream
 ==================  ======  ==================================================================
+
+A stream set (the restarts case) holds streams that the testbench plays
+one after another, each from its own core reset. Every file lists the
+streams in order. Cycles, frames and ``src_cycle`` count from the start of
+each stream, ``weights.hex`` has 128 lines a stream and ``errors.hex`` one,
+and ``counts.hex`` gives the totals.
 
 Every case ends with a frame in which no strobe arrives, so the sequencer
 stops inside the stimulus. ERRORS and the number of clean samples then do
@@ -139,7 +147,27 @@ saturate       81      972    38      0x15    full-scale corners, large random v
                                               and 13; bulk delay 0
 short          31      372    34      0x15    30 frames of echo, for the reset, bridge and
                                               phase runs
+restarts       364     4368   952     0x15    28 streams of 12 frames of echo with a far end
+                                              as loud as the echo, seeds 1100 to 1127. Counts
+                                              are totals, and every stream ends with ERRORS
+                                              0x15.
 =============  ======  =====  ======  ======  =================================================
+
+The restarts case is aimed at the first frame after a reset. That frame
+adds its products to the stored sums of samples 11 to 62, which have no
+earlier contribution, so the synthesis store's reset value enters them. A
+wrong low bit there changes a clean sample only when the sum sits on a
+rounding boundary of the clean output, where one LSB more gives another
+sample. These are the sums of 4k + 1 at or above zero and of 4k + 2 below
+it, so busy data puts a given sum there in about one stream in four.
+Streams are therefore taken from consecutive seeds until each part of
+samples 15 to 62 has been on a boundary in at least three of them. A seed
+that adds nothing to a sum still short of three is skipped (none was), and
+the generator fails if 40 streams do not get there. In the first frame the
+inverse transform outputs that feed samples 11 to 14 carry only rounding
+noise, because the polyphase sums behind them have no samples yet, and
+their small taps round it to a sum of zero. No stream puts them on a
+boundary.
 
 The model counts the values clamped at each quantization point. Counts are
 per part of a complex value.
@@ -156,6 +184,7 @@ quiet          μe (1105)
 saturate       m2 (46), m4 (79), b3 (161), b5 (163), X (4), d (8), w (10), e (61),
                μe (846), T' (2), p (7), A (2), clean (131)
 short          b3 (1), b5 (1), μe (9)
+restarts       b3 (4), b5 (5), μe (3761)
 =============  ==========================================================================
 
 Two points never saturate. The polyphase sum is at most

@@ -302,6 +302,70 @@ def saturate(seed=1007):
     return Case("saturate", finish(slots), writes)
 
 
+# RESTARTS
+
+@dataclass
+class StreamSet:
+    name: str
+    streams: list               # Case per stream, each played from its own core reset
+
+
+class FinishedSums(dict):
+    """Overlap store that keeps every sum as it leaves for the clean port."""
+
+    def __init__(self):
+        super().__init__()
+        self.finished = {}
+
+    def pop(self, t):
+        self.finished[t] = super().pop(t)
+        return self.finished[t]
+
+
+def finished_sums(case, frames):
+    """Overlap sums of the clean samples of the first frames of a stream.
+
+    Every write of the case must be listed for frame 0.
+    """
+    core = lm.Core(case.taps)
+    core.overlap = FinishedSums()
+    config = lm.Config(taps=case.taps)
+    for _, addr, data in case.writes:
+        config.write(addr, data)
+    for strobes in lm.sequence(case.slots).frames[:frames]:
+        core.process_frame([(s.ref, s.rx) for s in strobes], config.snapshot())
+    return core.overlap.finished
+
+
+def on_boundary(value):
+    """One LSB more in the overlap sum changes the clean sample."""
+    return lm.sat(lm.rnd(value + 1, 2), 16) != lm.sat(lm.rnd(value, 2), 16)
+
+
+def restarts(frames=12, hits=3, first_seed=1100, most=40):
+    # The first frame after a reset adds its products to the stored sums of
+    # samples 11 to 62, which hold the store's reset value. A wrong LSB there
+    # shows only where the sum sits on a rounding boundary, so streams are
+    # kept until each part of samples 15 to 62 has been on one in enough of
+    # them. Samples 11 to 14 sum to zero in the first frame.
+    counts = {(t, part): 0 for t in range(15, 63) for part in range(2)}
+    streams = []
+    seed = first_seed
+    while min(counts.values()) < hits:
+        if len(streams) == most:
+            raise RuntimeError(f"restarts: {most} streams leave overlap sums off a rounding boundary")
+        reference, receive = echo_stream(Source(seed), frames * lm.FRAME, WORKLOAD_ECHO, far_rms=0.05)
+        stream = Case(f"restarts {seed}", finish(plain_slots(reference, receive)), running_config())
+        sums = finished_sums(stream, 5)         # samples 11 to 70
+        reached = [key for key in counts if on_boundary(sums[key[0]][key[1]])]
+        if any(counts[key] < hits for key in reached):
+            streams.append(stream)
+            for key in reached:
+                counts[key] += 1
+        seed += 1
+    return StreamSet("restarts", streams)
+
+
 CASES = {
     "workload": workload,
     "strobes": strobes,
@@ -311,4 +375,5 @@ CASES = {
     "quiet": quiet,
     "saturate": saturate,
     "short": short,
+    "restarts": restarts,
 }

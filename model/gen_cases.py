@@ -38,22 +38,34 @@ def kernel_lines(trace):
 
 
 def write_case(case, directory):
-    result = lm.run(case.slots, case.writes, case.taps)
+    streams = case.streams if isinstance(case, cases.StreamSet) else [case]
+    results = [lm.run(stream.slots, stream.writes, stream.taps) for stream in streams]
     directory.mkdir(parents=True, exist_ok=True)
 
-    write_lines(directory / "stim.hex", stim_lines(case.slots))
-    write_lines(directory / "cfg.hex", [hexword(f, 16) + hexword(a, 16) + hexword(d, 32)
-                                        for f, a, d in sorted(case.writes, key=lambda w: w[0])])
-    write_lines(directory / "clean.hex", [hexword(c.source_cycle, 32) + pair_word(c.value, 16)
-                                          for c in result.clean])
-    write_lines(directory / "outcycle.hex", [hexword(c.out_cycle, 32) for c in result.clean])
-    write_lines(directory / "weights.hex", [hexword(w, 32) for w in result.weights])
-    write_lines(directory / "errors.hex", [hexword(result.errors, 32)])
-    write_lines(directory / "counts.hex", [hexword(len(case.slots), 32), hexword(len(case.writes), 32),
-                                           hexword(len(result.clean), 32)])
+    stim, cfg, clean, outcycle, weights, errors = [], [], [], [], [], []
+    for stream, result in zip(streams, results):
+        stim.extend(stim_lines(stream.slots))
+        cfg.extend(hexword(f, 16) + hexword(a, 16) + hexword(d, 32)
+                   for f, a, d in sorted(stream.writes, key=lambda w: w[0]))
+        clean.extend(hexword(c.source_cycle, 32) + pair_word(c.value, 16) for c in result.clean)
+        outcycle.extend(hexword(c.out_cycle, 32) for c in result.clean)
+        weights.extend(hexword(w, 32) for w in result.weights)
+        errors.append(hexword(result.errors, 32))
+    write_lines(directory / "stim.hex", stim)
+    write_lines(directory / "cfg.hex", cfg)
+    write_lines(directory / "clean.hex", clean)
+    write_lines(directory / "outcycle.hex", outcycle)
+    write_lines(directory / "weights.hex", weights)
+    write_lines(directory / "errors.hex", errors)
+    write_lines(directory / "counts.hex", [hexword(len(stim), 32), hexword(len(cfg), 32),
+                                           hexword(len(clean), 32)])
+    if isinstance(case, cases.StreamSet):
+        write_lines(directory / "streams.hex", [hexword(len(stream.slots), 32) + hexword(len(stream.writes), 32)
+                                                + hexword(len(result.clean), 32)
+                                                for stream, result in zip(streams, results)])
 
     bands, band_out, poly, kernel, inverse = [], [], [], [], []
-    for trace in result.frames:
+    for trace in (trace for result in results for trace in result.frames):
         for name in ("b3", "b5", "rx"):
             bands.extend(pair_word(v, 16) for v in trace.bands[name])
             poly.extend(pair_word(v, 20) for v in trace.polyphase[name])
@@ -65,14 +77,18 @@ def write_case(case, directory):
     write_lines(directory / "polyphase.hex", poly)
     write_lines(directory / "kernel.hex", kernel)
     write_lines(directory / "inverse.hex", inverse)
-    return result
+    return streams, results
 
 
-def summary(name, case, result):
-    hits = ", ".join(f"{p} {result.tally[p]}" for p in lm.SAT_POINTS if result.tally[p]) or "none"
-    return (f"{name}: {len(case.slots)} slots, {len(result.frames)} frames, "
-            f"{len(case.writes)} writes, {len(result.clean)} clean, "
-            f"errors 0x{result.errors:02x}, saturated: {hits}")
+def summary(name, streams, results):
+    tally = sum((result.tally for result in results), lm.Tally())
+    hits = ", ".join(f"{p} {tally[p]}" for p in lm.SAT_POINTS if tally[p]) or "none"
+    errors = "/".join(sorted({f"0x{result.errors:02x}" for result in results}))
+    count = f"{len(streams)} streams, " if len(streams) > 1 else ""
+    return (f"{name}: {count}{sum(len(s.slots) for s in streams)} slots, "
+            f"{sum(len(r.frames) for r in results)} frames, "
+            f"{sum(len(s.writes) for s in streams)} writes, {sum(len(r.clean) for r in results)} clean, "
+            f"errors {errors}, saturated: {hits}")
 
 
 def main():
@@ -82,9 +98,8 @@ def main():
     args = parser.parse_args()
     names = args.names or list(cases.CASES)
     for name in names:
-        case = cases.CASES[name]()
-        result = write_case(case, args.out / name)
-        print(summary(name, case, result))
+        streams, results = write_case(cases.CASES[name](), args.out / name)
+        print(summary(name, streams, results))
     return 0
 
 

@@ -496,6 +496,41 @@ module lubin_nlec_tb;
     end
   endtask
 
+  // RESTARTS RUN
+
+  // Short streams, each from its own core reset, so that the first frames
+  // after a reset are checked many times over with different data. The
+  // weights of one band are read after each stream, all of them after the
+  // last.
+  task automatic run_restarts();
+    int fails_before;
+    load_stream_set("restarts");
+    expect_latency = 1;
+    power_up();
+    for (int s = 0; s < set_streams; s++) begin
+      logic [31:0] data;
+      int band = s % 16;
+      fails_before = fails;
+      if (s > 0) begin
+        core_reset_pulse();
+        wait_ready();
+      end
+      select_stream(s);
+      watchdog_after(case_budget_ns());
+      play_case();
+      finish_stream();
+      reg_expect(ADDR_ERRORS, error_mem[0], $sformatf("after stream %0d", s));
+      for (int w = 8 * band; w < 8 * band + 8; w++) begin
+        reg_read(ADDR_WEIGHT + 12'(4 * w), data);
+        if (data !== weight_mem[w])
+          fail($sformatf("WEIGHT %0d after stream %0d reads %h, expected %h", w, s, data, weight_mem[w]));
+      end
+      if (fails > fails_before) $display("stream %0d: %0d checks failed", s, fails - fails_before);
+    end
+    check_final_state();
+    $display("%0d streams, each from its own core reset", set_streams);
+  endtask
+
   // REGISTER RUN
 
   task automatic run_registers();
@@ -615,6 +650,7 @@ module lubin_nlec_tb;
       "apb_reset":  run_apb_reset();
       "bridge":     run_bridge();
       "phase":      run_phase();
+      "restarts":   run_restarts();
       "registers":  run_registers();
       default: fail({"unknown run '", test_name, "'"});
     endcase

@@ -59,6 +59,96 @@ task automatic load_case(input string name);
            n_clean, n_frames);
 endtask
 
+// STREAM SETS
+
+// A set holds streams that are played one after another, each from its own
+// core reset. Every vector file lists them in order, streams.hex gives each
+// stream's {stim, cfg, clean} line counts, and weights.hex and errors.hex
+// have 128 lines and one line a stream.
+localparam int STREAM_MAX = 64;
+
+logic [95:0] streams_mem [STREAM_MAX];
+logic [75:0] set_stim    [STIM_MAX];
+logic [63:0] set_cfg     [CFG_MAX];
+logic [63:0] set_clean   [CLEAN_MAX];
+logic [31:0] set_due     [CLEAN_MAX];
+logic [31:0] set_weight  [128 * STREAM_MAX];
+logic [31:0] set_error   [STREAM_MAX];
+int set_streams = 0;
+int set_stim_base  [STREAM_MAX];
+int set_cfg_base   [STREAM_MAX];
+int set_clean_base [STREAM_MAX];
+string set_name = "";
+
+task automatic load_stream_set(input string name);
+  string dir = {case_root, "/", name, "/"};
+  string files [8] = '{"counts.hex", "streams.hex", "stim.hex", "cfg.hex", "clean.hex", "outcycle.hex",
+                       "weights.hex", "errors.hex"};
+  int stim_total, cfg_total, clean_total;
+  int stim_sum = 0, cfg_sum = 0, clean_sum = 0;
+  set_name = name;
+  foreach (files[i])
+    if (!file_exists({dir, files[i]})) begin
+      fail({"missing vector file ", dir, files[i]});
+      finish_run();
+    end
+  $readmemh({dir, "counts.hex"}, count_mem);
+  stim_total = count_mem[0];
+  cfg_total = count_mem[1];
+  clean_total = count_mem[2];
+  if (stim_total <= 0 || stim_total > STIM_MAX || cfg_total < 0 || cfg_total > CFG_MAX || clean_total <= 0
+      || clean_total > CLEAN_MAX) begin
+    fail($sformatf("case %s: counts %0d %0d %0d out of range", name, stim_total, cfg_total, clean_total));
+    finish_run();
+  end
+
+  // Streams up to the stim total
+  for (int s = 0; s < STREAM_MAX; s++) streams_mem[s] = '0;
+  $readmemh({dir, "streams.hex"}, streams_mem);
+  set_streams = 0;
+  while (set_streams < STREAM_MAX && stim_sum < stim_total) begin
+    set_stim_base[set_streams] = stim_sum;
+    set_cfg_base[set_streams] = cfg_sum;
+    set_clean_base[set_streams] = clean_sum;
+    stim_sum += int'(streams_mem[set_streams][95:64]);
+    cfg_sum += int'(streams_mem[set_streams][63:32]);
+    clean_sum += int'(streams_mem[set_streams][31:0]);
+    set_streams++;
+  end
+  if (stim_sum != stim_total || cfg_sum != cfg_total || clean_sum != clean_total) begin
+    fail($sformatf("case %s: %0d streams give counts %0d %0d %0d, counts.hex %0d %0d %0d", name, set_streams,
+                   stim_sum, cfg_sum, clean_sum, stim_total, cfg_total, clean_total));
+    finish_run();
+  end
+
+  $readmemh({dir, "stim.hex"}, set_stim, 0, stim_total - 1);
+  if (cfg_total > 0) $readmemh({dir, "cfg.hex"}, set_cfg, 0, cfg_total - 1);
+  $readmemh({dir, "clean.hex"}, set_clean, 0, clean_total - 1);
+  $readmemh({dir, "outcycle.hex"}, set_due, 0, clean_total - 1);
+  $readmemh({dir, "weights.hex"}, set_weight, 0, 128 * set_streams - 1);
+  $readmemh({dir, "errors.hex"}, set_error, 0, set_streams - 1);
+  $display("case %s: %0d streams, %0d slots, %0d writes, %0d clean samples", name, set_streams, stim_total,
+           cfg_total, clean_total);
+endtask
+
+// Stream s of the loaded set becomes the case that the stream tasks play.
+task automatic select_stream(input int s);
+  n_stim = int'(streams_mem[s][95:64]);
+  n_cfg = int'(streams_mem[s][63:32]);
+  n_clean = int'(streams_mem[s][31:0]);
+  for (int i = 0; i < n_stim; i++) stim_mem[i] = set_stim[set_stim_base[s] + i];
+  for (int i = 0; i < n_cfg; i++) cfg_mem[i] = set_cfg[set_cfg_base[s] + i];
+  for (int i = 0; i < n_clean; i++) begin
+    clean_mem[i] = set_clean[set_clean_base[s] + i];
+    due_mem[i] = set_due[set_clean_base[s] + i];
+  end
+  for (int w = 0; w < 128; w++) weight_mem[w] = set_weight[128 * s + w];
+  error_mem[0] = set_error[s];
+  case_name = $sformatf("%s stream %0d", set_name, s);
+  model_sequencer();
+  plan_config();
+endtask
+
 // FRAME SEQUENCER MODEL
 
 function automatic bit stim_rx_valid(int c);
