@@ -36,7 +36,12 @@ Checks
 
 These checks are made in every run, once a reset has held for eight edges
 of the clock concerned. A gate-level run that starts from random or
-all-ones state is therefore judged only after its first reset.
+all-ones state is therefore judged only after its first reset. The RTL's
+own assertions are held off the same way, because the core's reset
+synchronizers pass the reset in only after a few edges. Before that, a run
+from random two-state values fired ``a_tick_spacing`` on the first edge
+(quiet run, seed 7), and with the assertions held off three seeds gave no
+error. A ``frame_tick`` forced 2 us into that run still fires it.
 
 =================================  ==========================================================================
 what                               check

@@ -149,6 +149,16 @@ module lubin_nlec_tb;
 
   // RESETS
 
+  // The core's reset synchronizers pass a reset in only after a few clock
+  // edges, so the RTL assertions stay off until it has held for eight, to
+  // avoid judging a random start state.
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b0);
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
   // Both resets, long enough for any start state; the configuration model
   // restarts and STATUS is polled until the sweep has ended.
   task automatic power_up();
