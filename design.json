@@ -82,8 +82,7 @@
    "+test=apb_reset",
    "+test=bridge",
    "+test=phase",
-   "+test=registers",
-   "+test=restarts"
+   "+test=registers"
   ]
  },
  "spec": "doc/spec.rst",

@@ -112,13 +112,17 @@ config         config     writes during the stream, each in its take-up window, 
                           points of the lane pass
 quiet          quiet      zero reference from the start                                        DR-8
 saturate       saturate   full-scale corners and saturation at most quantization points
-core_reset     short      ``rst_n`` alone for 4 pclk cycles in mid-frame, with ID and STATUS   DR-2, DR-3
-                          read inside it and a CTRL write in the first cycle after it
+core_reset     short,     ``rst_n`` alone for 4 pclk cycles in mid-frame, with ID and STATUS   DR-2, DR-3
+               restarts   read inside it and a CTRL write in the first cycle after it
                           (``pslverr``, nothing written). The strobes go on through the reset
                           and part of the sweep and must set no ERRORS bit. Every register
                           and weight is then read at its reset value, and the case is played
-                          again from a fresh state. Last, a reset in test mode must clear the
-                          clean port at its first edge.
+                          again from a fresh state. A reset in test mode must then clear the
+                          clean port at its first edge. Last come the 28 restart streams,
+                          the first after both resets and each later one after an ``rst_n``
+                          pulse of 4 pclk cycles and the sweep, with its frame-0 writes made
+                          again. ERRORS and the weights of one band are read after each
+                          stream, and the whole final state after the last.
 apb_reset      short      ``presetn`` alone for 4 pclk cycles at each pclk cycle of a core     DR-3
                           read and write and of their return to idle, the first half during
                           the stream. The caught access completes or is dropped. The next,
@@ -139,10 +143,6 @@ registers      none       ID and STATUS during the core reset, core registers re
                           the DELAY limit for 0 to 31, sub-word writes, 26 unmapped and
                           misaligned addresses, writes to ID, STATUS and WEIGHT, and each
                           ERRORS bit set by a stream of zeros and cleared alone
-restarts       restarts   28 streams, the first after both resets and each later one after     DR-2
-                          an ``rst_n`` pulse of 4 pclk cycles and the sweep, with its frame-0
-                          writes made again. ERRORS and the weights of one band are read
-                          after each stream, and the whole final state after the last.
 =============  =========  ===================================================================  ===========
 
 The ``short`` case is 30 frames of the workload's echo. In the reset runs it
@@ -171,10 +171,11 @@ of a core register access (4).
 Running it
 ----------
 
-``make bench`` builds the bench and runs all thirteen runs, and
+``make bench`` builds the bench and runs all twelve runs, and
 ``make bench-one BENCH_RUN=phase`` runs one. The targets and the simulator
-behind them are in ``tools/``. All thirteen runs take about 7 s together,
-of which the restarts run takes 1.4 to 1.8 s.
+behind them are in ``tools/``. All twelve runs take about 7 s together,
+of which the core reset run takes about 2 s. Sign-off allows twelve runs
+at most, so the restart streams are part of the core reset run.
 
 Limits
 ------
@@ -212,18 +213,19 @@ left four survivors. We read each against the RTL:
   lane 1's overlap store. It adds one LSB to the I part of the sum of
   sample 32, which the first frame after a reset starts, so it changes
   clean sample 21 only when that sum sits on a rounding boundary. None of
-  the cases of the landing run did. The restarts run now kills it. We
-  built the bench against a copy of the RTL with exactly this mutation,
-  and the run failed in 9 of its 28 streams, the ones that the model puts
-  on the boundary::
+  the cases of the landing run did. The restart streams, now at the end
+  of the core reset run, kill it. We built the bench against a copy of
+  the RTL with exactly this mutation, and the streams failed in 9 of 28,
+  the ones that the model puts on the boundary::
 
       CHECK FAILED at 16526.312 ns, cycle 17562: clean sample 21 (frame 1): I ff80 Q ff9f, expected I ff7f Q ff9f
       ...
       stream 3: 1 checks failed
       BENCH FAIL (9 checks failed)
 
-  The other twelve runs pass on that copy, and all thirteen pass on the
-  RTL as it is. The case puts every first-frame sum of samples 15 to 62
+  The other runs pass on that copy, and every run passes on the RTL as
+  it is. That trial ran the streams as a run of their own, before they
+  were joined to the core reset run. The case puts every first-frame sum of samples 15 to 62
   on a boundary in at least three streams, so by the model the same
   mutant in any store entry of either lane but entries 0 and 1 would fail
   too. Only entry 10 of lane 1 was simulated. Entries 0 and 1 hold a sum

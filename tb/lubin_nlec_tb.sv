@@ -506,7 +506,7 @@ module lubin_nlec_tb;
     end
   endtask
 
-  // RESTARTS RUN
+  // RESTARTS
 
   // Short streams, each from its own core reset, so that the first frames
   // after a reset are checked many times over with different data. The
@@ -656,11 +656,13 @@ module lubin_nlec_tb;
         report_cycles_per_sample();
       end
       "strobes", "resync", "bulkdelay", "config", "quiet", "saturate": run_case(test_name);
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_restarts();
+      end
       "apb_reset":  run_apb_reset();
       "bridge":     run_bridge();
       "phase":      run_phase();
-      "restarts":   run_restarts();
       "registers":  run_registers();
       default: fail({"unknown run '", test_name, "'"});
     endcase
