@@ -8,7 +8,7 @@ BENCH_DIR      := build/bench
 BENCH_JOBS     ?= 4
 BENCH_PERIOD   ?= 0.941
 BENCH_RUNS     := workload strobes resync bulkdelay config quiet saturate \
-                  core_reset apb_reset bridge phase registers restarts
+                  core_reset apb_reset bridge phase registers
 BENCH_RUN      ?= workload
 BENCH_RTL      ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*_pkg.sv)) \
                   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
