@@ -115,19 +115,24 @@ for operand in operands:
 # LENGTHS
 # With routing, a net's figure is all of its wire, the branches to other loads
 # included. Without, it is the half-perimeter of its pins, only an estimate.
+# A routed net whose pins span more than its wire no longer matches its
+# routing (a cell moved after the router), and fails.
 routed = sum(1 for net, _ in read_nets.values() if net.getWire() is not None)
 if 0 < routed < len(read_nets):
     verdict("FAIL", f"{routed} of {len(read_nets)} read-port nets are routed: the DEF is routed only in part")
 mode = "routed" if routed else "estimate"
 
 lengths = []
+stale = []
 longest_by_driver = {"entry": 0.0, "mux": 0.0}
 for name, (net, operand) in read_nets.items():
+    box = net.getTermBBox()
+    span = (box.dx() + box.dy()) / dbu
+    length = span
     if routed:
         length = net.getWire().getLength() / dbu
-    else:
-        box = net.getTermBBox()
-        length = (box.dx() + box.dy()) / dbu
+        if span > length + 2.0:
+            stale.append((span, length, plain(name)))
     driver = driver_of(net).getName()
     kind = "entry" if driver in entries else "mux"
     longest_by_driver[kind] = max(longest_by_driver[kind], length)
@@ -151,4 +156,8 @@ if not routed:
         verdict("FAIL", f"{figure}; an estimate, the DEF has no routing")
     verdict("PASS", f"estimate only, not a routed figure: {figure}; the DEF has no routing")
 figure = f"longest read-port net {longest:.1f} um routed ({where}), limit {limit:g} um"
+if stale:
+    span, length, name = max(stale)
+    verdict("FAIL", f"{len(stale)} routed read-port nets span more than their wire, such as {name} "
+                    f"({span:.1f} um of pins, {length:.1f} um of wire); {figure}")
 verdict("PASS" if longest < limit else "FAIL", figure)
