@@ -1,20 +1,90 @@
-Project checks on the placed design
-===================================
+Project checks
+==============
 
-The placed LUBIN-NLEC macro needs five checks that sign-off does not make:
-the scan chains must shift, the SLVT share must stay low, the register-file
-read wires must stay short, no exception may touch a read path, and the
-bench's latency must hold on netlists. We run them with ``make checks`` and
-show that each can fail with ``make checks-bad``. The run below is on the placed
-design of the flow's detailed placement (``build/flow/6_place.v`` and
-``6_place.def`` of 23:44, ``scan_chains.txt`` of 23:43), the first one with
-the register file and the lane operand registers held at the die centre.
-The latency figures come from sign-off's gate simulation run alone into
-``build/checks/gatesim``, on the synthesized netlist and on the netlist that
-sign-off wrote from the placement of 23:28.
+The LUBIN-NLEC macro needs checks that sign-off does not make: the scan
+chains must shift, no control output may stay unknown after reset, the
+placed design must keep its utilization, the SLVT share must stay low, the
+register-file read wires must stay short, no exception may touch a read
+path, and the bench's latency must hold on netlists. ``make signoff`` runs
+all of them on the final netlist and layout after the sign-off run, and
+``make checks-bad`` (with ``make xcheck-bad``) shows that each can fail.
 
-Results
--------
+Results on the final layout
+---------------------------
+
+These lines come from ``make signoff`` from a clean checkout (run 010), on
+``build/flow/10_final.v`` and ``10_final.def``. The latency figures are
+read from that run's own gate simulation. The final floorplan check was
+added afterwards and run on the same DEF.
+
+======================  ========================================  ==========  ======
+target                  figure                                    limit       result
+======================  ========================================  ==========  ======
+``check-final``         59.7% (13,590 um² of cells and taps,      51 to 67%   PASS
+                        2,575 um² of macros, 8,639 um² of fill
+                        not counted)
+``check-scan``          4 chains of 5396, 5396, 5397 and 69       exact       PASS
+                        flops, each out after exactly its length
+``check-slvt``          8.0% SLVT (6,740 of 84,345 cells)         35%         PASS
+``check-read-wires``    29.5 um routed, no net whose pins span    60 um       PASS
+                        more than its wire
+``check-read-paths``    768 pairs, group clk, captured at 941 ps  no          PASS
+                        in func, required 876.7 to 895.2 ps; no   exception
+                        read path in shift
+``check-latency``       460 cycles in all 88 figures, 5 cycles    480, 5      PASS
+                        a sample, 96 runs on final and synth
+``xcheck``              no unknown control output after reset     none        PASS
+======================  ========================================  ==========  ======
+
+Bad inputs on the final layout
+------------------------------
+
+``make checks-bad`` copies the final netlist, chain record and DEF, checks
+that the scan check passes on the copy, spoils one input for each check and
+requires a FAIL line from every check. The latency input is the gate-level
+logs of run 009. ``make xcheck-bad`` runs the four-state bench without any
+reset.
+
+======================  ==================================  =======================================================
+check                   bad input                           failure line
+======================  ==================================  =======================================================
+``check-scan``          SI of the 2699th flop of chain 1    chain 1: chain cut after
+                        tied low                            ``u_kernel.u_regfile.g_entry[7].term5[0]$_DFF_P_``,
+                                                            flop 2698: the data reaches no SI pin and not
+                                                            scan_out[1]
+``check-scan``          SI pins of the 2699th and 2706th    chain 1: the netlist holds 5389 flops, the record 5396
+                        flops of chain 1 exchanged
+``check-slvt``          LVT cells made SLVT                 40.0% of 84345 cells are SLVT (33739), limit 35%
+``check-read-wires``    lane 0 ``sample_i[3]`` moved to     1 routed read-port nets span more than their wire,
+                        the far corner of the die           such as ``_065235_`` (181.1 um of pins, 9.0 um of wire)
+``check-read-paths``    func constraints with a multicycle  mode func: ``g_entry[2].term3[3]`` to lane 0
+                        of 2 from ``g_entry[2].term3[3]``   ``sample_i[3]``: captured at 1882.0 ps, the period is
+                        to lane 0 ``sample_i[3]``           941.0 ps (1 of 768 pairs)
+``check-latency``       one gate-level latency raised to    latency differs between runs: 461 in 1
+                        461                                 (final/test=apb_reset.ones), 460 in 87
+``check-final``         every logic cell placed twice       utilization: 109.4% lies outside 51 to 67%
+``xcheck``              no reset at all                     unknown core output at 96000: clean_valid x
+======================  ==================================  =======================================================
+
+The read-wire check first passed its moved register on the routed DEF,
+because it measured the wire that the router had left and the wire did not
+follow the cell. It now fails any routed read net whose pins span more
+than 2 um beyond its wire. On the final DEF no net does.
+
+The results on the placed design of 23:44, before routing, follow. They
+are kept because the scan, read-wire and read-path methods are described
+with them.
+
+Results on the placed design
+----------------------------
+
+The run below is on the placed design of the flow's detailed placement
+(``build/flow/6_place.v`` and ``6_place.def`` of 23:44, ``scan_chains.txt``
+of 23:43), the first one with the register file and the lane operand
+registers held at the die centre. The latency figures come from sign-off's
+gate simulation run alone into ``build/checks/gatesim``, on the synthesized
+netlist and on the netlist that sign-off wrote from the placement of 23:28.
+
 
 ======================  ========================================  ==========  ======
 target                  figure                                    limit       result
@@ -76,10 +146,9 @@ placement                     longest read net     verdict
 23:44, box at the die centre  29.8 um estimate     PASS as estimate
 ============================  ===================  ==================
 
-No routed layout of the design exists yet, so we tried the routed mode on a
-copy of the 23:25 placement in which only the read nets and their fan-in were
-routed. Without the other nets this routing is shorter than the real one will
-be.
+Before the design was routed, we tried the routed mode on a copy of the
+23:25 placement in which only the read nets and their fan-in were routed.
+The final layout's routed figure is 29.5 um.
 
 Read paths
 ~~~~~~~~~~
@@ -93,44 +162,15 @@ in group clk, captured at 941 ps, with required times of 882.5 to 895.2 ps
 that one case analysis lifted, all 768 pairs are ordinary clk paths captured
 at 10,000 ps, so nothing else in the shift constraints touches them.
 
-Bad inputs
-----------
-
-``make checks-bad`` copies the flow's netlist, chain record and DEF, checks
-that the scan check passes on the copy, spoils one input for each check and
-requires a FAIL line from every check.
-
-======================  ==================================  =======================================================
-check                   bad input                           failure line
-======================  ==================================  =======================================================
-``check-scan``          SI of the 2699th flop of chain 1    chain 1: chain cut after
-                        tied low                            ``u_kernel.u_regfile.g_entry[7].term5[0]$_DFF_P_``,
-                                                            flop 2698: the data reaches no SI pin and not
-                                                            scan_out[1]
-``check-scan``          SI pins of the 2699th and 2706th    chain 1: the netlist holds 5389 flops, the record 5396;
-                        flops of chain 1 exchanged          the pattern left after 5389 cycles; 7 of 16258 scan
-                                                            flops are on no chain
-``check-slvt``          16,465 LVT cells made SLVT          40.0% of 68332 cells are SLVT (27333), limit 35%
-``check-read-wires``    lane 0 ``sample_i[3]`` moved to     longest read-port net 181.8 um by half-perimeter
-                        the far corner of the die           (``_065235_`` to ``u_kernel.g_lane[0].u_lane.sample_i[3]``),
-                                                            limit 60 um
-``check-read-paths``    func constraints with a multicycle  mode func: ``g_entry[2].term3[3]`` to lane 0
-                        of 2 from ``g_entry[2].term3[3]``   ``sample_i[3]``: captured at 1882.0 ps, the period is
-                        to lane 0 ``sample_i[3]``           941.0 ps (1 of 768 pairs)
-``check-latency``       the gate-level run logs with one    latency differs between runs: 461 in 1
-                        latency raised to 461               (final/test=apb_reset.ones), 460 in 87
-======================  ==================================  =======================================================
-
 Not checked
 -----------
 
 * Clock-pin slew. Neither the func nor the shift constraints set
   ``set_max_transition -clock_path``, so there is no limit to check.
-* The routed read-wire figure, until the flow routes the design.
-* Capture through the scan chains, the timing of the ``scan_en`` tree and
-  any chain on a synchronizer's first stage. The scan check only shifts.
-* The latency check reads the logs of one gate simulation. It judges the
-  final netlist that sign-off wrote when that run started, so it must be
-  run again (``make checks-gatesim``) after each new layout.
-* The read-path check uses ideal clocks, because the placed netlist has no
-  clock tree. Exceptions do not depend on that, the slack figures do.
+* Capture through the scan chains. The scan check only shifts. The chain
+  ends on synchronizers and the timing of the ``scan_en`` tree are judged
+  by sign-off (crossings and slack in shift).
+* The latency check reads the logs of one gate simulation. In ``make
+  signoff`` that is the sign-off run's own, on the final netlist.
+* The read-path check of the placed design used ideal clocks. Exceptions do
+  not depend on that, the slack figures do.
