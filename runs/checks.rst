@@ -167,9 +167,9 @@ Not checked
 
 * Clock-pin slew. Neither the func nor the shift constraints set
   ``set_max_transition -clock_path``, so there is no limit to check.
-* Capture through the scan chains. The scan check only shifts. The chain
-  ends on synchronizers and the timing of the ``scan_en`` tree are judged
-  by sign-off (crossings and slack in shift).
+* Capture through the scan chains. The scan check only shifts. A chain
+  that ends on a synchronizer's first stage fails the floorplan check, and
+  the ``scan_en`` tree is timed by sign-off in shift.
 * The latency check reads the logs of one gate simulation. In ``make
   signoff`` that is the sign-off run's own, on the final netlist.
 * The read-path check of the placed design used ideal clocks. Exceptions do
