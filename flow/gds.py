@@ -41,7 +41,10 @@ def main():
     if missing:
         sys.exit(f"gds.py: no layout for {len(missing)} cells, such as {sorted(missing)[:5]}")
 
-    layout.write(gds_file)
+    # No dates in the stream, so that the same DEF always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"gds.py: {gds_file}, top {top.name}, {len(list(top.each_child_cell()))} cell kinds")
 
 
