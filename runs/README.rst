@@ -18,6 +18,8 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 007    first whole sign-off         sign-off    +33.9     0         -56.1   0 (3)     0      13,259 um²
 008    grid, port buffers, shift    sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 009    same layout, --record        sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+010    make signoff, clean checkout sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+011    restart streams in the bench sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -28,4 +30,7 @@ taps, without the macros' 2,575 um².
 
 Run 008 passed every sign-off check but record. Run 009 wrote
 runs/signoff.csv with ``--record`` and failed only on the pending row that
-had waited for it, now removed.
+had waited for it, now removed. Runs 010 and 011 are ``make signoff`` from a
+clean checkout, each SIGNOFF PASS with every project check passing. They
+rebuilt the layout of run 008 exactly. The layout picture of that layout is
+``010-final.png``.
