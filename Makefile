@@ -29,7 +29,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW
 # changes only when they do, so a fresh checkout or a touched file rebuilds
 # nothing that is already built from the same content.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place check-final flow-check ci signoff-function early equiv clean FORCE
+.PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place check-final equiv-final flow-check ci signoff-function early equiv clean FORCE
 all: gds pictures
 
 SETTINGS_SYNTH  = $(DESIGN_PARAMETERS) $(SYNTH_DONT_USE)
@@ -239,7 +239,7 @@ SIGNOFF_OUT   := build/signoff/lubin_nlec
 SIGNOFF_JOBS  ?= 4
 FINAL_CHECKS   = CHECK_NETLIST=$(FLOW_DIR)/10_final.v CHECK_DEF=$(FLOW_DIR)/10_final.def \
                  LATENCY_REPORT=$(SIGNOFF_OUT)/report.json
-SIGNOFF_STEPS := check-final check-scan check-slvt check-read-wires check-read-paths check-latency xcheck
+SIGNOFF_STEPS := check-final equiv-final check-scan check-slvt check-read-wires check-read-paths check-latency xcheck
 
 # Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
 signoff: gds
@@ -261,6 +261,18 @@ early: $(FLOW_DIR)/5_global.odb
 equiv: $(FLOW_DIR)/5_global.odb
 	$(CPU_PIN) $(EQUIV_SCRIPT) $(FLOW_DIR)/5_global.v $(FLOW_DIR)/equiv > $(LOG_DIR)/equiv.log 2>&1 || (tail -5 $(LOG_DIR)/equiv.log; exit 1)
 	@tail -1 $(LOG_DIR)/equiv.log
+
+# The same proof on the final netlist, with its tree, repair buffers and
+# stitched chains.
+EQUIV_NETLIST ?= $(FLOW_DIR)/10_final.v
+EQUIV_OUT     ?= $(FLOW_DIR)/equiv_final
+
+equiv-final: $(EQUIV_NETLIST)
+	@$(CPU_PIN) $(EQUIV_SCRIPT) $(EQUIV_NETLIST) $(EQUIV_OUT) > $(EQUIV_OUT).log 2>&1; status=$$?; \
+	verdict=$$(grep -o 'Verdict: .*' $(EQUIV_OUT).log | tail -1 | cut -c1-160); \
+	if [ $$status = 0 ]; then echo "CHECK equiv-final PASS: $$verdict"; \
+	else echo "CHECK equiv-final FAIL: ended with $$status, $${verdict:-no verdict}; see $(EQUIV_OUT).log"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)

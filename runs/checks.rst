@@ -5,8 +5,10 @@ The LUBIN-NLEC macro needs checks that sign-off does not make: the scan
 chains must shift, no control output may stay unknown after reset, the
 placed design must keep its utilization, the SLVT share must stay low, the
 register-file read wires must stay short, no exception may touch a read
-path, and the bench's latency must hold on netlists. ``make signoff`` runs
-all of them on the final netlist and layout after the sign-off run, and
+path, and the bench's latency must hold on netlists. The final netlist is
+also proved equal to the RTL with the flow's own proof, beside sign-off's.
+``make signoff`` runs all of them on the final netlist and layout after the
+sign-off run, and
 ``make checks-bad`` (with ``make xcheck-bad``) shows that each can fail.
 
 Results on the final layout
@@ -14,8 +16,9 @@ Results on the final layout
 
 These lines come from ``make signoff`` from a clean checkout (run 010), on
 ``build/flow/10_final.v`` and ``10_final.def``. The latency figures are
-read from that run's own gate simulation. The final floorplan check was
-added afterwards and run on the same DEF.
+read from that run's own gate simulation. The final floorplan check and
+the proof of the final netlist were added afterwards and run on the same
+DEF and netlist (the proof took 1 minute 21 seconds on seven cores).
 
 ======================  ========================================  ==========  ======
 target                  figure                                    limit       result
@@ -34,6 +37,8 @@ target                  figure                                    limit       re
 ``check-latency``       460 cycles in all 88 figures, 5 cycles    480, 5      PASS
                         a sample, 96 runs on final and synth
 ``xcheck``              no unknown control output after reset     none        PASS
+``equiv-final``         EQUIVALENT, scan_en held at 0, the scan   proof       PASS
+                        outputs taken off both designs
 ======================  ========================================  ==========  ======
 
 Bad inputs on the final layout
@@ -64,6 +69,8 @@ check                   bad input                           failure line
                         461                                 (final/test=apb_reset.ones), 460 in 87
 ``check-final``         every logic cell placed twice       utilization: 109.4% lies outside 51 to 67%
 ``xcheck``              no reset at all                     unknown core output at 96000: clean_valid x
+``equiv-final``         one NAND2x1 of the final netlist    ended with 1, Verdict: NOT-EQUIVALENT (exit 1)
+                        made an AND2x2
 ======================  ==================================  =======================================================
 
 The read-wire check first passed its moved register on the routed DEF,

@@ -145,6 +145,20 @@ def latency(args):
     print(f"{len(logs)} run logs copied to {args.out}, {changed}")
 
 
+# ONE GATE CHANGED
+def gate(args):
+    with open(args.netlist) as handle:
+        text = handle.read()
+    found = re.search(r"^(\s*)NAND2x1_ASAP7_75t_(L|SL|R)(\s+\\?" + re.escape(args.inside) + r"\S*)", text, re.M)
+    if not found:
+        sys.exit(f"no NAND2x1 inside {args.inside} in {args.netlist}")
+    text = text[:found.start()] + f"{found.group(1)}AND2x2_ASAP7_75t_{found.group(2)}{found.group(3)}" + \
+        text[found.end():]
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"{found.group(3).strip()}: NAND2x1 made AND2x2")
+
+
 # EVERY LOGIC CELL PLACED TWICE
 def crowd(args):
     with open(args.def_file) as handle:
@@ -194,11 +208,15 @@ def main():
     kind = kinds.add_parser("latency")
     kind.add_argument("--report", required=True)
     kind.add_argument("--out", required=True)
+    kind = kinds.add_parser("gate")
+    kind.add_argument("--netlist", required=True)
+    kind.add_argument("--inside", default="")
+    kind.add_argument("--out", required=True)
     kind = kinds.add_parser("crowd")
     kind.add_argument("--def", dest="def_file", required=True)
     kind.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"crowd": crowd, "scan-cut": scan_cut, "scan-swap": scan_swap, "slvt": slvt, "move": move,
+    {"gate": gate, "crowd": crowd, "scan-cut": scan_cut, "scan-swap": scan_swap, "slvt": slvt, "move": move,
      "multicycle": multicycle, "latency": latency}[args.kind](args)
 
 
