@@ -85,10 +85,10 @@ check-latency:
 # Each check runs once on an input spoilt on purpose and must fail on it:
 # a chain cut, two chain flops swapped, too many SLVT cells, one operand
 # register moved far away, a multicycle path on one read path, a latency
-# that differs in one gate-level run, and every logic cell placed twice. The
-# flow's files are copied first, and the scan check must pass on the copy,
-# because a netlist and chain record taken while the flow rewrites them
-# disagree.
+# that differs in one gate-level run, every logic cell placed twice, and one
+# NAND gate made an AND for the equivalence proof. The flow's files are
+# copied first, and the scan check must pass on the copy, because a netlist
+# and chain record taken while the flow rewrites them disagree.
 BAD_DIR         := $(CHECKS_DIR)/bad
 BAD_OPERAND     := u_kernel.g_lane[0].u_lane.sample_i[3]$$_DFF_P_
 BAD_ENTRY       := u_kernel.u_regfile.g_entry[2].term3[3]$$_DFF_P_
@@ -98,7 +98,8 @@ BAD_RUNS        := "scan_cut check-scan CHECK_NETLIST=$(BAD_DIR)/scan_cut.v CHEC
                    "moved check-read-wires CHECK_DEF=$(BAD_DIR)/moved.def" \
                    "multicycle check-read-paths CHECK_NETLIST=$(BAD_DIR)/good.v READ_PATHS_SDC=$(BAD_DIR)/func_multicycle.sdc" \
                    "latency check-latency LATENCY_REPORT=$(BAD_DIR)/gatesim/report.json" \
-                   "crowded check-final FINAL_DEF=$(BAD_DIR)/crowded.def"
+                   "crowded check-final FINAL_DEF=$(BAD_DIR)/crowded.def" \
+                   "gate equiv-final EQUIV_NETLIST=$(BAD_DIR)/gate.v EQUIV_OUT=$(BAD_DIR)/gate_equiv"
 
 checks-bad:
 	@mkdir -p $(BAD_DIR)
@@ -116,6 +117,7 @@ checks-bad:
 	  --end '$(BAD_OPERAND)/D' --out $(BAD_DIR)/func_multicycle.sdc
 	@python3 scripts/bad_inputs.py latency --report $(LATENCY_REPORT) --out $(BAD_DIR)/gatesim
 	@python3 scripts/bad_inputs.py crowd --def $(BAD_DIR)/good.def --out $(BAD_DIR)/crowded.def
+	@python3 scripts/bad_inputs.py gate --netlist $(BAD_DIR)/good.v --out $(BAD_DIR)/gate.v
 	@$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(BAD_DIR)/good.v CHECK_CHAINS=$(BAD_DIR)/scan_chains.txt \
 	  CHECKS_OUT=$(BAD_DIR)/good > $(BAD_DIR)/good.log 2>&1 \
 	  || { echo "CHECK bad-inputs FAIL: the scan check fails on the unspoilt netlist too, see $(BAD_DIR)/good.log"; exit 1; }
