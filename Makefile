@@ -29,7 +29,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW
 # changes only when they do, so a fresh checkout or a touched file rebuilds
 # nothing that is already built from the same content.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place check-final equiv-final flow-check ci signoff-function early equiv clean FORCE
+.PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place check-final equiv-final count-hold flow-check ci signoff-function early equiv clean FORCE
 all: gds pictures
 
 SETTINGS_SYNTH  = $(DESIGN_PARAMETERS) $(SYNTH_DONT_USE)
@@ -261,6 +261,10 @@ early: $(FLOW_DIR)/5_global.odb
 equiv: $(FLOW_DIR)/5_global.odb
 	$(CPU_PIN) $(EQUIV_SCRIPT) $(FLOW_DIR)/5_global.v $(FLOW_DIR)/equiv > $(LOG_DIR)/equiv.log 2>&1 || (tail -5 $(LOG_DIR)/equiv.log; exit 1)
 	@tail -1 $(LOG_DIR)/equiv.log
+
+# Hold buffers of the final netlist, by where their chains end.
+count-hold: $(FLOW_DIR)/10_final.v
+	@python3 scripts/count_hold.py --netlist $(FLOW_DIR)/10_final.v --lef $(SC_LEF) $(MACRO_LEF)
 
 # The same proof on the final netlist, with its tree, repair buffers and
 # stitched chains.
