@@ -20,6 +20,7 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 009    same layout, --record        sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 010    make signoff, clean checkout sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 011    restart streams in the bench sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+012    final checks in make signoff sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -30,7 +31,8 @@ taps, without the macros' 2,575 um².
 
 Run 008 passed every sign-off check but record. Run 009 wrote
 runs/signoff.csv with ``--record`` and failed only on the pending row that
-had waited for it, now removed. Runs 010 and 011 are ``make signoff`` from a
+had waited for it, now removed. Runs 010 to 012 are ``make signoff`` from a
 clean checkout, each SIGNOFF PASS with every project check passing. They
-rebuilt the layout of run 008 exactly. The layout picture of that layout is
+rebuilt the layout of run 008 exactly. Run 012 also gives four more DRC
+draws and the count of hold buffers. The layout picture of that layout is
 ``010-final.png``.
