@@ -114,7 +114,7 @@ $(FLOW_DIR)/6_place.def: $(FLOW_DIR)/6_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/6_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/6_place.odb flow/cts.tcl $(PNR_CORNERS) -- $(SETTINGS_CTS) $(PNR_CTS_ARGS)
+	@$(STAMP) $@ $(FLOW_DIR)/6_place.odb flow/cts.tcl flow/scan_reorder.tcl $(PNR_CORNERS) -- $(SETTINGS_CTS) $(PNR_CTS_ARGS)
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)

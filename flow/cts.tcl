@@ -127,6 +127,7 @@ foreach net [$block getNets] {
     incr index
 }
 repair_clock_nets
+source flow/scan_reorder.tcl
 
 # BUDGETS FROM THE BUILT TREE
 set ::clock_tree_built 1
