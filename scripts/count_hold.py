@@ -57,6 +57,29 @@ def main():
     for name, count in classes.most_common():
         print(f"  {count:7d}  chain ends at {name}")
 
+    # SCAN LINKS
+    # Each SI is followed back through the buffers to the flop that drives it,
+    # and the link is counted by whether both flops share a clock net.
+    links = Counter()
+    for inst in design.instances:
+        if "SI" not in inst.pins or "CLK" not in inst.pins:
+            continue
+        count = 0
+        driver = design.drivers.get(inst.pins["SI"][0])
+        while driver is not None and isinstance(driver[0], reader.Instance) \
+                and driver[0].name.startswith(args.prefix):
+            count += 1
+            source = [pin for pin in driver[0].pins if pin not in outputs.get(driver[0].master, set())]
+            driver = design.drivers.get(driver[0].pins[source[0]][0])
+        if driver is None or not isinstance(driver[0], reader.Instance) or "CLK" not in driver[0].pins:
+            links[("from no flop", min(count, 3))] += 1
+            continue
+        same = driver[0].pins["CLK"][0] == inst.pins["CLK"][0]
+        links[("inside a leaf" if same else "between leaves", min(count, 3))] += 1
+    print("scan links by hold buffers on them (0, 1, 2, 3 or more):")
+    for kind in ("inside a leaf", "between leaves", "from no flop"):
+        print(f"  {kind:15s}" + "".join(f"{links[(kind, count)]:8d}" for count in range(4)))
+
 
 if __name__ == "__main__":
     main()
