@@ -28,24 +28,24 @@ the synthesis bank emits 12 output samples.
    rx  ---------------------> analysis (1) ---+-- d -------------------------------^
                                               +--> step control (power, reciprocal) -^
 
-=====================  ==================  ==========================================================  ==========
-unit                   module              job                                                         est. cells
-=====================  ==================  ==========================================================  ==========
-port registers,        ``lubin_frame``     first and last registers of the sample ports, slot and      800
-frame sequencer                            frame counters, strobe rules, memory sweep
-basis generator        ``lubin_basis``     b3 = x·|x|², b5 = x·|x|⁴, rounded and saturated             3,000
-analysis channels (3)  ``lubin_analysis``  delay line, 64-tap polyphase sum into 16 values a frame     3 × 3,800
-analysis DFT           ``lubin_fft``       shared 16-point radix-4 DFT with the phase rotation         5,600
-band history           ``lubin_history``   four banks, address generation, write queues, crossbar      1,500
-register file          ``lubin_regfile``   16 x 24 bit, two write ports, one read port a lane          1,200
-lanes (``LANES``)      ``lubin_lane``      complex multiply, filter sum, weight update                 4 × 3,200
-weights                ``lubin_weights``   two banks, crossbar to the lanes, write-back, read-back     800
-step control           ``lubin_step``      per-band power estimate, reciprocal table, step scaling     3,500
-synthesis              ``lubin_synthesis`` 16-point inverse DFT, 64-tap polyphase overlap-add          8,000
-APB slave, bridge,     ``lubin_apb``,      APB4 protocol, four-phase crossing, core-side registers     2,000
+=====================  ====================  ==========================================================  ==========
+unit                   module                job                                                         est. cells
+=====================  ====================  ==========================================================  ==========
+port registers,        ``lubin_frame``       first and last registers of the sample ports, slot and      800
+frame sequencer                              frame counters, strobe rules, memory sweep
+basis generator        ``lubin_basis``       b3 = x·|x|², b5 = x·|x|⁴, rounded and saturated             3,000
+analysis channels (3)  ``lubin_analysis``    delay line, 64-tap polyphase sum into 16 values a frame     3 × 3,800
+analysis DFT           ``lubin_fft``         shared 16-point radix-4 DFT with the phase rotation         5,600
+band history           ``lubin_history``     four banks, address generation, write queues, crossbar      1,500
+register file          ``lubin_regfile``     16 x 24 bit, two write ports, one read port a lane          1,200
+lanes (``LANES``)      ``lubin_lane``        complex multiply, filter sum, weight update                 4 × 3,200
+weights                ``lubin_weights``     two banks, crossbar to the lanes, write-back, read-back     800
+step control           ``lubin_step``        per-band power estimate, reciprocal table, step scaling     3,500
+synthesis              ``lubin_synthesis``   16-point inverse DFT, 64-tap polyphase overlap-add          8,000
+APB slave, bridge,     ``lubin_apb``,        APB4 protocol, four-phase crossing, core-side registers     2,000
 configuration          ``lubin_bridge``,
                        ``lubin_config``
-=====================  ==================  ==========================================================  ==========
+=====================  ====================  ==========================================================  ==========
 
 The wrappers, one module each, are ``lubin_hist_ram`` (fakeram7_256x32),
 ``lubin_tp_ram`` (fakeregfile_64x64, with our own model of its two ports),

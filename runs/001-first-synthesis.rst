@@ -12,9 +12,11 @@ Cell count and the lane count
 LANES    cells       registers  cell area     SLVT share      clock gates
 =======  ==========  =========  ============  ==============  ==========
 4        64,838      16,258     10,429 um²    16.2%           257
-3        not built: the kernel refuses it (SV-001, "the slot schedule
-         supports LANES = 4 only")
+3        not built   n/a        n/a           n/a             n/a
 =======  ==========  =========  ============  ==============  ==========
+
+Three lanes were not built: the kernel refuses them (SV-001, "the slot
+schedule supports LANES = 4 only").
 
 The counts leave out the nine macros. The plan expected about 51,000 cells
 and 7,500 um². At four lanes the design is 27% over the cell count and 39%

@@ -43,16 +43,16 @@ sizing them up to ICGx8DC. Each now gets one BUFx4 below it, so that every
 register hangs on a buffer. These branches come out one buffer later than
 the rest of the tree, which the repair absorbs.
 
-=====================================  =============  ============
-figure (SS setup, FF hold, estimated)  first try      final
-=====================================  =============  ============
-macro clock latency (bank 2, FF)       263 ps         about 100 ps
-hold WNS before repair                 -136.9 ps      -46.7 ps
-hold buffers                           14,760         9,874
-setup WNS / TNS after repair           +0.3 / 0 ps    +19.7 / 0 ps
-hold WNS after repair                  -40.6 ps       +5.1 ps
-cell area, utilization                 16,187 um², 60%  15,764 um², 58%
-=====================================  =============  ============
+=====================================  =================  ================
+figure (SS setup, FF hold, estimated)  first try          final
+=====================================  =================  ================
+macro clock latency (bank 2, FF)       263 ps             about 100 ps
+hold WNS before repair                 -136.9 ps          -46.7 ps
+hold buffers                           14,760             9,874
+setup WNS / TNS after repair           +0.3 / 0 ps        +19.7 / 0 ps
+hold WNS after repair                  -40.6 ps           +5.1 ps
+cell area, utilization                 16,187 um², 60%    15,764 um², 58%
+=====================================  =================  ================
 
 The receive port registers and the register-file box kept their regions
 (190 and 772 cells in them after the stage, hold buffers included).

@@ -54,16 +54,16 @@ took the fillers out, added 1,119 hold buffers, rerouted the touched nets
 (44 violations after the first pass, none after the fourth) and filled
 again.
 
-============================  ================  ===========  ==========
-figure                        global route      routed       final (ECO)
-============================  ================  ===========  ==========
-setup WNS / TNS (SS)          +16.8 / 0 ps      +26.0 / 0 ps +26.1 / 0 ps
-hold WNS (FF)                 +5.4 ps           +4.8 ps      +6.8 ps
-overflow                      0                 n/a          n/a
-router violations             n/a               0            0
-cell area                     15,867 um²        15,867 um²   15,961 um²
-utilization                   59%               59%          59%
-============================  ================  ===========  ==========
+============================  ================  =============  ===========
+figure                        global route      routed         final (ECO)
+============================  ================  =============  ===========
+setup WNS / TNS (SS)          +16.8 / 0 ps      +26.0 / 0 ps   +26.1 / 0 ps
+hold WNS (FF)                 +5.4 ps           +4.8 ps        +6.8 ps
+overflow                      0                 n/a            n/a
+router violations             n/a               0              0
+cell area                     15,867 um²        15,867 um²     15,961 um²
+utilization                   59%               59%            59%
+============================  ================  =============  ===========
 
 The router check on the final wires found no violation. The register-file
 read wires are at most 30.8 um routed, against the 60 um limit.

@@ -18,9 +18,11 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 007    first whole sign-off         sign-off    +33.9     0         -56.1   0 (3)     0      13,259 um²
 008    grid, port buffers, shift    sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 009    same layout, --record        sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
-010    make signoff, clean checkout sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
-011    restart streams in the bench sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
-012    final checks in make signoff sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+010    clean-checkout make signoff  sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+011    restart streams in bench     sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+012    final checks, make signoff   sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
+013    chains ordered by leaf       sign-off    +37.5     0         +7.8    0 (3)     0      12,610 um²
+014    clean-checkout make signoff  sign-off    +37.5     0         +7.8    0 (3)     0      12,610 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -34,5 +36,9 @@ runs/signoff.csv with ``--record`` and failed only on the pending row that
 had waited for it, now removed. Runs 010 to 012 are ``make signoff`` from a
 clean checkout, each SIGNOFF PASS with every project check passing. They
 rebuilt the layout of run 008 exactly. Run 012 also gives four more DRC
-draws and the count of hold buffers. The layout picture of that layout is
+draws and the count of hold buffers. Run 013 orders the scan chains by
+clock leaf after the tree, which cut the hold buffers from 14,306 to 3,451,
+and rewrote runs/signoff.csv with ``--record``. Run 014 is ``make
+signoff`` from a clean checkout of that layout. Its picture is
+``013-final.png``. The layout picture of that layout is
 ``010-final.png``.

@@ -14,25 +14,25 @@ sign-off run, and
 Results on the final layout
 ---------------------------
 
-These lines come from ``make signoff`` from a clean checkout (run 010), on
-``build/flow/10_final.v`` and ``10_final.def``. The latency figures are
-read from that run's own gate simulation. The final floorplan check and
-the proof of the final netlist were added afterwards and run on the same
-DEF and netlist (the proof took 1 minute 21 seconds on seven cores).
+These lines come from ``make signoff`` from a clean checkout (run 014), on
+``build/flow/10_final.v`` and ``10_final.def`` of the layout with the scan
+chains ordered by clock leaf. The latency figures are read from that run's
+own gate simulation. The bad inputs below were made from the layout of
+runs 008 to 012, before the reorder.
 
 ======================  ========================================  ==========  ======
 target                  figure                                    limit       result
 ======================  ========================================  ==========  ======
-``check-final``         59.7% (13,590 um² of cells and taps,      51 to 67%   PASS
-                        2,575 um² of macros, 8,639 um² of fill
+``check-final``         56.6% (12,738 um² of cells and taps,      51 to 67%   PASS
+                        2,575 um² of macros, 9,491 um² of fill
                         not counted)
 ``check-scan``          4 chains of 5396, 5396, 5397 and 69       exact       PASS
                         flops, each out after exactly its length
-``check-slvt``          8.0% SLVT (6,740 of 84,345 cells)         35%         PASS
-``check-read-wires``    29.5 um routed, no net whose pins span    60 um       PASS
+``check-slvt``          8.8% SLVT (6,392 of 72,963 cells)         35%         PASS
+``check-read-wires``    30.1 um routed, no net whose pins span    60 um       PASS
                         more than its wire
 ``check-read-paths``    768 pairs, group clk, captured at 941 ps  no          PASS
-                        in func, required 876.7 to 895.2 ps; no   exception
+                        in func, required 876.7 to 895.7 ps; no   exception
                         read path in shift
 ``check-latency``       460 cycles in all 88 figures, 5 cycles    480, 5      PASS
                         a sample, 96 runs on final and synth
@@ -155,7 +155,7 @@ placement                     longest read net     verdict
 
 Before the design was routed, we tried the routed mode on a copy of the
 23:25 placement in which only the read nets and their fan-in were routed.
-The final layout's routed figure is 29.5 um.
+The final layout's routed figure is 30.1 um (run 014).
 
 Read paths
 ~~~~~~~~~~
