@@ -176,3 +176,23 @@ Open
   data. The GDS keeps the macros as empty cells.
 * The views have not been timed at a top, and the LEF pins have not been
   compared with the GDS shapes.
+
+Views of the final layout
+-------------------------
+
+The views were written again from the layout of runs 013 and 014, with
+the scan chains ordered by clock leaf, and ``make check-handoff`` passed on
+them (201 ports in the LEF, both views, the SPEF and the netlist; the fast
+clock-to-output below the slow one on all 67 outputs). The clock figures of
+the two views were:
+
+===========================  ========  ========
+figure (ps)                  SS        FF
+===========================  ========  ========
+max clock tree path (clk)    267.9     160.6
+min clock tree path (clk)    187.2     116.5
+minimum period (clk)         911.7     528.9
+max clock tree path (pclk)   87.4      50.3
+min clock tree path (pclk)   45.1      27.0
+minimum period (pclk)        449.7     247.7
+===========================  ========  ========
