@@ -42,9 +42,12 @@ SDC_SHIFT         := constraints/shift.sdc
 SYNTH_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 
 # FLOORPLAN
-CORE_UTILIZATION  := 52
-CORE_ASPECT       := 1.5
+# The outline is fixed: 480 x 0.432 by 64 x 2.16 um, 3:2 east-west. The core
+# inside the margin is 3,760 sites by 496 rows. CORE_UTILIZATION is the
+# starting utilization that the floorplan check holds the core to.
+DIE_SIZE          := 207.36 138.24
 CORE_MARGIN       := 2.16
+CORE_UTILIZATION  := 52
 MACRO_HALO        := 3.0
 MACRO_CHANNEL     := 10.0
 EAST_STRIP        := 12.0
@@ -89,6 +92,9 @@ CTS_MACRO_BUFFER  := BUFx6f_ASAP7_75t_L
 CTS_MAX_SKEW      := 40
 CTS_SINK_SLEW     := 70
 HOLD_MARGIN       := 5
+# Setup repair aims 40 ps past zero, because the routed and extracted wires
+# take back some of what it gains on estimates (run 016).
+SETUP_MARGIN      := 40
 
 # ROUTING
 ROUTE_ADJUSTMENTS := M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25

@@ -141,7 +141,7 @@ report_worst_slack -min
 # Setup is judged at the slow corner and hold at the fast one. The hold margin
 # covers the difference between estimated and extracted wires.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # LEGALIZE

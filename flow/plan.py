@@ -72,8 +72,7 @@ def main():
     with open(sys.argv[1]) as handle:
         measure = json.load(handle)
 
-    utilization = float(os.environ["CORE_UTILIZATION"]) / 100
-    aspect = float(os.environ["CORE_ASPECT"])
+    die_width, die_height = (float(v) for v in os.environ["DIE_SIZE"].split())
     margin = float(os.environ["CORE_MARGIN"])
     halo = float(os.environ["MACRO_HALO"])
     channel = float(os.environ["MACRO_CHANNEL"])
@@ -83,13 +82,19 @@ def main():
     row_height = measure["row_height"]
 
     # OUTLINE
+    # The die is fixed; the core is what the margin leaves, and it must hold
+    # whole sites and rows.
     cell_area = measure["cell_area"] + measure["scan_area"]
     macro_area = sum(m["width"] * m["height"] for m in measure["macros"])
-    core_area = (cell_area + macro_area) / utilization
-    width = snap(math.sqrt(core_area * aspect), GRID_X, round)
-    height = snap(width / aspect, GRID_Y, round)
+    width = round(die_width - 2 * margin, 4)
+    height = round(die_height - 2 * margin, 4)
     sites = round(width / site_width)
     rows = round(height / row_height)
+    if abs(sites * site_width - width) > 1e-6 or abs(rows * row_height - height) > 1e-6:
+        sys.exit(f"plan.py: a core of {width} x {height} um holds no whole number of sites and rows")
+    for value, grid in ((die_width, GRID_X), (die_height, GRID_Y)):
+        if abs(value / grid - round(value / grid)) > 1e-6:
+            sys.exit(f"plan.py: the die side {value} um is off the {grid} um grid")
 
     # MACROS
     roles = classify(measure["macros"])
@@ -175,8 +180,6 @@ def main():
                    round(centre_x + box_width / 2, 4), round(centre_y + box_height / 2, 4))
 
     # PINS
-    die_width = width + 2 * margin
-    die_height = height + 2 * margin
     ports = measure["ports"]
     pins = []
     claimed = set()

@@ -182,6 +182,22 @@ def crowd(args):
     print(f"{len(copies)} logic cells placed twice: {count} components")
 
 
+# DIE ONE GRID STEP WIDER
+def widen(args):
+    with open(args.def_file) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not found:
+        sys.exit(f"no DIEAREA in {args.def_file}")
+    x1, y1, x2, y2 = (int(v) for v in found.groups())
+    x2 += round(args.step_um * units)
+    text = text[:found.start()] + f"DIEAREA ( {x1} {y1} ) ( {x2} {y2} )" + text[found.end():]
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"die widened by {args.step_um} um to {(x2 - x1) / units} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -215,8 +231,12 @@ def main():
     kind = kinds.add_parser("crowd")
     kind.add_argument("--def", dest="def_file", required=True)
     kind.add_argument("--out", required=True)
+    kind = kinds.add_parser("widen")
+    kind.add_argument("--def", dest="def_file", required=True)
+    kind.add_argument("--step-um", type=float, default=0.432)
+    kind.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"gate": gate, "crowd": crowd, "scan-cut": scan_cut, "scan-swap": scan_swap, "slvt": slvt, "move": move,
+    {"gate": gate, "crowd": crowd, "widen": widen, "scan-cut": scan_cut, "scan-swap": scan_swap, "slvt": slvt, "move": move,
      "multicycle": multicycle, "latency": latency}[args.kind](args)
 
 

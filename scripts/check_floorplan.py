@@ -324,9 +324,13 @@ def check(design, masters, config, report, stage):
         return
 
     # OUTLINE
-    aspect = float(config["CORE_ASPECT"])
-    if abs(die_width / die_height - aspect) > 0.02 * aspect:
-        report.fail(f"outline: the die is {die_width:.2f} x {die_height:.2f} um, not {aspect}:1 east-west")
+    # The outline is fixed to the nanometre, 3:2 with the long side east-west.
+    fixed_width, fixed_height = (float(v) for v in config["DIE_SIZE"].split())
+    if abs(die_width - fixed_width) > 0.0005 or abs(die_height - fixed_height) > 0.0005:
+        report.fail(f"outline: the die is {die_width:.3f} x {die_height:.3f} um, "
+                    f"not the fixed {fixed_width:.3f} x {fixed_height:.3f} um")
+    if abs(2 * fixed_width - 3 * fixed_height) > 0.0005:
+        report.fail(f"outline: the fixed die {fixed_width} x {fixed_height} um is not 3:2 east-west")
     report.note(f"outline: die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
 
     # UTILIZATION

@@ -88,3 +88,12 @@ max = 480
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: a 3:2 die of 207.36 x 138.24 um, long side east-west,
+# which puts the measured cell, scan and macro area at 52% of the core.
+
+[[goal]]
+figure = "die_area_um2"
+min = 28600
+max = 28700
