@@ -85,7 +85,8 @@ check-latency:
 # Each check runs once on an input spoilt on purpose and must fail on it:
 # a chain cut, two chain flops swapped, too many SLVT cells, one operand
 # register moved far away, a multicycle path on one read path, a latency
-# that differs in one gate-level run, every logic cell placed twice, and one
+# that differs in one gate-level run, every logic cell placed twice, a die
+# one grid step wider than the fixed outline, and one
 # NAND gate made an AND for the equivalence proof. The flow's files are
 # copied first, and the scan check must pass on the copy, because a netlist
 # and chain record taken while the flow rewrites them disagree.
@@ -99,6 +100,7 @@ BAD_RUNS        := "scan_cut check-scan CHECK_NETLIST=$(BAD_DIR)/scan_cut.v CHEC
                    "multicycle check-read-paths CHECK_NETLIST=$(BAD_DIR)/good.v READ_PATHS_SDC=$(BAD_DIR)/func_multicycle.sdc" \
                    "latency check-latency LATENCY_REPORT=$(BAD_DIR)/gatesim/report.json" \
                    "crowded check-final FINAL_DEF=$(BAD_DIR)/crowded.def" \
+                   "widened check-final FINAL_DEF=$(BAD_DIR)/widened.def" \
                    "gate equiv-final EQUIV_NETLIST=$(BAD_DIR)/gate.v EQUIV_OUT=$(BAD_DIR)/gate_equiv"
 
 checks-bad:
@@ -117,6 +119,7 @@ checks-bad:
 	  --end '$(BAD_OPERAND)/D' --out $(BAD_DIR)/func_multicycle.sdc
 	@python3 scripts/bad_inputs.py latency --report $(LATENCY_REPORT) --out $(BAD_DIR)/gatesim
 	@python3 scripts/bad_inputs.py crowd --def $(BAD_DIR)/good.def --out $(BAD_DIR)/crowded.def
+	@python3 scripts/bad_inputs.py widen --def $(BAD_DIR)/good.def --out $(BAD_DIR)/widened.def
 	@python3 scripts/bad_inputs.py gate --netlist $(BAD_DIR)/good.v --out $(BAD_DIR)/gate.v
 	@$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(BAD_DIR)/good.v CHECK_CHAINS=$(BAD_DIR)/scan_chains.txt \
 	  CHECKS_OUT=$(BAD_DIR)/good > $(BAD_DIR)/good.log 2>&1 \
