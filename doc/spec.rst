@@ -10,7 +10,7 @@ in 16 sub-bands with normalized-LMS kernels, and returns the cleaned receive
 signal at a fixed latency of 460 cycles. An APB4 slave on its own 100 MHz
 clock sets step sizes, bulk delays and enables, and reads the weights back.
 
-The block is hardened as one ASAP7 macro, ``lubin_nlec``, of about 51,000
+The block is hardened as one ASAP7 macro, ``lubin_nlec``, of 64,838
 standard cells and nine SRAM macros. The ports and registers are specified
 in the interface document (LUBIN-NLEC interface), and the design review
 findings are kept in the design review table.
@@ -28,24 +28,44 @@ the synthesis bank emits 12 output samples.
    rx  ---------------------> analysis (1) ---+-- d -------------------------------^
                                               +--> step control (power, reciprocal) -^
 
-=====================  ====================  ==========================================================  ==========
-unit                   module                job                                                         est. cells
-=====================  ====================  ==========================================================  ==========
-port registers,        ``lubin_frame``       first and last registers of the sample ports, slot and      800
-frame sequencer                              frame counters, strobe rules, memory sweep
-basis generator        ``lubin_basis``       b3 = x·|x|², b5 = x·|x|⁴, rounded and saturated             3,000
-analysis channels (3)  ``lubin_analysis``    delay line, 64-tap polyphase sum into 16 values a frame     3 × 3,800
-analysis DFT           ``lubin_fft``         shared 16-point radix-4 DFT with the phase rotation         5,600
-band history           ``lubin_history``     four banks, address generation, write queues, crossbar      1,500
-register file          ``lubin_regfile``     16 x 24 bit, two write ports, one read port a lane          1,200
-lanes (``LANES``)      ``lubin_lane``        complex multiply, filter sum, weight update                 4 × 3,200
-weights                ``lubin_weights``     two banks, crossbar to the lanes, write-back, read-back     800
-step control           ``lubin_step``        per-band power estimate, reciprocal table, step scaling     3,500
-synthesis              ``lubin_synthesis``   16-point inverse DFT, 64-tap polyphase overlap-add          8,000
-APB slave, bridge,     ``lubin_apb``,        APB4 protocol, four-phase crossing, core-side registers     2,000
-configuration          ``lubin_bridge``,
-                       ``lubin_config``
-=====================  ====================  ==========================================================  ==========
+====================  ====================  ===================================================  ======  =========  ========  ========
+unit                  module                job                                                  cells   registers  area um²  first
+                                                                                                                              estimate
+====================  ====================  ===================================================  ======  =========  ========  ========
+frame unit            ``lubin_frame``       port registers, slot and frame counters, strobe      370     123        57.9      800
+                                            rules, memory sweep
+basis generator       ``lubin_basis``       b3 = x·|x|², b5 = x·|x|⁴, rounded and saturated      2,824   266        368.4     3,000
+analysis b3           ``lubin_analysis``    delay line, 64-tap polyphase sum into 16 values a    4,814   1,258      797.2     3,800
+                                            frame
+analysis b5           ``lubin_analysis``                                                         4,818   1,258      798.9     3,800
+analysis rx           ``lubin_analysis``                                                         4,892   1,258      800.7     3,800
+analysis DFT          ``lubin_fft``         shared 16-point radix-4 DFT with the phase rotation  8,645   1,603      1,228.0   5,600
+band history          ``lubin_history``     four banks, address generation, write queues,        2,777   1,552      591.4     1,500
+                                            crossbar, receive band sets
+register file         ``lubin_regfile``     16 x 24 bit, two write ports, one read port a lane   389     384        112.3     1,200
+lane 0                ``lubin_lane``        complex multiply, kept weights, weight update        2,789   465        423.3     3,200
+lane 1                ``lubin_lane``                                                             2,747   465        420.7     3,200
+lane 2                ``lubin_lane``                                                             2,740   465        420.1     3,200
+lane 3                ``lubin_lane``                                                             2,790   465        422.4     3,200
+weights               ``lubin_weights``     two banks, crossbar to the lanes, write-back,        355     38         46.9      800
+                                            read-back
+step control          ``lubin_step``        per-band power estimate, reciprocal table, step      2,878   620        445.1     3,500
+                                            scaling
+scheduler             ``lubin_sched``       frame lead-in, group contexts, the commands of       675     100        81.0      none
+                                            every cycle
+error unit            ``lubin_error``       filter sum, e = d - ŷ, μe product and its rounding   4,059   203        496.6     none
+synthesis             ``lubin_synthesis``   16-point inverse DFT, 64-tap polyphase overlap-add   13,783  4,878      2,466.6   8,000
+APB slave             ``lubin_apb``         APB4 protocol                                        154     35         19.2      2,000
+bridge                ``lubin_bridge``      four-phase crossing                                  438     86         65.2
+configuration         ``lubin_config``      core-side registers                                  1,353   722        263.4
+clock gates           ``lubin_clock_gate``  257 ICG cells and the reset ORs of their enables     425     0          83.0
+synchronizers         ``lubin_sync``,       data and reset synchronizers                         24      14         4.8
+                      ``lubin_reset_sync``
+top glue              ``lubin_nlec``,       logic that several units feed                        99      0          15.7
+                      ``lubin_front``,
+                      ``lubin_kernel``
+total                                       standard cells, without the nine macros              64,838  16,258     10,428.9  50,600
+====================  ====================  ===================================================  ======  =========  ========  ========
 
 The wrappers, one module each, are ``lubin_hist_ram`` (fakeram7_256x32),
 ``lubin_tp_ram`` (fakeregfile_64x64, with our own model of its two ports),
@@ -55,17 +75,114 @@ kernel (``lubin_kernel``: history, register file, lanes, weights, step
 control and the slot scheduler ``lubin_sched``) group the units for the
 floorplan.
 
+The sizes are those of the final synthesis, and ``make unit-sizes``
+regenerates them in ``build/sizing/``. The flat netlist names its registers
+but not its gates, so the target synthesizes the same RTL with the same
+settings again, with every module kept and logic still optimised across the
+borders. That run has the same cells, and each of its 64,847 cells pairs with
+exactly one cell of the final netlist by its connections. A cell counts with
+the unit whose instance holds it, and a memory wrapper with the unit around
+it. Synthesis left 3,731 cells in ``lubin_front``, ``lubin_kernel`` and the
+top. Of these, 3,632 count with the one unit whose registers feed them (one
+cell with the unit it feeds), and 99 that several units feed stay top glue.
+The report gives 64,847 cells and 12,951.4 um² because it includes the nine
+macros at their Liberty area of 2,522.6 um² (their outline is 2,575 um²). The
+flops become scan flops in the layout, which adds 1,185 um² (see Floorplan).
+
+The design is 28% over the first estimate of 50,600 cells. The units that
+differ from it by more than 25% or 1,000 cells:
+
+* Synthesis, +5,783. The overlap-add is held in flops, 2 × 26 entries of 40
+  bits (2,080) and the 12 finished sums (480), and the inverse DFT keeps
+  1,708 more in its band, stage, twiddle and z stores, so 4,878 of its cells
+  are registers. The two lanes form eight products of 16 × 10 bits (2,850
+  cells, about 356 each), the 26-to-1 read muxes of the overlap store with
+  their adders and clamps take 1,450, and the inverse butterfly with its input
+  muxes 1,730.
+* Analysis DFT, +3,045. The twiddle multiply is split at the middle byte into
+  eight products of 17 × 8 bits, which take 2,290 cells with their sums. The
+  stage-2 butterfly with its column mux takes 1,490, the stage-1 butterfly
+  with its class mux 1,310 and the band quantizer (eight values, two formats)
+  930. Of the 1,603 registers, 480 are the sum store (8 × 4 × 15 bits), 374
+  the stage-1 results and 216 the twiddled values.
+* Analysis channels, +1,014 to +1,092 each. A channel keeps its 16 sums at
+  the full 30 bits until the DFT rounds them, 8 pairs × 4 × 30 = 960 of its
+  1,258 registers, and the four three-input adders with the 8-to-1 pair mux
+  take 1,270 to 1,360 cells. Each of the four sample lanes forms its 16 × 15
+  product as two products of 16 × 8 bits, eight in all, about 1,950 cells.
+* Band history, +1,277. The registers alone exceed the estimate: the two
+  parity sets of receive band samples are 1,024 flops (2 × 16 × 32) and the
+  five write-queue slots 495. The banks' address and write-data muxes (468
+  cells) sit in the wrappers and count here. The 32-to-1 read mux of the
+  receive sets, about 590 cells, was placed in the error unit and counts
+  there.
+* Error unit, 4,059, and scheduler, 675, which had no estimate. The error unit
+  forms μe as two products of 16 × 16 bits (1,130 cells), rounds and clamps μe
+  into the four lanes' operand registers (900), sums the six filter terms and
+  forms e (1,130), and holds the receive-set read mux (590). The scheduler is
+  100 registers of counters and contexts and 575 gates of command decode.
+* Register file, -811. It is 384 flops (16 × 24) and five gates. Its four
+  8-to-1 read muxes, about 97 cells a lane, were placed in front of the lanes'
+  operand registers and count with the lanes, and with them the file is about
+  780 cells.
+* Weights, -445, and frame unit, -430. The weights are 38 flops, the
+  crossbar of the two banks to the lanes and the read-back. The frame unit is
+  123 flops of port registers and counters and 247 gates.
+
 Sizing
 ------
 
-``LANES`` sets the lanes and the taps per basis term per band,
-``TAPS = LANES - 1``. Each tap needs one filter and one update product, so a
-frame needs 16 × 2 × TAPS × 2 lane slots out of 60 × LANES: 192 of 240 at
-four lanes, 128 of 180 at three. The register file has two write ports, so
-it takes at most 120 loads a frame. Five lanes with four taps would need 128
-loads, so the plan accepts ``LANES`` of 3 or 4 only, a narrowing of the
-requirements' range of 3 to 5. Trial synthesis picks the value whose cell
-count is nearer 51,000. The rest of this document is written for
+The kernel is built for ``LANES = 4`` and three taps per basis term per
+band. ``LANES`` is a parameter of ``lubin_nlec`` and ``lubin_kernel``, but the
+kernel stops elaboration for any other value with the error "the slot
+schedule supports LANES = 4 only", so four is the only value that builds
+(run 001 tried three). The check guards a schedule that is written for four
+lanes in two pairs:
+
+* The scheduler has no ``LANES`` parameter. It drives two lane pairs
+  (``op_valid[1:0]`` and the other pair commands), band b runs on pair b[1],
+  and bands start 4, 4, 4 and 3 cycles apart, so each pair has a filter or
+  an update slot in 12 of every 15 cycles and never both in one.
+* Lane l serves term l mod 2 of pair l / 2. It reads half l mod 2 of the
+  register file and takes half l mod 2 of the weight word, so both terms of a
+  tap are formed in the same cycle and written back as one word.
+* A band has three load, filter, update and write-back slots. Its samples
+  take entries ``(3b + j) mod 8`` of both halves, and each lane keeps six
+  weights indexed by ``{b[0], j}``.
+
+Without the check, three lanes would elaborate with lane 2 alone on pair 1.
+The term-5 products of every band on pair 1 would never be formed, and the
+filter sum and the write-back would read a lane 3 that does not exist.
+
+Four lanes with three taps use 192 of the 240 lane slots of a frame
+(16 bands × 2 terms × 3 taps × 2 products against 60 cycles × 4 lanes). The
+register file takes two samples a cycle, at most 120 a frame, and three taps
+load 96. Five lanes with four taps would need 128, which is why the
+requirements' range of 3 to 5 lanes was narrowed to 3 or 4.
+
+Three lanes would carry two taps (``TAPS = LANES - 1``) and use 128 of 180
+slots, so the slots suffice but the schedule does not. Three lanes cannot form
+two pairs, so at least one lane must form both terms of a tap, in two cycles.
+The parts that would change:
+
+=============  ============================================  ==============================================
+part           four lanes, three taps (built)                three lanes, two taps
+=============  ============================================  ==============================================
+lane slots     192 of 240                                    128 of 180
+scheduler      two pairs, band b on pair b[1], bands 4, 4,   a pair and a lone lane, a new band spacing,
+               4 and 3 cycles apart                          new command windows and slot checks
+register file  6 samples a band, entry (3b + j) mod 8,       4 samples a band, a new allocation table and
+               lane l reads half l mod 2                     peak, and the lone lane reads both halves
+weight banks   word {b[3:1], k}, both terms written back     the lone lane's two updates come in different
+               at once, six kept weights a lane              cycles, so a half-word write or a held first
+                                                             half, and new kept-weight places
+history        3 loads a band in the order 1, 0, 2, queues   2 loads a band in a new order, bulk delay at
+               five deep, bulk delay at most 28              most 29, the queue depth derived again
+error unit     six-term filter sum                           four-term filter sum
+=============  ============================================  ==============================================
+
+Each of these is new design and verification, not a table entry, so three
+lanes have not been counted. The rest of this document is written for
 ``LANES = 4``, three taps.
 
 Number formats and rounding
