@@ -547,13 +547,17 @@ gated by ``scan_en`` and carry zero.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, long side east-west, sized at RTL freeze for
-52% utilization of standard cells and macros over the core. The plan's
-estimate of 7,500 um² of cells gave about 170 × 113 um. The first full
-synthesis measured 10,429 um² of cells, 11,614 um² once the flops are scan
-flops, with 2,575 um² of macros, which gives a core of 202.18 × 133.92 um
-and a die of 206.50 × 138.24 um (``flow/plan.py`` derives it from the
-synthesized netlist). Data enter west and east and meet in the middle.
+The outline is fixed at RTL freeze: a 3:2 die of 207.36 × 138.24 um, long
+side east-west. The plan's estimate of 7,500 um² of cells gave about 170 ×
+113 um. The first full synthesis measured 10,429 um² of cells, 11,614 um²
+once the flops are scan flops, and the macros take 2,575 um², 14,189 um² in
+all. At the required 52% that asks for 27,287 um² of core, a 3:2 core of
+about 202 × 135 um. We round the die to whole steps of 0.432 um east-west
+(480 steps, 8 sites and 9 M5 tracks each) and 2.16 um north-south (64 steps,
+8 rows each). With 2.16 um of margin the core is 203.04 × 133.92 um, 3,760
+sites by 496 rows, which puts the cells, scan and macros at 52.2%. The flow
+takes the die from its settings, and the floorplan check fails a die that
+differs from it. Data enter west and east and meet in the middle.
 
 ============================  ==============================  ============  ====================================
 macros                        place                           orientation   why
