@@ -1,94 +1,190 @@
 LUBIN-NLEC integration notes
 ============================
 
-These notes are for the node integration team, which places four copies of
-``lubin_nlec``, one per RF port. The ports, registers and request outcomes
-are in the interface document (LUBIN-NLEC interface); this page gives what
-the top level must provide and how software brings the block up.
+``lubin_nlec`` is a hard macro of 207.36 × 138.24 um for the node SoC,
+which places four copies, one per RF port. These notes give what the top
+level must provide around it. The ports, registers and request outcomes are
+in the interface document (LUBIN-NLEC interface), and the arithmetic and
+schedule in the specification (LUBIN-NLEC specification). Figures name the
+run that made them (records in ``runs/``).
 
-Placement at the top
---------------------
+Placement
+---------
 
-* The block is a 3:2 rectangle, long side east-west, about 207 x 138 um in
-  the current layout. Its signal pins are on M1 to M7 within the block; M8
-  and M9 carry its supply mesh and form its supply pins, so the top's grid
-  lands on the M9 straps.
-* The receive and clean ports are on the east edge and leave 329 ps inside
-  the block, because the budgets give 612 ps to the RF front end and the
-  upstream demodulator across the die. Place the block with its east edge
-  towards them.
-* The reference ports are on the west edge, from the adjacent downstream
-  path, with 376 ps outside.
-* APB, clocks, resets and the test ports are on the south edge. The APB
-  budgets are 5 ns on ``pclk``.
+* The block is a 3:2 rectangle, long side east-west. Its signal pins lie on
+  the die edge, on M4 on the west and east edges and on M5 on the south
+  edge. No pin is on the north edge.
+* The receive and clean ports face the RF front end and the upstream
+  demodulator, so place the block with its east edge towards them.
+* Inside the block, cells stop 2.16 um from the die edge. We expect the top
+  to keep its own standard cells a further 3 um away (a halo of 3 um round
+  the block), so that its wires reach the M4 and M5 pins without detours.
+  This halo was not tried in a real top.
+* The abstract blocks M1 to M7 over the whole block. M8 and M9 hold only
+  the block's supply straps, which are its supply pins, and are otherwise
+  open.
+* Mirrored copies keep the pin layers but swap east and west. The receive
+  budgets assume the east edge faces the front end, so a mirrored copy
+  needs its own check of the wire lengths at the top.
 
-Clocks and resets
------------------
-
-* ``clk`` is 1.0625 GHz and ``pclk`` 100 MHz, asynchronous to each other.
-  Both stop only with their domain in reset.
-* Port budgets count from the mean clock arrival at the port registers, so
-  the top must balance its clock to the block's clock pin against the mean
-  insertion delay of the block's tree, which the block's timing views
-  carry.
-* ``rst_n`` and ``presetn`` are asynchronous, active low, and must each be
-  held for at least four ``pclk`` cycles (40 ns). Either may be asserted
-  alone; the specification's reset table says what each does.
-
-Bring-up sequence
------------------
-
-1. Release ``presetn`` and ``rst_n``. The core sweeps its memories for 256
-   ``clk`` cycles.
-2. Poll ``STATUS.core_ready`` until it reads 1. Core registers answer with
-   ``pslverr`` before that.
-3. Write STEP and DELAY of every band, and BAND_EN if not all bands are
-   used. The bulk delay of a band is the echo delay in frames of 12 samples,
-   at most 28.
-4. Start the sample streams. ``rx_valid`` and ``ref_valid`` come in the same
-   cycle, once every five cycles. The first ``rx_valid`` fixes the slot
-   phase.
-5. Set ``CTRL.adapt_en``, then ``CTRL.cancel_en`` once the echo has
-   converged. A write takes effect at the next frame's lane pass.
-6. ``ERRORS`` records strobe faults and resyncs; clear it by writing 1s.
-
-Weights can be read at any time. For a consistent snapshot clear
-``adapt_en`` first, because a read during adaptation may return a weight
-from before or after the current frame's update.
-
-Test
+Pins
 ----
 
-``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both
-are 1, both clocks run at 10 ns, the reset synchronizers are bypassed so
-that the tester drives ``rst_n`` and ``presetn``, and four chains run from
-``scan_in[3:0]`` to ``scan_out[3:0]`` (three on ``clk``, one on ``pclk``).
-``scan_out`` is zero while ``scan_en`` is low.
+Stretches are along the edge from the die's south-west corner, in um.
 
-Hand-off views
---------------
+==========================================  =====  ======  =====  ===============  ===========================
+pins                                        dir    edge    layer  stretch          budget outside the block
+==========================================  =====  ======  =====  ===============  ===========================
+``ref_valid``, ``ref_i[15:0]``,             in     west    M4     34.56 to 89.86   376 ps of 941 on ``clk``
+``ref_q[15:0]``
+``rx_valid``, ``rx_i[15:0]``,               in     east    M4     71.89 to 118.89  612 ps of 941 on ``clk``
+``rx_q[15:0]``
+``clean_valid``, ``clean_i[15:0]``,         out    east    M4     19.35 to 66.36   612 ps of 941 on ``clk``
+``clean_q[15:0]``
+``psel``, ``penable``, ``pwrite``,          in     south   M5     6.22 to 74.65    5 ns of 10 on ``pclk``
+``paddr[11:0]``, ``pwdata[31:0]``,
+``pstrb[3:0]``, ``pprot[2:0]``
+``prdata[31:0]``, ``pready``, ``pslverr``   out    south   M5     6.22 to 74.65    5 ns of 10 on ``pclk``
+``pclk``, ``presetn``                       in     south   M5     76.72 to 80.87   clock, asynchronous reset
+``clk``, ``rst_n``                          in     south   M5     82.94 to 87.09   clock, asynchronous reset
+``scan_en``, ``test_mode``,                 in     south   M5     128.56 to        5 ns of 10 in shift
+``scan_in[3:0]``                                                  153.45
+``scan_out[3:0]``                           out    south   M5     128.56 to        5 ns of 10 in shift
+                                                                  153.45
+==========================================  =====  ======  =====  ===============  ===========================
 
-``make signoff`` rebuilds the block to its GDS, routed netlist and DEF, and
-the sign-off extracts the parasitics from that layout. ``make handoff`` then
-writes the views into ``build/handoff/`` from the final database:
+Every input has a buffer at its port and every output a buffer before it.
+The budgets assume a BUFx4 (RVT) driver at each data input, a BUFx8 (RVT)
+at each clock, and 4 fF on each output, as the block's constraints do.
 
-==========================  ===========================================================
-file                        content
-==========================  ===========================================================
-``lubin_nlec.gds``          the layout; the SRAM macros are empty cells, as the kit's
-``lubin_nlec.lef``          abstract: signal pins on M4 and M5 by edge, supply pins on
-                            the M8 and M9 straps, obstructions below
-``lubin_nlec_ss.lib``       timing model at SS 0.63 V 100 C
-``lubin_nlec_ff.lib``       timing model at FF
-``lubin_nlec.v``            the final netlist
-``lubin_nlec.spef``         parasitics extracted from the routed database
-``lubin_nlec.sdc``          the functional constraints as shipped
-==========================  ===========================================================
+Supply
+------
 
-Each corner's timing view comes from a session with that corner alone and
-from the functional constraints without the driving cells, so that the fast
-view carries the fast clock-to-output delays. ``make check-handoff`` holds
-the views to each other and to the netlist's ports. The shipped SDC sources
-the sign-off helper for its port budgets, and the timing views leave out
-the clock-crossing bounds, which are set with ``-to``. The top must build a
-macro grid onto the block's M9 straps.
+VDD and VSS are pins on the block's M8 and M9 straps, which cover the whole
+block. Each strap is 2.0 um wide, VDD and VSS 1.2 um apart, and each net
+repeats every 6.4 um, on M9 running north-south and on M8 east-west. Below
+them a mesh of M7 (0.544 um every 20 um), M6 and M5 reaches the rails and
+the nine SRAM macros. The top's grid lands on the M9 straps as pins, with
+a macro grid that connects to them (``add_pdn_connect`` onto the block's
+straps). A strap of the top's own drawn exactly over the block's is dropped
+by the grid builder, so the top must not rely on drawing across the block.
+
+The block's static IR drop was judged with bumps every 40 um on each rail,
+each a 16 um pad feeding the M9 straps under it, and stays within 2% per
+rail (run 016). The requirement's 2% is for the block alone. At the top
+the drops add, so the top's own grid down to the M9 straps needs a budget
+of its own.
+
+Clocks and port timing
+----------------------
+
+``clk`` runs at 1.0625 GHz and ``pclk`` at 100 MHz, asynchronous to each
+other. Every port budget counts from the mean clock arrival at the block's
+port registers, so the top balances its clock to the block's clock pin
+against that mean insertion delay. The timing views carry the insertion
+delay in their arcs, and the clock report (``make clock-report``) gives it
+at each corner:
+
+===========  ======  ======  ======
+figure (ps)  SS      TT      FF
+===========  ======  ======  ======
+``clk``      207.3   151.5   120.9
+``pclk``     63.7    47.2    38.1
+===========  ======  ======  ======
+
+These are sign-off's mean clock arrivals at the registers of each clock in
+run 016, the same in func and shift. The tree's skew at the registers was
+52.6 ps and the skew at the port registers 21.7 ps, within sign-off's
+limit of 5% of the period or 30 ps.
+
+The views come from the final layout, one session a corner, from
+constraints without driving cells. The stand-alone SDCs
+(``lubin_nlec_func.sdc`` and ``lubin_nlec_shift.sdc`` in the hand-off
+folder) write each budget as a plain input or output delay against the
+register that sits at the mean arrival, so they read in any timer without
+our helper. The crossings between ``clk`` and ``pclk`` are bounded to one
+core period inside the block. Write views leave out exceptions that end
+inside the block, so the views can be tighter than the block on those
+paths.
+
+Resets and bring-up
+-------------------
+
+* ``rst_n`` and ``presetn`` are asynchronous, active low, and each enters a
+  two-flop synchronizer in each clock domain. Hold each low for at least
+  four ``pclk`` cycles (40 ns), with both clocks running. Either may be
+  asserted alone, and the specification's reset table says what each
+  clears. No port accepts a transfer while the logic behind it is in reset.
+* After release the core sweeps its memories for 256 ``clk`` cycles. Poll
+  ``STATUS.core_ready`` until it reads 1. Core registers answer with
+  ``pslverr`` before that.
+* Write STEP and DELAY of every band, and BAND_EN if not all bands are
+  used. The bulk delay of a band is the echo delay in frames of 12 samples,
+  at most 28.
+* Start the sample streams. ``rx_valid`` and ``ref_valid`` come in the same
+  cycle, once every five cycles. The first ``rx_valid`` fixes the slot
+  phase.
+* Set ``CTRL.adapt_en``, then ``CTRL.cancel_en`` once the echo has
+  converged. A write takes effect at the next frame's lane pass.
+* ``ERRORS`` records strobe faults and resyncs. Write 1s to clear it.
+
+The cleaned signal comes out 460 cycles after the receive sample, in every
+run of the testbench on RTL and on the final netlist. Weights can be read
+at any time. For a consistent snapshot clear ``adapt_en`` first, because a
+read during adaptation may return a weight from before or after the current
+frame's update.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, which has only an inverted output, so the
+chains invert at every stage). There are four chains.
+
+=======  ========  =====
+chain    clock     flops
+=======  ========  =====
+0        ``clk``   5,396
+1        ``clk``   5,396
+2        ``clk``   5,397
+3        ``pclk``  69
+=======  ========  =====
+
+In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns
+and the reset synchronizers are bypassed, so the tester holds ``rst_n`` and
+``presetn`` high. A pattern shifts 5,397 cycles, 54.0 us at 100 MHz, with
+the unload of one pattern overlapped with the load of the next.
+``scan_out`` is zero while ``scan_en`` is low. The project's scan check
+shifts a pattern through all four chains of the final netlist and reads it
+back whole. No ATPG was run, so the fault coverage is not known.
+
+Power
+-----
+
+On the testbench's sustained workload at the typical corner the block
+draws 71.9 mW (run 016), of which the nine macros take 57.3 mW, the clock
+network 3.5 mW and leakage 1.4 mW. The macros' share follows the fakeram
+models, so the total is an estimate. Leakage at SS is several times that
+at TT, and the workload is the bench's, not a measured traffic mix.
+
+Estimates
+---------
+
+The nine SRAM macros are the kit's fakeram abstracts. Their Liberty views
+are typical only, with no slow or fast corner, and their layout is empty.
+Every figure that rests on them is an estimate: the timing of the paths
+into and out of the macros (which carry a doubled derate instead), the
+macros' share of power, and the drop under them, which takes 1.5 mW for
+each 256x32 macro and 2 mW for each 64x64 one. The GDS keeps the macros as
+empty cells, so the top's DRC and LVS see only their pins and blockages.
+
+Not checked
+-----------
+
+* The block has not been placed and timed in a real top, with the views,
+  a top-level grid or four copies side by side.
+* The halo and the top's grid connection above were not tried on the final
+  views.
+* The abstract carries no antenna data, since the kit's technology LEF has
+  no antenna rules.
+* Sign-off's DRC deck ran on draws of windows of the die, not on all of it
+  (README).

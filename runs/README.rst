@@ -23,6 +23,8 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 012    final checks, make signoff   sign-off    +32.7     0         +6.9    0 (3)     0      13,463 um²
 013    chains ordered by leaf       sign-off    +37.5     0         +7.8    0 (3)     0      12,610 um²
 014    clean-checkout make signoff  sign-off    +37.5     0         +7.8    0 (3)     0      12,610 um²
+015    fixed outline 207.36 um      sign-off    +31.0     0         +6.9    0 (3)     n/a    n/a
+016    setup margin 40 ps           sign-off    +67.6     0         +7.0    0 (3)     0      12,505 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -40,5 +42,10 @@ draws and the count of hold buffers. Run 013 orders the scan chains by
 clock leaf after the tree, which cut the hold buffers from 14,306 to 3,451,
 and rewrote runs/signoff.csv with ``--record``. Run 014 is ``make
 signoff`` from a clean checkout of that layout. Its picture is
-``013-final.png``. The layout picture of that layout is
-``010-final.png``.
+``013-final.png``, and that of runs 008 to 012 is ``010-final.png``.
+
+Run 015 is the first layout on the outline fixed at freeze, 207.36 x 138.24
+um, judged by sign-off's slack, electrical and clocks checks alone, so it
+has no DRC count or cell area. Run 016 repairs setup
+to a 40 ps margin on it, was signed off whole with ``--record`` and rewrote
+``runs/signoff.csv``. Its picture is ``016-final.png``.

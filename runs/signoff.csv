@@ -2,17 +2,17 @@ name,figure,value
 lubin_nlec,bench_apb_core_wait_cycles,4
 lubin_nlec,bench_cycles_per_sample,5
 lubin_nlec,bench_latency_cycles,460
-lubin_nlec,cell_area_um2,12610.3
-lubin_nlec,core_area_um2,27075.4
-lubin_nlec,die_area_um2,28546
+lubin_nlec,cell_area_um2,12505.2
+lubin_nlec,core_area_um2,27191.1
+lubin_nlec,die_area_um2,28665.4
 lubin_nlec,excepted_endpoints,252
 lubin_nlec,exceptions,16
-lubin_nlec,hold_slack_ns,0.007841
+lubin_nlec,hold_slack_ns,0.007039
 lubin_nlec,latency_spread_cycles,0
 lubin_nlec,max_delays_ns,0.941
 lubin_nlec,period_ns,0.941
-lubin_nlec,power_mw,72.1653
-lubin_nlec,setup_slack_ns,0.037508
+lubin_nlec,power_mw,71.9191
+lubin_nlec,setup_slack_ns,0.067626
 lubin_nlec,synth_cells,64838
 lubin_nlec,timed_endpoints,67110
-lubin_nlec,wire_length_um,454949
+lubin_nlec,wire_length_um,465056

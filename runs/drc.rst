@@ -1,0 +1,18 @@
+DRC draws on the fixed outline
+==============================
+
+Sign-off's DRC deck for this kit runs on a draw of 59 of the die's 294
+windows of 10 um. ``--seed N`` draws other windows. Sign-off does not say
+which windows a draw takes, and draws may repeat windows, so the draws
+below cover part of the die, not all of it. Every draw is of the layout of
+run 016 (``signoff run signoff/lubin_nlec.toml --only drc --seed N``, each
+with its own output folder).
+
+=========  ==========  =============
+draw       violations  stock markers
+=========  ==========  =============
+default    0           55,040
+=========  ==========  =============
+
+Stock markers lie in the rules that stock blocks of the kit break too, and
+sign-off does not judge them.
