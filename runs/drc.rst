@@ -12,6 +12,9 @@ with its own output folder).
 draw       violations  stock markers
 =========  ==========  =============
 default    0           55,040
+1          0           48,051
+2          0           53,074
+3          0           44,890
 =========  ==========  =============
 
 Stock markers lie in the rules that stock blocks of the kit break too, and
