@@ -4,19 +4,46 @@
 # reruns the flow: run make eco gds first.
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
-HANDOFF_THREADS := 4
-HANDOFF_CPUS    ?= 3-6
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_THREADS ?= 3
+HANDOFF_CPUS    ?= 12-14
 HANDOFF_SDC     := $(HANDOFF_DIR)/views.sdc
 HANDOFF_BASE    := $(HANDOFF_DIR)/$(DESIGN_TOP)
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS   := $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE)_ss.lib $(HANDOFF_BASE)_ff.lib \
-                   $(HANDOFF_BASE).v $(HANDOFF_BASE).spef $(HANDOFF_BASE).sdc
+                   $(HANDOFF_BASE).v $(HANDOFF_BASE)_ss.spef $(HANDOFF_BASE)_ff.spef \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc)
+HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/timing_$(mode)_$(corner).rpt))
 HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl
+
+# Plain timing sessions, pinned like the layout sessions.
+HANDOFF_PIN      = taskset -c $(HANDOFF_CPUS)
+HANDOFF_STA      = $(HANDOFF_PIN) sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_OPENROAD = $(HANDOFF_PIN) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# LIBRARIES OF EACH CORNER
+# The drivers' RVT buffers are loaded because the SDCs name them.
+LIB_TYP         := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT)
+LIB_DRIVER_TYP  := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+HANDOFF_LIBS_ss := $(LIB_SLOW) $(LIB_DRIVER_SLOW) $(LIB_MACRO)
+HANDOFF_LIBS_tt := $(LIB_TYP) $(LIB_DRIVER_TYP) $(LIB_MACRO)
+HANDOFF_LIBS_ff := $(LIB_FAST) $(LIB_DRIVER_FAST) $(LIB_MACRO)
+HANDOFF_LEFS    := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+HANDOFF_SOURCE_func  := $(SDC_FUNC)
+HANDOFF_SOURCE_shift := $(SDC_SHIFT)
+
+# The extraction rules hold one model, so TT is timed on the SS file.
+HANDOFF_SPEF_ss := $(HANDOFF_BASE)_ss.spef
+HANDOFF_SPEF_tt := $(HANDOFF_BASE)_ss.spef
+HANDOFF_SPEF_ff := $(HANDOFF_BASE)_ff.spef
 
 $(HANDOFF_DIR)/%: FLOW_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_DIR)/%: FLOW_CPUS = $(HANDOFF_CPUS)
 
-.PHONY: handoff check-handoff check-handoff-bad
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff check-handoff check-handoff-bad clock-report clock-report-bad
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING)
 
 # COPIES
 # Taken again only when the content differs.
@@ -27,10 +54,6 @@ $(HANDOFF_BASE).gds: FORCE
 $(HANDOFF_BASE).v: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(FLOW_DIR)/10_final.v $@ || cp $(FLOW_DIR)/10_final.v $@
-
-$(HANDOFF_BASE).sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	cp $< $@
 
 # CONSTRAINTS OF THE TIMING VIEWS
 # The func drivers are RVT buffers, whose library neither corner's session
@@ -43,57 +66,164 @@ $(HANDOFF_SDC): $(SDC_FUNC)
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "$@ still names a driving cell"; rm $@; exit 1; fi
 
-# ABSTRACT AND PARASITICS
+# ABSTRACT
 $(HANDOFF_DIR)/layout.stamp: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/10_final.odb flow/handoff.tcl $(RCX_RULES) -- $(PNR_EXTRACT_ARGS)
+	@$(HANDOFF_PIN) $(STAMP) $@ $(FLOW_DIR)/10_final.odb flow/handoff.tcl
 
-$(HANDOFF_BASE).lef $(HANDOFF_BASE).spef &: $(HANDOFF_DIR)/layout.stamp
+$(HANDOFF_BASE).lef: $(HANDOFF_DIR)/layout.stamp
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=layout $(HANDOFF_RUN) > $(HANDOFF_LOGS)/layout.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/layout.log; exit 1)
 
-# TIMING VIEWS
-# One session for each corner, with that corner's libraries alone.
-$(HANDOFF_DIR)/ss.stamp: $(HANDOFF_SDC) $(HANDOFF_BASE).spef FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/10_final.odb flow/handoff.tcl flow/constraints.tcl $(HANDOFF_SDC) \
-	  $(HANDOFF_BASE).spef -- $(LIB_SLOW) $(LIB_MACRO)
+# TIMING VIEWS AND PARASITICS
+# One session for each corner, with that corner's libraries alone. Each
+# extracts the wires and writes its own SPEF beside its view.
+define HANDOFF_VIEW
+$(HANDOFF_DIR)/$(1).stamp: $(HANDOFF_SDC) FORCE
+	@$(HANDOFF_PIN) $(STAMP) $$@ $(FLOW_DIR)/10_final.odb flow/handoff.tcl flow/constraints.tcl $(HANDOFF_SDC) $(RCX_RULES) \
+	  -- $(2) $(LIB_MACRO) $(PNR_EXTRACT_ARGS)
 
-$(HANDOFF_BASE)_ss.lib: $(HANDOFF_DIR)/ss.stamp
+$(HANDOFF_BASE)_$(1).lib $(HANDOFF_BASE)_$(1).spef &: $(HANDOFF_DIR)/$(1).stamp
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_STEP=corner HANDOFF_CORNER=ss HANDOFF_LIBS="$(LIB_SLOW) $(LIB_MACRO)" \
-	  $(HANDOFF_RUN) > $(HANDOFF_LOGS)/ss.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/ss.log; exit 1)
-	@grep 'worst slack\|period' $(HANDOFF_LOGS)/ss.log
+	HANDOFF_STEP=corner HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2) $(LIB_MACRO)" \
+	  $$(HANDOFF_RUN) > $(HANDOFF_LOGS)/$(1).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1)
+	@grep '^worst slack\|period_min' $(HANDOFF_LOGS)/$(1).log
+endef
+$(eval $(call HANDOFF_VIEW,ss,$(LIB_SLOW)))
+$(eval $(call HANDOFF_VIEW,ff,$(LIB_FAST)))
 
-$(HANDOFF_DIR)/ff.stamp: $(HANDOFF_SDC) $(HANDOFF_BASE).spef FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/10_final.odb flow/handoff.tcl flow/constraints.tcl $(HANDOFF_SDC) \
-	  $(HANDOFF_BASE).spef -- $(LIB_FAST) $(LIB_MACRO)
+# STAND-ALONE SDC
+# The committed SDCs take their port budgets from sign-off's helper. Each
+# mode is read with the helper on the final netlist and SPEF at SS and at FF
+# (openroad, with the LEFs, so that the macros are left out of the mean as at
+# sign-off), and the generator writes the budgets against one register's
+# clock pin for every corner.
+define HANDOFF_REFERENCE
+$(HANDOFF_WORK)/sdc/$(1)_$(2).stamp: $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(2)) FORCE
+	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(2)) scripts/handoff_design.tcl scripts/handoff_sdc.tcl \
+	  $(HANDOFF_SOURCE_$(1)) $(SIGNOFF_HELPER_DIR)/sdc.tcl -- $(HANDOFF_LIBS_$(2)) $(HANDOFF_LEFS)
 
-$(HANDOFF_BASE)_ff.lib: $(HANDOFF_DIR)/ff.stamp
-	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_STEP=corner HANDOFF_CORNER=ff HANDOFF_LIBS="$(LIB_FAST) $(LIB_MACRO)" \
-	  $(HANDOFF_RUN) > $(HANDOFF_LOGS)/ff.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/ff.log; exit 1)
-	@grep 'worst slack\|period' $(HANDOFF_LOGS)/ff.log
+$(HANDOFF_WORK)/sdc/$(1)_$(2).tsv: $(HANDOFF_WORK)/sdc/$(1)_$(2).stamp
+	@echo "$(1) at $(2): constraints with the helper, log in $(HANDOFF_WORK)/sdc/$(1)_$(2).log"
+	@HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_NETLIST=$(HANDOFF_BASE).v \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) HANDOFF_SDC_SOURCE=$(HANDOFF_SOURCE_$(1)) HANDOFF_FIGURES=$$@ \
+	  $$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 \
+	  || (rm -f $$@; tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call HANDOFF_REFERENCE,$(mode),$(corner)))))
+
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_WORK)/sdc/%_ss.tsv $(HANDOFF_WORK)/sdc/%_ff.tsv scripts/handoff_sdc.py
+	$(HANDOFF_PIN) python3 scripts/handoff_sdc.py --source $(HANDOFF_SOURCE_$*) --out $@ \
+	  --reference ss=$(HANDOFF_WORK)/sdc/$*_ss.tsv --reference ff=$(HANDOFF_WORK)/sdc/$*_ff.tsv
+
+# TIMING REPORTS
+# Each mode and corner in its own plain session on the stand-alone SDC.
+define HANDOFF_REPORT
+$(HANDOFF_WORK)/timing/$(1)_$(2).stamp: $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(2)) $(HANDOFF_BASE)_$(1).sdc FORCE
+	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(2)) $(HANDOFF_BASE)_$(1).sdc scripts/handoff_design.tcl \
+	  scripts/handoff_timing.tcl -- $(HANDOFF_LIBS_$(2))
+
+$(HANDOFF_REPORTS)/timing_$(1)_$(2).rpt $(HANDOFF_WORK)/timing/$(1)_$(2).tsv &: $(HANDOFF_WORK)/timing/$(1)_$(2).stamp
+	@mkdir -p $(HANDOFF_REPORTS)
+	@HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_BASE).v HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  HANDOFF_SDC=$(HANDOFF_BASE)_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/timing/$(1)_$(2).tsv HANDOFF_REPORT=$(HANDOFF_REPORTS)/timing_$(1)_$(2).rpt \
+	  $$(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_WORK)/timing/$(1)_$(2).log 2>&1 \
+	  || (rm -f $(HANDOFF_REPORTS)/timing_$(1)_$(2).rpt; tail -20 $(HANDOFF_WORK)/timing/$(1)_$(2).log; exit 1)
+	@grep '^timing ' $(HANDOFF_WORK)/timing/$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_REPORT,$(mode),$(corner)))))
 
 # CHECK
 # Ends on one line, CHECK handoff PASS or CHECK handoff FAIL, and fails with it.
-HANDOFF_CHECK = python3 scripts/check_handoff.py check --top $(DESIGN_TOP) --config flow/config.mk \
+# Each stand-alone SDC, timed in a plain session at SS and FF, must give the
+# slack of the committed SDC read with the helper, overall and at every port.
+HANDOFF_COMPARE = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
+                  --compare $(mode):$(corner):$(HANDOFF_WORK)/sdc/$(mode)_$(corner).tsv=$(HANDOFF_WORK)/timing/$(mode)_$(corner).tsv))
+HANDOFF_CHECK = $(HANDOFF_PIN) python3 scripts/check_handoff.py check --top $(DESIGN_TOP) --config flow/config.mk \
                 --netlist $(HANDOFF_BASE).v --lef $(HANDOFF_BASE).lef --gds $(HANDOFF_BASE).gds \
-                --spef $(HANDOFF_BASE).spef --sdc $(HANDOFF_BASE).sdc
+                --spef $(HANDOFF_BASE)_ss.spef $(HANDOFF_BASE)_ff.spef \
+                $(foreach mode,$(HANDOFF_MODES),--standalone $(HANDOFF_BASE)_$(mode).sdc)
 
 check-handoff: handoff
-	@$(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib
+	@$(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_COMPARE)
 
-# The same check on a fast view with one port taken out, which it must fail.
-HANDOFF_BAD     := $(HANDOFF_DIR)/bad
-HANDOFF_BAD_PORT ?= rx_valid
+# The same check on two spoilt inputs, each of which it must fail: a fast
+# view with one port taken out, and a func SDC whose reference budget is 10 ps
+# longer, timed at SS.
+HANDOFF_BAD       := $(HANDOFF_DIR)/bad
+HANDOFF_BAD_PORT  ?= rx_valid
+HANDOFF_BAD_MATCH ?= ref_valid
+HANDOFF_BAD_STEP  ?= 10
 
 check-handoff-bad: handoff
 	@mkdir -p $(HANDOFF_BAD)
-	@python3 scripts/check_handoff.py drop-port --liberty $(HANDOFF_BASE)_ff.lib --port '$(HANDOFF_BAD_PORT)' \
+	@$(HANDOFF_PIN) python3 scripts/check_handoff.py drop-port --liberty $(HANDOFF_BASE)_ff.lib --port '$(HANDOFF_BAD_PORT)' \
 	  --out $(HANDOFF_BAD)/$(DESIGN_TOP)_ff.lib
-	@if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BAD)/$(DESIGN_TOP)_ff.lib \
-	  > $(HANDOFF_BAD)/check.log 2>&1; then cat $(HANDOFF_BAD)/check.log; \
-	  echo "CHECK handoff-bad FAIL: the check passed a fast view without $(HANDOFF_BAD_PORT)"; exit 1; fi; \
-	cat $(HANDOFF_BAD)/check.log; \
-	if grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/check.log; then \
-	  echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT)"; \
-	else echo "CHECK handoff-bad FAIL: the check gave no verdict"; exit 1; fi
+	@$(HANDOFF_PIN) python3 scripts/check_handoff.py shift-budget --sdc $(HANDOFF_BASE)_func.sdc --match '$(HANDOFF_BAD_MATCH)' \
+	  --by $(HANDOFF_BAD_STEP) --out $(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc
+	@HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" HANDOFF_NETLIST=$(HANDOFF_BASE).v HANDOFF_SPEF=$(HANDOFF_SPEF_ss) \
+	  HANDOFF_SDC=$(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc HANDOFF_FIGURES=$(HANDOFF_BAD)/func_ss.tsv \
+	  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_BAD)/func_ss.log 2>&1 \
+	  || (tail -20 $(HANDOFF_BAD)/func_ss.log; exit 1)
+	@failed=""; \
+	if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BAD)/$(DESIGN_TOP)_ff.lib $(HANDOFF_COMPARE) \
+	  > $(HANDOFF_BAD)/view.log 2>&1; then failed="$$failed view"; fi; \
+	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/view.log; \
+	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/view.log || failed="$$failed view"; \
+	if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib \
+	  $(subst $(HANDOFF_WORK)/timing/func_ss.tsv,$(HANDOFF_BAD)/func_ss.tsv,$(HANDOFF_COMPARE)) \
+	  > $(HANDOFF_BAD)/sdc.log 2>&1; then failed="$$failed sdc"; fi; \
+	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/sdc.log; \
+	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/sdc.log || failed="$$failed sdc"; \
+	if [ -n "$$failed" ]; then echo "CHECK handoff-bad FAIL: the check passed or gave no verdict on:$$failed"; exit 1; fi; \
+	echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT) and on the func SDC with the $(HANDOFF_BAD_MATCH) budget $(HANDOFF_BAD_STEP) ps longer"
+
+# CLOCK REPORT
+# Insertion delay and skew at register and macro clock pins, per mode at SS
+# and FF, and the registers behind a clock gate. Ends on CHECK clock-report.
+define HANDOFF_CLOCK
+$(HANDOFF_WORK)/clock/$(1)_$(2).stamp: $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(2)) $(HANDOFF_BASE)_$(1).sdc FORCE
+	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(2)) $(HANDOFF_BASE)_$(1).sdc scripts/handoff_design.tcl \
+	  scripts/clock_report.tcl -- $(HANDOFF_LIBS_$(2))
+
+$(HANDOFF_WORK)/clock/$(1)_$(2).tsv: $(HANDOFF_WORK)/clock/$(1)_$(2).stamp
+	@echo "$(1) at $(2): clock sinks, log in $(HANDOFF_WORK)/clock/$(1)_$(2).log"
+	@HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_BASE).v HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  HANDOFF_SDC=$(HANDOFF_BASE)_$(1).sdc CLOCK_SINKS=$$@ \
+	  $$(HANDOFF_STA) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock/$(1)_$(2).log 2>&1 \
+	  || (rm -f $$@; tail -20 $(HANDOFF_WORK)/clock/$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call HANDOFF_CLOCK,$(mode),$(corner)))))
+
+HANDOFF_CLOCK_SINKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(HANDOFF_WORK)/clock/$(mode)_$(corner).tsv))
+
+clock-report: $(HANDOFF_CLOCK_SINKS)
+	@mkdir -p $(HANDOFF_REPORTS)
+	@$(HANDOFF_PIN) python3 scripts/clock_report.py report \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,--session $(mode):$(corner)=$(HANDOFF_WORK)/clock/$(mode)_$(corner).tsv)) \
+	  > $(HANDOFF_REPORTS)/clock.txt; status=$$?; cat $(HANDOFF_REPORTS)/clock.txt; exit $$status
+
+# The report on a copy of the netlist in which one register's clock pin is
+# tied low, which it must fail. Every session runs on the copy.
+CLOCK_BAD          := $(HANDOFF_DIR)/bad/clock
+CLOCK_BAD_REGISTER ?= u_config.g_step[0].value[0]$$_DFF_P_
+
+clock-report-bad: $(HANDOFF_VIEWS)
+	@mkdir -p $(CLOCK_BAD)
+	@$(HANDOFF_PIN) python3 scripts/clock_report.py tie-clock --netlist $(HANDOFF_BASE).v --instance '$(CLOCK_BAD_REGISTER)' \
+	  --out $(CLOCK_BAD)/$(DESIGN_TOP).v
+	@for mode in $(HANDOFF_MODES); do for corner in ss ff; do \
+	  case $$corner in ss) libs="$(HANDOFF_LIBS_ss)"; spef=$(HANDOFF_SPEF_ss);; ff) libs="$(HANDOFF_LIBS_ff)"; spef=$(HANDOFF_SPEF_ff);; esac; \
+	  HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(CLOCK_BAD)/$(DESIGN_TOP).v HANDOFF_SPEF=$$spef \
+	    HANDOFF_SDC=$(HANDOFF_BASE)_$$mode.sdc CLOCK_SINKS=$(CLOCK_BAD)/$${mode}_$$corner.tsv \
+	    $(HANDOFF_STA) scripts/clock_report.tcl > $(CLOCK_BAD)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_BAD)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@if $(HANDOFF_PIN) python3 scripts/clock_report.py report \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,--session $(mode):$(corner)=$(CLOCK_BAD)/$(mode)_$(corner).tsv)) \
+	  > $(CLOCK_BAD)/report.txt 2>&1; then cat $(CLOCK_BAD)/report.txt; \
+	  echo 'CHECK clock-report-bad FAIL: the report passed a netlist with $(CLOCK_BAD_REGISTER)/CLK tied low'; exit 1; fi; \
+	grep '^FAIL\|^CHECK' $(CLOCK_BAD)/report.txt; \
+	if grep -q '^CHECK clock-report FAIL' $(CLOCK_BAD)/report.txt; then \
+	  echo 'CHECK clock-report-bad PASS: the report failed on the netlist with $(CLOCK_BAD_REGISTER)/CLK tied low'; \
+	else echo "CHECK clock-report-bad FAIL: the report gave no verdict"; exit 1; fi

@@ -22,12 +22,6 @@ if {$::env(HANDOFF_STEP) eq "layout"} {
     puts -nonewline $handle $pins$blockages
     close $handle
     file delete $out/abstract.lef
-
-    # PARASITICS
-    # The kit's extraction rules hold a single model, so this one extraction
-    # serves the slow and the fast corner alike, as it does in the flow.
-    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(PNR_EXTRACT_ARGS)
-    write_spef $out/$top.spef
 } else {
     # ONE CORNER
     # The session holds the libraries of one corner only. With both loaded,
@@ -40,7 +34,14 @@ if {$::env(HANDOFF_STEP) eq "layout"} {
     if {[llength $::flow_sdc_faults] > 0} {
         error "the view constraints match nothing in [llength $::flow_sdc_faults] places"
     }
-    read_spef $out/$top.spef
+
+    # PARASITICS
+    # The kit's extraction rules hold a single model, so the maximum-RC file
+    # of the SS session and the minimum-RC file of the FF session are the
+    # same extraction. Each session still writes and reads its own.
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(PNR_EXTRACT_ARGS)
+    write_spef $out/${top}_$corner.spef
+    read_spef $out/${top}_$corner.spef
 
     # TIMING ON EXTRACTED WIRES
     report_worst_slack -max

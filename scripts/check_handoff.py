@@ -376,6 +376,39 @@ def check_spef(path, top, ports, report):
         report.fail(f"spef: ports differ from the netlist: {sorted_names(missing | wrong | (found.keys() - ports.keys()))}")
 
 
+def net_capacitance(path):
+    """Total capacitance of every net by name. Threads in extraction renumber
+    nodes and move the last digit of some coupling caps, so the files are
+    compared net by net rather than byte by byte."""
+    names, totals = {}, {}
+    with open(path) as handle:
+        in_map = False
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and line[1:2].isdigit():
+                key, name = line.split(None, 1)
+                names[key] = name.strip()
+            elif in_map and line.strip() and not line.startswith("*"):
+                in_map = False
+            elif line.startswith("*D_NET"):
+                in_map = False
+                _, key, total = line.split()
+                totals[names.get(key, key)] = float(total)
+    return totals
+
+
+def compare_spef(paths, report):
+    first = net_capacitance(paths[0])
+    for path in paths[1:]:
+        other = net_capacitance(path)
+        differ = {name for name in first.keys() | other.keys() if first.get(name) != other.get(name)}
+        if differ:
+            report.fail(f"{path}: {len(differ)} nets differ in total capacitance from {paths[0]}, "
+                        f"though the kit has one extraction model: {sorted_names(differ)}")
+    return len(first)
+
+
 def check_gds(path, top, size, report):
     import klayout.db as db
     layout = db.Layout()
@@ -391,6 +424,105 @@ def check_gds(path, top, size, report):
     box = layout.top_cell().dbbox()
     if size and (box.left < -1e-6 or box.bottom < -1e-6 or box.right > size[0] + 1e-6 or box.top > size[1] + 1e-6):
         report.fail(f"gds: the layout spans {box}, beyond the abstract's {size[0]} x {size[1]} um")
+
+
+# STAND-ALONE SDC
+GENERATOR = "scripts/handoff_sdc.py"
+HELPER_WORDS = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff|\{\*\}", re.M)
+SLACK_TOLERANCE_PS = 1.0
+# A port's slack moves with the one reference pin that the stand-alone SDC
+# keeps for both corners, which may stand up to 2 ps off the helper's pick.
+PORT_TOLERANCE_PS = 2.0
+
+
+def check_standalone(path, report):
+    with open(path) as handle:
+        text = handle.read()
+    lines = text.splitlines()
+    if not lines or not lines[0].startswith("#") or GENERATOR not in lines[0]:
+        report.fail(f"{path}: the first line does not name {GENERATOR} as its generator")
+    found = HELPER_WORDS.search(text)
+    if found:
+        report.fail(f"{path}: still leans on the helper ({found.group(0).strip()})")
+    if "-reference_pin" not in text:
+        report.fail(f"{path}: no port budget has a reference pin")
+
+
+def read_figures(path):
+    figures = {"ports": {}, "helper": None}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "worst":
+                figures[fields[1]] = fields[2]
+            elif fields[0] == "port":
+                figures["ports"][fields[1]] = (fields[2], fields[3])
+            elif fields[0] == "helper":
+                figures["helper"] = fields[1]
+    return figures
+
+
+def slack_gap(reference, standalone):
+    """The difference in ps, 0 where neither has a path, None where only one has."""
+    if reference == standalone:
+        return 0.0
+    try:
+        first, second = float(reference), float(standalone)
+    except ValueError:
+        return None
+    if first != first or second != second or abs(first) == float("inf") or abs(second) == float("inf"):
+        return None
+    return abs(first - second)
+
+
+def compare_slack(label, reference_path, standalone_path, report):
+    """Worst setup and hold and every port's, with the helper against the stand-alone SDC."""
+    try:
+        reference = read_figures(reference_path)
+        standalone = read_figures(standalone_path)
+    except OSError as error:
+        report.fail(f"{label}: no figures to compare ({error})")
+        return None
+    if standalone["helper"] != "none":
+        report.fail(f"{label}: the stand-alone session does not say that it ran without the helper")
+    row = {"label": label}
+    for check in ("setup", "hold"):
+        if check not in reference or check not in standalone:
+            report.fail(f"{label}: no worst {check} slack in {reference_path if check not in reference else standalone_path}")
+            continue
+        gap = slack_gap(reference[check], standalone[check])
+        row[check] = (reference[check], standalone[check], gap)
+        if gap is None or gap > SLACK_TOLERANCE_PS:
+            report.fail(f"{label}: worst {check} slack {standalone[check]} ps with the stand-alone SDC, "
+                        f"{reference[check]} ps with the helper")
+    if not reference["ports"] or reference["ports"].keys() != standalone["ports"].keys():
+        report.fail(f"{label}: the sessions list different ports")
+    wide = []
+    largest = 0.0
+    for port in sorted(reference["ports"].keys() & standalone["ports"].keys()):
+        for side, first, second in zip(("setup", "hold"), reference["ports"][port], standalone["ports"][port]):
+            gap = slack_gap(first, second)
+            if gap is None or gap > PORT_TOLERANCE_PS:
+                wide.append(f"{port} {side} {second} against {first}")
+            else:
+                largest = max(largest, gap)
+    if wide:
+        report.fail(f"{label}: {len(wide)} port slacks differ by more than {PORT_TOLERANCE_PS:g} ps "
+                    f"(stand-alone against helper, ps): {sorted_names(wide, 4)}")
+    row["ports"] = largest
+    return row
+
+
+def print_comparison(rows):
+    print("slack with the helper and with the stand-alone SDC, in ps")
+    print(f"{'mode and corner':<16}{'setup':>10}{'alone':>10}{'delta':>8}{'hold':>10}{'alone':>10}{'delta':>8}"
+          f"{'ports, largest delta':>22}")
+    for row in rows:
+        cells = []
+        for check in ("setup", "hold"):
+            first, second, gap = row.get(check, ("--", "--", None))
+            cells.append(f"{first:>10}{second:>10}{'--' if gap is None else f'{gap:.3f}':>8}")
+        print(f"{row['label']:<16}{''.join(cells)}{row['ports']:>22.3f}")
 
 
 # FIGURES
@@ -467,13 +599,17 @@ def check(args):
     ports = read_ports(args.netlist)
     if not ports:
         report.fail(f"{args.netlist} declares no port")
-    with open(args.sdc) as handle:
+    for path in args.standalone:
+        check_standalone(path, report)
+    with open(args.standalone[0]) as handle:
         found = re.search(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", handle.read(), re.M)
     load = float(found.group(1)) if found else 0.0
 
     macro = read_lef(args.lef)
     check_lef(macro, args.top, ports, config, report)
-    check_spef(args.spef, args.top, ports, report)
+    for path in args.spef:
+        check_spef(path, args.top, ports, report)
+    spef_nets = compare_spef(args.spef, report)
     check_gds(args.gds, args.top, macro["size"], report)
     slow = check_view(args.slow, "slow view", args.top, ports, report)
     fast = check_view(args.fast, "fast view", args.top, ports, report)
@@ -482,6 +618,19 @@ def check(args):
         compared = compare_corners(slow, fast, load, report)
         if macro["size"]:
             figures(macro, {"SS": slow, "FF": fast}, load)
+    print(f"{len(args.spef)} SPEF files, {spef_nets} nets, compared net by net for total capacitance")
+
+    rows = []
+    if not args.compare:
+        report.fail("no stand-alone SDC was timed against the helper")
+    for item in args.compare:
+        key, standalone = item.rsplit("=", 1)
+        mode, corner, reference = key.split(":", 2)
+        row = compare_slack(f"{mode} {corner.upper()}", reference, standalone, report)
+        if row:
+            rows.append(row)
+    if rows:
+        print_comparison(rows)
 
     for fault in report.faults[:40]:
         print(f"FAIL: {fault}")
@@ -492,7 +641,8 @@ def check(args):
         print(f"CHECK handoff FAIL: {count} fault{'' if count == 1 else 's'} in the views")
         sys.exit(1)
     print(f"CHECK handoff PASS: {len(ports)} ports in the LEF, both views, the SPEF and the netlist; "
-          f"the fast clock-to-output is below the slow one on {compared} outputs")
+          f"the fast clock-to-output is below the slow one on {compared} outputs; "
+          f"the stand-alone SDCs time as the helper within {SLACK_TOLERANCE_PS:g} ps at the worst ends and {PORT_TOLERANCE_PS:g} ps at every port in {len(rows)} sessions")
 
 
 # A VIEW WITH ONE PORT TAKEN OUT
@@ -512,6 +662,23 @@ def drop_port(args):
     print(f"{args.out}: {args.liberty} without the pin {args.port}")
 
 
+# AN SDC WITH ONE BUDGET CHANGED
+def shift_budget(args):
+    with open(args.sdc) as handle:
+        lines = handle.read().split("\n")
+    for at, line in enumerate(lines):
+        found = re.match(r"^(set_(?:input|output)_delay .*-max )(\S+)( .*)$", line)
+        if found and args.match in line:
+            value = float(found.group(2)) + args.by
+            lines[at] = f"{found.group(1)}{value:g}{found.group(3)}"
+            break
+    else:
+        sys.exit(f"{args.sdc} has no -max delay for {args.match}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"{args.out}: {args.sdc} with the -max budget of {args.match} {found.group(2)} + {args.by:g} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -522,16 +689,25 @@ def main():
     views.add_argument("--lef", required=True)
     views.add_argument("--slow", required=True)
     views.add_argument("--fast", required=True)
-    views.add_argument("--spef", required=True)
+    views.add_argument("--spef", required=True, nargs="+")
     views.add_argument("--gds", required=True)
-    views.add_argument("--sdc", required=True)
+    views.add_argument("--standalone", required=True, action="append", metavar="SDC")
+    views.add_argument("--compare", action="append", default=[], metavar="MODE:CORNER:HELPER=STANDALONE")
     spoil = commands.add_parser("drop-port")
     spoil.add_argument("--liberty", required=True)
     spoil.add_argument("--port", required=True)
     spoil.add_argument("--out", required=True)
+    budget = commands.add_parser("shift-budget")
+    budget.add_argument("--sdc", required=True)
+    budget.add_argument("--match", required=True)
+    budget.add_argument("--by", type=float, required=True)
+    budget.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "drop-port":
         drop_port(args)
+        return
+    if args.command == "shift-budget":
+        shift_budget(args)
         return
     try:
         check(args)

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+# One pin serves both corners, while the helper picks its register in each
+# corner alone, so the pin may stand a little off either pick.
+TOLERANCE_PS = 2.0
+PORTS = re.compile(r"^set\s+(\w+)\s+(\[get_ports\s+\{[^}]*\}\])\s*$")
+ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+HELPER = re.compile(r"^source\s+\S*sdc\.tcl\s*$")
+PROPAGATED = re.compile(r"^if\s+\{\[info exists ::clock_tree_built\].*\{\s*$")
+LEFTOVER = re.compile(r"\$|at_mean_arrival|clock_tree_built|^\s*source\b")
+BRACED = re.compile(r"\{[^{}]*\}")
+
+
+def read_reference(path):
+    references, arrivals = {}, {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "reference":
+                references[fields[1]] = fields[2]
+            elif fields[0] == "arrival":
+                arrivals[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+    return references, arrivals
+
+
+# ONE PIN FOR EVERY CORNER
+# The helper picks its register in each corner's session, and the picks can
+# differ. Every early and late arrival counts (input delays launch late for
+# setup and early for hold, output delays capture the other way round), so
+# the pin taken is the one whose four arrivals stand nearest the picks.
+def common_pin(clock, corners):
+    chosen = {}
+    for corner, (references, arrivals) in corners.items():
+        if clock not in references:
+            sys.exit(f"{corner}: the helper gave no reference pin for {clock}")
+        if references[clock] not in arrivals:
+            sys.exit(f"{corner}: no arrival at the helper's pin {references[clock]}")
+        chosen[corner] = arrivals[references[clock]]
+    pins = set.intersection(*(set(arrivals) for _, arrivals in corners.values()))
+    ranked = []
+    for pin in pins:
+        if any(arrivals[pin][0] != clock for _, arrivals in corners.values()):
+            continue
+        gap = max(max(abs(arrivals[pin][1] - chosen[corner][1]), abs(arrivals[pin][2] - chosen[corner][2]))
+                  for corner, (_, arrivals) in corners.items())
+        ranked.append((gap, pin))
+    if not ranked:
+        sys.exit(f"no register of {clock} has an arrival at every corner")
+    gap, pin = min(ranked)
+    if gap > TOLERANCE_PS:
+        sys.exit(f"{clock}: the nearest common pin {pin} is {gap:.2f} ps from the helper's, beyond {TOLERANCE_PS} ps")
+    picks = ", ".join(f"{corner.upper()} {references[clock]}" for corner, (references, _) in corners.items())
+    return pin, gap, picks
+
+
+def generate(source, corners, generator):
+    with open(source) as handle:
+        lines = handle.read().splitlines()
+    ports, clocks, out = {}, {}, []
+    comments = []
+    at = 0
+    while at < len(lines):
+        line = lines[at]
+        at += 1
+        stripped = line.strip()
+        if stripped.startswith("#"):
+            comments.append(line)
+            continue
+        if line.endswith("\\"):
+            sys.exit(f"{source}: a continued line is not handled: {line}")
+        if HELPER.match(stripped):
+            out.append("# REFERENCE PINS")
+            out.append("# Port budgets count from the mean clock arrival of the routed tree. Each")
+            out.append("# clock's budgets refer to one register's clock pin, taken nearest to the")
+            out.append("# register that sign-off's helper picks at each corner:")
+            comments = []
+            continue
+        found = ARRIVAL.match(stripped)
+        if found:
+            name, clock = found.groups()
+            pin, gap, picks = common_pin(clock, corners)
+            clocks[name] = f"-clock {clock} -reference_pin [get_pins {{{pin}}}]"
+            out.append(f"# {clock}: {pin}, within {gap:.2f} ps of {picks}")
+            continue
+        found = PORTS.match(stripped)
+        if found:
+            ports[found.group(1)] = found.group(2)
+            out.extend(comments)
+            comments = []
+            continue
+        if PROPAGATED.match(stripped):
+            out.extend(comments)
+            comments = []
+            out.append("# The routed tree is timed as it stands.")
+            while at < len(lines) and lines[at].strip() != "}":
+                out.append(lines[at].strip())
+                at += 1
+            at += 1
+            continue
+        out.extend(comments)
+        comments = []
+        for name, words in clocks.items():
+            line = line.replace("{*}$" + name, words)
+        for name, words in ports.items():
+            line = re.sub(r"\$" + name + r"\b", lambda _: words, line)
+        if "{*}" in line or LEFTOVER.search(BRACED.sub("{}", line)):
+            sys.exit(f"{source}: cannot write as plain SDC: {line}")
+        out.append(line)
+    out.extend(comments)
+    if not clocks:
+        sys.exit(f"{source}: no port budget counts from a clock arrival")
+    header = f"# Generated by {generator} from {source} and the clock arrivals of the final layout. Do not edit."
+    return "\n".join([header] + out).rstrip() + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--reference", action="append", required=True, metavar="CORNER=FIGURES")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    corners = {}
+    for item in args.reference:
+        corner, path = item.split("=", 1)
+        corners[corner] = read_reference(path)
+    text = generate(args.source, corners, "scripts/handoff_sdc.py")
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    for line in text.splitlines():
+        if line.startswith("# clk:") or line.startswith("# pclk:"):
+            print(f"{args.out}: {line[2:]}")
+
+
+if __name__ == "__main__":
+    main()
