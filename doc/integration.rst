@@ -85,25 +85,32 @@ against that mean insertion delay. The timing views carry the insertion
 delay in their arcs, and the clock report (``make clock-report``) gives it
 at each corner:
 
-===========  ======  ======  ======
-figure (ps)  SS      TT      FF
-===========  ======  ======  ======
-``clk``      207.3   151.5   120.9
-``pclk``     63.7    47.2    38.1
-===========  ======  ======  ======
+======  =====  =========  ======  ======  ======  ======
+corner  clock  sinks      min     mean    max     skew
+======  =====  =========  ======  ======  ======  ======
+SS      clk    registers  193.3   206.7   246.6   53.3
+SS      clk    macros     225.3   249.1   264.8   39.5
+SS      pclk   registers  50.9    64.3    86.8    35.9
+FF      clk    registers  110.4   120.3   143.1   32.7
+FF      clk    macros     132.6   142.8   153.1   20.5
+FF      pclk   registers  30.1    38.3    51.6    21.4
+======  =====  =========  ======  ======  ======  ======
 
-These are sign-off's mean clock arrivals at the registers of each clock in
-run 016, the same in func and shift. The tree's skew at the registers was
-52.6 ps and the skew at the port registers 21.7 ps, within sign-off's
-limit of 5% of the period or 30 ps.
+The figures are in ps, from the rising edge at the clock pin to each
+sink's clock pin, midway between the early and late arrival (run 019).
+Shift gives the same figures. The registers on port paths stand within
+8.8 ps of the mean at SS and 6.6 ps at FF for ``clk``, and within 22.5 ps
+for ``pclk``. Of the 16,258 registers, 15,668 (96.4%) sit behind one of
+the 257 clock gates. Sign-off's own mean arrivals agree (207.3 ps at SS and
+120.9 ps at FF for ``clk``, run 018).
 
 The views come from the final layout, one session a corner, from
 constraints without driving cells. The stand-alone SDCs
 (``lubin_nlec_func.sdc`` and ``lubin_nlec_shift.sdc`` in the hand-off
 folder) write each budget as a plain input or output delay against the
 register that sits at the mean arrival, so they read in any timer without
-our helper. The crossings between ``clk`` and ``pclk`` are bounded to one
-core period inside the block. Write views leave out exceptions that end
+the sign-off helper. The crossings between ``clk`` and ``pclk`` are bounded to one
+core period inside the block. The timing views leave out exceptions that end
 inside the block, so the views can be tighter than the block on those
 paths.
 

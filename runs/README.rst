@@ -26,6 +26,7 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 015    fixed outline 207.36 um      sign-off    +31.0     0         +6.9    0 (3)     n/a    n/a
 016    setup margin 40 ps           sign-off    +67.6     0         +7.0    0 (3)     0      12,505 um²
 017    clean-checkout make signoff  sign-off    +67.6     0         +7.0    0 (3)     0      12,505 um²
+018    release run (--release)      sign-off    +67.6     0         +7.0    0 (3)     0      12,505 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -50,4 +51,5 @@ um, judged by sign-off's slack, electrical and clocks checks alone, so it
 has no DRC count or cell area. Run 016 repairs setup
 to a 40 ps margin on it, was signed off whole with ``--record`` and rewrote
 ``runs/signoff.csv``. Its picture is ``016-final.png``. Run 017 is ``make
-signoff`` from a clean checkout of that layout, with every project check.
+signoff`` from a clean checkout of that layout, with every project check,
+and run 018 the release run on the same checkout.

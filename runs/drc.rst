@@ -15,6 +15,9 @@ default    0           55,040
 1          0           48,051
 2          0           53,074
 3          0           44,890
+4          0           46,535
+5          0           49,556
+6          0           58,461
 =========  ==========  =============
 
 Stock markers lie in the rules that stock blocks of the kit break too, and

@@ -1,115 +1,232 @@
 Hand-off views
 ==============
 
-``lubin_nlec`` goes to the node integration team as a hard macro with seven
-views. ``make handoff`` writes them into ``build/handoff`` from the final
-routed database of ``build/flow`` (run 006 and its ECO), and ``make
-check-handoff`` holds them against each other. The three layout sessions take
-about 20 seconds in all on four cores.
+``lubin_nlec`` goes to the node integration team as a hard macro. ``make
+handoff`` writes its views and timing reports into ``build/handoff`` from the
+final routed database in ``build/flow``, and ``make check-handoff`` holds
+them against each other and against the committed constraints. ``make
+clock-report`` measures the clock tree on the same netlist and wires.
+``FLOW_DIR`` and ``HANDOFF_DIR`` move the input and the output. Every session
+runs on cores 12 to 14 with three threads (``HANDOFF_CPUS``,
+``HANDOFF_THREADS``).
 
-=====================  ==========================================================
-file                   content
-=====================  ==========================================================
-``lubin_nlec.gds``     copy of the flow's GDS
-``lubin_nlec.lef``     abstract: pins, supply straps and blockages
-``lubin_nlec_ss.lib``  timing view at SS, from a session with SS cells alone
-``lubin_nlec_ff.lib``  timing view at FF, from a session with FF cells alone
-``lubin_nlec.v``       copy of the final netlist
-``lubin_nlec.spef``    extracted wires, 88,038 nets
-``lubin_nlec.sdc``     copy of the func constraints
-=====================  ==========================================================
+The figures below are those of run 019, ``make handoff check-handoff
+clock-report`` on the release layout (runs 016 to 018), in 15 minutes 43
+seconds on cores 12 to 14 while DRC draws ran on the other cores.
 
-How the views are written
--------------------------
+Views
+-----
 
-* Each timing view comes from a session that loads one corner's cell
-  libraries and the macros' typical views, reads the SPEF and runs
-  write_timing_model. With two corners in one session the fast view keeps
-  the slow minimum period (see below).
-* The views read ``build/handoff/views.sdc``, which is the func SDC without
-  its two ``set_driving_cell`` lines. Those lines name RVT buffers, and a
-  session of FF cells alone cannot read them at all. The top gives its own
-  drivers in any case.
-* The kit's extraction rules hold one model, so one extraction serves both
-  corners, as it does in the flow. There is no separate FF SPEF.
-* The abstract blocks every layer from M1 to M7 over the whole die and leaves
-  M8 and M9 open, where the supply straps are the pins.
-* Every stage depends on a stamp of its inputs' content. No flow stage is a
-  prerequisite, so ``make handoff`` never rebuilds the layout. A second run
-  with nothing changed takes 3 seconds and writes nothing.
+===================================  ==============================================================
+file                                 content
+===================================  ==============================================================
+``lubin_nlec.gds``                   copy of the flow's GDS
+``lubin_nlec.v``                     copy of the final netlist
+``lubin_nlec.lef``                   abstract: size, pins, M8 and M9 supply pins, M1 to M7 blocked
+``lubin_nlec_ss.lib``                timing view at SS, from a session with SS cells alone
+``lubin_nlec_ff.lib``                timing view at FF, from a session with FF cells alone
+``lubin_nlec_ss.spef``               wires at maximum RC, written by the SS session
+``lubin_nlec_ff.spef``               wires at minimum RC, written by the FF session
+``lubin_nlec_func.sdc``              func constraints that stand alone
+``lubin_nlec_shift.sdc``             shift constraints that stand alone
+``reports/timing_MODE_CORNER.rpt``   timing of func and shift at SS, TT and FF
+``reports/clock.txt``                clock report (``make clock-report``)
+===================================  ==============================================================
 
-Figures
--------
+Each timing view comes from a layout session that loads one corner's cell
+libraries and the macros' typical views, reads the func constraints without
+their ``set_driving_cell`` lines (``views.sdc``), extracts the wires, writes
+and reads that corner's SPEF and runs write_timing_model. With two corners in
+one session the fast view keeps the slow minimum period (see below). The
+arcs count the routed clock tree, so the clock insertion delay is in them.
 
-The abstract is 206.496 x 138.24 um with 203 pins. VDD and VSS each have ten
-M9 straps and seven M8 straps of 1.6 um (``USE POWER`` and ``USE GROUND``).
+The two SPEF files are equal. The kit's extraction rules
+(``rcx_patterns.rules``) hold a single corner, and sign-off also extracts
+ASAP7 with one set, so the maximum-RC and the minimum-RC file come from the
+same model. Each is still written by its own corner's session and sits beside
+the view made from it. The files are not equal byte for byte: extraction runs
+on several threads, which renumbers nodes and moves the last digit of some
+coupling capacitances (581 of 3,032,195 lines differ). Every one of the
+78,173 nets has the same total capacitance in both, and the check holds them
+to that.
 
-=====  =========  ======  =====
-edge   direction  layer   pins
-=====  =========  ======  =====
-west   input      M4      33
-east   input      M4      33
-east   output     M4      33
-south  input      M5      64
-south  output     M5      38
-=====  =========  ======  =====
+The abstract blocks every layer from M1 to M7 over the whole die and leaves
+M8 and M9 open, where the supply straps are the pins. Every stage depends on a
+stamp of its inputs' content. No flow stage is a prerequisite, so ``make
+handoff`` never rebuilds the layout, and a second run with nothing changed
+takes 9 seconds and writes nothing.
 
-The sessions found the same slack as the flow's final report (setup +26.09
-ps at SS, hold +6.76 ps at FF). From the SS and the FF session::
+Stand-alone SDC
+---------------
 
-    worst slack max 26.09
-    clk period_min = 914.91 fmax = 1093.01
-    worst slack min 6.76
-    clk period_min = 524.57 fmax = 1906.31
+The committed SDCs source sign-off's helper (``/opt/signoff/sdc.tcl``), whose
+``at_mean_arrival`` returns ``-clock clk -reference_pin PIN`` for the
+register whose clock arrival lies nearest the mean once the tree is built.
+The integration team gets SDCs without it. They are generated, and their
+first line names the generator.
 
-The arcs below are read from the views at zero slew and at the 4 fF load of
-the func constraints. The setup and hold values are the larger of rise and
-fall, and the clock-to-output is the worst over every output of the clock.
+For each mode, a session at SS and one at FF read the final netlist and SPEF
+the way sign-off does: the SPEF, then ``set ::clock_tree_built 1`` and the
+committed SDC, then the SPEF once more, because a ``set_load`` read after the
+SPEF is timed wrongly until it is read again. These sessions run in openroad
+with the LEFs loaded, so that the macros are blocks and the helper leaves
+them out of the mean as at sign-off. Each records the helper's pin, the
+slack, every port's slack and the early and late rising arrival at every
+register. ``scripts/handoff_sdc.py`` then rewrites ``constraints/MODE.sdc``
+as plain SDC: the helper's ``source`` line goes, the port lists are written
+out, the conditional ``set_propagated_clock`` becomes a plain one, and every
+budget gets ``-clock CLOCK -reference_pin [get_pins {PIN}]``.
 
-====================================  ======  ======
-figure (ps)                           SS      FF
-====================================  ======  ======
-setup ``ref_valid`` to clk            -51.0   -39.4
-hold ``ref_valid`` to clk             117.5   78.7
-setup ``rx_i[0]`` to clk              -34.8   -34.4
-hold ``rx_i[0]`` to clk               105.1   76.3
-setup ``psel`` to pclk                148.4   76.6
-hold ``psel`` to pclk                 -11.9   0.4
-setup ``pwdata[0]`` to pclk           84.5    39.7
-hold ``pwdata[0]`` to pclk            -29.9   -6.2
-setup ``rst_n`` to clk (no hold)      -161.2  -98.1
-clock to output, clk                  287.8   166.8
-clock to output, pclk                 160.3   85.5
-clock latency, clk, max               249.5   152.0
-clock latency, clk, min               176.3   109.7
-clock latency, pclk, max              89.0    52.1
-clock latency, pclk, min              44.8    26.5
-minimum period, clk                   914.9   524.6
-minimum period, pclk                  443.4   244.6
-====================================  ======  ======
+We kept the reference pin rather than numbers. A plain
+``set_input_delay -max 376`` plus the latency would carry one corner's
+latency into every corner (the mean clk arrival is 207 ps at SS and 120 ps at
+FF), while a reference pin moves with the corner as the helper's does. The
+helper picks its pin in each corner's own session, though, and for clk the
+picks differ. The generator takes the register whose four arrivals (early
+and late, at SS and FF) lie nearest the two picks. All four count, because an
+input delay launches late for setup and early for hold, and an output delay
+captures the other way round. The generator stops if no register lies within
+2 ps. A first version allowed 1 ps, and on the release layout the nearest
+register stood 1.13 ps off, so no SDC was written. The worst slack is still
+held to 1 ps.
 
-The clock latencies come from the routed tree on extracted wires, so the top
-can balance its clock against them directly. ``scan_in``, ``scan_en`` and
-``test_mode`` are held at 0 by the func constraints and carry no arcs, and
-neither do the unread ``pwdata[31:16]`` and ``pprot``.
+=====  =====================================================  ========================================
+clock  pin                                                    gap to the helper's picks
+=====  =====================================================  ========================================
+clk    ``u_kernel.g_lane[2].u_lane.sample_i[4]$_DFF_P_/CLK``  1.13 ps (SS pick ``u_synthesis.u_lane0
+                                                              .data_x_q[8]``, FF pick
+                                                              ``u_kernel.u_step.g_power[4]
+                                                              .value[10]``)
+pclk   ``u_apb.pslverr$_DFF_P_/CLK``                          0 (the helper's pick at both corners)
+=====  =====================================================  ========================================
 
-Traps tried
------------
+Both modes give the same pins. Each stand-alone SDC is then timed in a plain
+``sta`` session with the hand-off netlist, the SPEF and the kit's Liberty
+(``LIB_SLOW`` or ``LIB_FAST``, ``LIB_MACRO`` and the RVT buffers that the SDC
+names as drivers), and compared with the session that read the helper:
 
-We wrote the fast view a second time from one session with both corners
-loaded (the flow's corner set-up), naming the fast corner for the model. Its
-arcs equalled those of the single-corner view, but its minimum periods were
-the slow ones (914.9 ps for clk, 443.4 for pclk). Without a named corner the
-model is refused when several are loaded.
+===============  =========  =========  =======  ========  ========  =======  =================
+mode, corner     setup      setup      delta    hold      hold      delta    largest port
+                 (helper)   (alone)             (helper)  (alone)            delta
+===============  =========  =========  =======  ========  ========  =======  =================
+func SS          56.295     56.295     0        23.345    23.345    0        0.777
+func FF          191.971    192.862    0.891    7.248     7.248     0        1.131
+shift SS         785.434    785.434    0        23.345    23.345    0        0.777
+shift FF         862.408    862.408    0        7.248     7.248     0        1.131
+===============  =========  =========  =======  ========  ========  =======  =================
 
-With the drivers kept, in an SS session that also loads the RVT library, the
-SS view came out the same as without them, byte for byte. We saw no driver
-delay in the arcs here, so the derived SDC is needed for the FF session
-rather than for the figures.
+All figures are in ps. Only ports that count from clk differ, by the pin's
+gap. The worst func setup at FF is a receive port path, so it shows the gap
+too.
 
-A trial top in OpenROAD placed the block and built an M8 and M9 grid over
-it, with 1.6 um straps every 20 um set between the block's own, once from
-the abstract as the tool writes it and once from ours:
+Timing reports
+--------------
+
+Each report comes from a plain session on the stand-alone SDC, one mode and
+corner at a time. TT uses the typical cell libraries of the same Vt flavours
+(``LIB_TYP`` in ``flow/handoff.mk``) and the SS SPEF. A report gives WNS, TNS
+and the number of violating endpoints each way, the ten worst setup and hold
+paths, and the worst slack of every port group with its budget.
+
+=======  ======  ==============  =============  ==========
+mode     corner  setup WNS (ps)  hold WNS (ps)  violating
+=======  ======  ==============  =============  ==========
+func     SS      +56.3           +23.3          0
+func     TT      +159.6          +12.5          0
+func     FF      +192.9          +7.2           0
+shift    SS      +785.4          +23.3          0
+shift    TT      +834.2          +12.5          0
+shift    FF      +862.4          +7.2           0
+=======  ======  ==============  =============  ==========
+
+TNS is 0 everywhere. Worst slack of the func port groups (ps), with the
+budgets as ``-max``/``-min``:
+
+==============  =========  ===========  ===========  ===========  ===========
+group           budget     setup SS     hold SS      setup FF     hold FF
+==============  =========  ===========  ===========  ===========  ===========
+``ref_*``       376 / 0    351.7        42.7         440.4        16.4
+``rx_*``        612 / 0    90.1         71.4         192.9        23.2
+``clean_*``     612 / 0    165.7        90.8         229.8        43.8
+APB inputs      5000 / 0   4571.7       44.7         4762.3       17.3
+APB outputs     5000 / 0   4844.6       84.7         4908.3       39.4
+resets          bound 941  884.9        none         911.5        none
+==============  =========  ===========  ===========  ===========  ===========
+
+20 APB inputs have no path (``penable``, ``pprot``, ``pwdata[31:16]``), and
+the ten test ports are held by case analysis in func. In shift every port
+has a 5000 ps budget. The scan inputs' worst hold is 27.0 ps at SS and
+9.2 ps at FF, and the other inputs' 42.7 and 16.4 ps.
+
+These reports time our own extraction in OpenSTA. Sign-off extracts again
+and reads +67.6 ps of setup at SS (run 018), so the reports' +56.3 ps is
+the more cautious figure.
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` reads the hand-off netlist, the SPEF and the
+stand-alone SDC of each mode at SS and FF, one session each, and writes the
+rising arrival at every register and macro clock pin. ``scripts/clock_report.py``
+takes each sink's arrival midway between early and late (as the port budgets
+count it; with the SDC's even 5% derates that is the underated delay) and
+tabulates it. It fails when a register or macro clock pin has no clock
+arrival, when a table section cannot be produced, and when a register on a
+port path stands further from its clock's mean than 5% of the period. That
+last bound is sign-off's window for ASAP7, and it follows from the
+constraints: the port budgets count from the mean arrival, so a port register
+off the mean takes that much from its budget.
+
+=====  ======  =====  =========  ======  ======  ======  ======  ======
+mode   corner  clock  sinks      count   min     mean    max     skew
+=====  ======  =====  =========  ======  ======  ======  ======  ======
+func   SS      clk    registers  16,189  193.3   206.7   246.6   53.3
+func   SS      clk    macros     14      225.3   249.1   264.8   39.5
+func   SS      pclk   registers  69      50.9    64.3    86.8    35.9
+func   FF      clk    registers  16,189  110.4   120.3   143.1   32.7
+func   FF      clk    macros     14      132.6   142.8   153.1   20.5
+func   FF      pclk   registers  69      30.1    38.3    51.6    21.4
+=====  ======  =====  =========  ======  ======  ======  ======  ======
+
+Shift gives the same figures (see below for why). The macros' clock pins (the
+nine macros' ``clk``, ``rclk`` and ``wclk``) are clocked 43 ps after the
+registers' mean at SS and 23 ps at FF. In func, the registers on port paths
+stand within 8.8 ps of the mean at SS and 6.6 ps at FF for clk (window
+47.0 ps), and within 22.5 ps for pclk (window 500 ps). 15,668 of the 16,258 registers
+(96.4%) sit behind one of the 257 ICG cells.
+
+Traps met
+---------
+
+* With ``scan_en`` held at 1 in shift, the kit's ICG views pass no rising
+  edge in OpenSTA: 15,668 registers, every one behind a gate, had no rising
+  arrival. Sign-off times them. Every plain session therefore holds the
+  gates' own SE pins at 0 (``scripts/handoff_design.tcl``), which leaves the
+  clock arc and the ENA checks as they are. OpenSTA warns once per gate in
+  shift that the pin's value differs from the propagated one, and the shift
+  arrivals then equal those of func.
+* OpenSTA's ``with_output_to_variable`` catches an error inside its body and
+  returns it as text. In openroad, ``read_constraints`` of
+  ``flow/constraints.tcl`` therefore read nothing (no clock) and reported no
+  fault. The hand-off scripts read the SDC through their own procedure.
+* A port's slack property reads minus its arrival for an unread input
+  (-5058 ps for ``penable``) and 0 for a port held by case analysis. The
+  scripts search such ports' paths instead, and a port without a path is
+  reported as untimed.
+* In ``sta`` the macros count as registers and the helper cannot tell them
+  from flops, so it puts them into the mean and picks another pin for clk at
+  SS (``u_synthesis.u_lane1.g_store[1].value[16]``). The reference sessions
+  run in openroad with the LEFs for that reason. Slack was the same in both
+  tools for the same pins.
+* Leaving out the second SPEF read changed no slack at func SS on this
+  layout. It is kept, as sign-off's help asks.
+* A fast view written from a session with both corners loaded (the flow's
+  corner set-up) had the fast arcs but the slow minimum periods (914.9 ps
+  for clk, 443.4 for pclk). Without a named corner the model is refused.
+
+A trial top in OpenROAD placed an earlier abstract of the block and built an
+M8 and M9 grid over it, with 1.6 um straps every 20 um set between the
+block's own:
 
 ===============================  ==============  ==============
 abstract                         M9 straps       over the block
@@ -138,61 +255,81 @@ ports. It fails when:
 * the two views have different arcs, or the fast clock-to-output of any
   output, the fast minimum period or the fast clock latency is not below the
   slow one,
-* the SPEF's ports or design name, or the GDS's top cell and extent, differ.
+* a SPEF's ports or design name, or the GDS's top cell and extent, differ, or
+  a net's total capacitance differs between the two SPEF files,
+* a stand-alone SDC does not name its generator on the first line, still
+  sources a file or calls the helper, or has no reference pin,
+* in either mode at SS or FF, the worst setup or hold slack, or any port's
+  setup or hold slack, differs by more than 1 ps (2 ps for a port) between the stand-alone SDC
+  in ``sta`` and the committed SDC with the helper, or the stand-alone session
+  saw the helper.
 
-``make check-handoff-bad`` takes ``rx_valid`` out of the FF view and runs the
-check on it, which must fail::
+Port slacks are compared as well as the worst slack, because a changed budget
+can leave the worst path untouched. The plain sessions are those of the
+timing reports at SS and FF, which ``make handoff`` runs, so ``make
+check-handoff`` itself takes 17 seconds once they stand. ``make check-handoff-bad`` runs it on two spoilt inputs
+and must see it fail on both: the FF view without ``rx_valid``, and the func
+SDC with the ``ref_*`` budget 10 ps longer, timed at SS::
 
     FAIL: fast view: ports without a pin: rx_valid
     FAIL: the corners' views have different arcs: rx_valid hold_rising, rx_valid setup_rising
     CHECK handoff FAIL: 2 faults in the views
-    CHECK handoff-bad PASS: the check failed on the view without rx_valid
+    FAIL: func SS: 33 port slacks differ by more than 2 ps (stand-alone against helper, ps):
+      ref_i[0] setup 345.607 against 356.384, ref_i[10] setup 347.039 against 357.815, ...
+    CHECK handoff FAIL: 1 fault in the views
+    CHECK handoff-bad PASS: the check failed on the view without rx_valid and on the func
+      SDC with the ref_valid budget 10 ps longer
 
-On the FF view from the two-corner session it fails as well::
+The worst setup and hold slack were unchanged by the longer budget.
+``make clock-report-bad`` ties the clock pin of
+``u_config.g_step[0].value[0]`` to 0 in a copy of the netlist and runs every
+session on it::
 
-    FAIL: clk: minimum_period is 914.9 ps in the fast view, not below the slow view's 914.9 ps
-    FAIL: pclk: minimum_period is 443.4 ps in the fast view, not below the slow view's 443.4 ps
-    CHECK handoff FAIL: 2 faults in the views
+    FAIL: func SS: 1 clock pin without a clock arrival: u_config.g_step[0].value[0]$_DFF_P_/CLK
+    (the same for func FF, shift SS and shift FF)
+    CHECK clock-report FAIL: 4 faults
+    CHECK clock-report-bad PASS: the report failed on the netlist with
+      u_config.g_step[0].value[0]$_DFF_P_/CLK tied low
 
-A LEF with ``ref_valid`` moved to the east edge and made an output gave two
-faults (direction and edge), and a truncated Liberty file failed in OpenSTA.
+Run times
+---------
+
+Measured on the development copy of the layout before the release, with the
+cores to themselves. On the release layout, run 019 took 15 minutes 43
+seconds for ``make handoff check-handoff clock-report`` from a stale
+folder, and the two bad-input targets 4 minutes 54 seconds.
+
+=============================  ===========================================
+target                         time on cores 12 to 14
+=============================  ===========================================
+``make handoff``, all stale    22.9 min: copies and views 1 min, four
+                               helper sessions 11.5 min, six timing
+                               sessions 10.5 min
+``make handoff``, up to date   9 s
+``make check-handoff``         17 s
+``make check-handoff-bad``     1.7 min
+``make clock-report``          3.9 min
+``make clock-report-bad``      3.6 min
+=============================  ===========================================
 
 Open
 ----
 
-* ``build/flow`` still has the grid of before the change to 2 um straps every
-  6.4 um, so these views carry 1.6 um straps every 20 um. The trial layout
-  ``build/flow2`` has the new grid: its views pass the check with 31 and 32
-  M9 straps of 2 um for VDD and VSS, setup +33.3 ps at SS, hold +6.9 ps at
-  FF and a clk clock-to-output of 330.9 and 188.8 ps. The views must be
-  written again once the flow is rebuilt.
-* The shipped SDC sources the sign-off helper for its port budgets, so the
-  receiving team needs that helper or the budgets written out as numbers.
+* The clk pin lies 1.13 ps from the helper's picks, against a tolerance of
+  2 ps. Ports that count from clk therefore time up to 1.13 ps off the
+  helper's, and the worst func setup at FF, a receive port path, 0.89 ps off
+  within the 1 ps limit. On another layout the generator may find no
+  register within 2 ps and stop. Per-corner SDCs would then be needed.
+* The layout tool's SS view session reports +55.9 ps of setup, the plain
+  sessions +56.3 ps. The view session reads the SDC before the wires, and
+  the difference has not been traced.
+* Sign-off extracts and times with its own set-up, so its slack differs from
+  these reports. The reports have not been compared with sign-off's.
 * write_timing_model leaves out exceptions given with ``-to`` or
   ``-through``, which here are the clock-crossing bounds. The views can be
   tighter than the block on such paths.
-* The macros have typical views only, with doubled derates, in both corners.
+* The macros have typical views only, with doubled derates, at every corner.
 * The technology LEF has no antenna rules, so the abstract has no antenna
   data. The GDS keeps the macros as empty cells.
 * The views have not been timed at a top, and the LEF pins have not been
   compared with the GDS shapes.
-
-Views of the final layout
--------------------------
-
-The views were written again from the layout of runs 013 and 014, with
-the scan chains ordered by clock leaf, and ``make check-handoff`` passed on
-them (201 ports in the LEF, both views, the SPEF and the netlist; the fast
-clock-to-output below the slow one on all 67 outputs). The clock figures of
-the two views were:
-
-===========================  ========  ========
-figure (ps)                  SS        FF
-===========================  ========  ========
-max clock tree path (clk)    267.9     160.6
-min clock tree path (clk)    187.2     116.5
-minimum period (clk)         911.7     528.9
-max clock tree path (pclk)   87.4      50.3
-min clock tree path (pclk)   45.1      27.0
-minimum period (pclk)        449.7     247.7
-===========================  ========  ========
