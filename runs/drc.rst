@@ -21,9 +21,10 @@ default    0           55,040
 7          0           49,045
 8          0           52,158
 9          0           51,383
+10         0           47,541
 =========  ==========  =============
 
 Ten draws, the default one of runs 016 to 018 and seeds 1 to 9, found no
-violation. Stock markers lie in the rules that stock blocks of the kit
+violation, and an eleventh with seed 10 found none either. Stock markers lie in the rules that stock blocks of the kit
 break too, and sign-off does not judge them. Each draw took 13 to 37
 minutes on three or four cores, beside other runs.
