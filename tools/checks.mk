@@ -66,8 +66,11 @@ check-read-wires:
 	$(call verdict,read-wires,$(READ_WIRES_LOG))
 
 # READ PATHS
+# The timer takes the proof's libraries, RVT included. The RVT buffers stay
+# out of that list, because the drivers' library brings them in already.
 check-read-paths:
-	@python3 scripts/check_read_paths.py --config $(CHECK_CONFIG) --netlist $(CHECK_NETLIST) \
+	@LIB_SLOW="$(filter-out $(LIB_DRIVER_SLOW),$(EQUIV_LIBS))" \
+	  python3 scripts/check_read_paths.py --config $(CHECK_CONFIG) --netlist $(CHECK_NETLIST) \
 	  --timer "sta -no_init -exit" --script scripts/check_read_paths.tcl \
 	  --out $(CHECKS_OUT)/read_paths $(if $(READ_PATHS_SDC),--sdc func $(READ_PATHS_SDC))
 

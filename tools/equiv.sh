@@ -35,7 +35,7 @@ dont_care=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
     dont_care=dont_care
 fi
-libraries=$(for lib in $LIB_SLOW $LIB_MACRO; do printf "'%s', " "$lib"; done)
+libraries=$(for lib in $EQUIV_LIBS $LIB_MACRO; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']

@@ -22,6 +22,9 @@ PNR_ROUTE_CHECK_SCRIPT := tools/route_check.tcl
 EQUIV         := eqcheck
 EQUIV_SCRIPT  := tools/equiv.sh
 EQUIV_WALL_S  ?= 3000
+# A threshold swap on the routed design can leave RVT cells in the final
+# netlist, so the proof reads the slow RVT libraries beside LIB_SLOW.
+export EQUIV_LIBS = $(LIB_SLOW) $(call corner_libs,RVT,SS)
 
 # SIMULATION
 SIM           := poppy
