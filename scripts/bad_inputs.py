@@ -84,12 +84,13 @@ def slvt(args):
     for number in logic:
         if changed >= wanted:
             break
-        if cell.match(lines[number]).group(2) == "L":
-            lines[number] = lines[number].replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ", 1)
+        flavour = cell.match(lines[number]).group(2)
+        if flavour != "SL":
+            lines[number] = lines[number].replace(f"_ASAP7_75t_{flavour} ", "_ASAP7_75t_SL ", 1)
             changed += 1
     with open(args.out, "w") as handle:
         handle.writelines(lines)
-    print(f"{changed} LVT cells made SLVT: {len(fast) + changed} of {len(logic)} cells")
+    print(f"{changed} LVT and RVT cells made SLVT: {len(fast) + changed} of {len(logic)} cells")
 
 
 # ONE OPERAND REGISTER MOVED AWAY

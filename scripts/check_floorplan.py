@@ -307,7 +307,7 @@ def overlaps(a, b, margin=0.0):
         a[1] < b[3] + margin - 1e-6 and b[1] < a[3] + margin - 1e-6
 
 
-def check(design, masters, config, report, stage):
+def check(design, masters, config, report, stage, allow_rvt=False):
     components = design["components"]
     die = design["die"]
     rows = design["rows"]
@@ -361,8 +361,10 @@ def check(design, masters, config, report, stage):
     if share > SLVT_SHARE_MAX:
         report.fail(f"threshold: {share:.1f}% of the cells are SLVT, over {SLVT_SHARE_MAX:.0f}%")
     regular = [m for m in logic if m.endswith("_R")]
-    if regular:
+    if regular and not allow_rvt:
         report.fail(f"threshold: {len(regular)} RVT cells, such as {regular[0]}; the flow uses LVT and SLVT")
+    elif regular:
+        report.note(f"threshold: {len(regular)} of {len(logic)} cells are RVT ({100 * len(regular) / len(logic):.1f}%)")
 
     # MACROS
     halo = float(config["MACRO_HALO"])
@@ -609,6 +611,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--allow-rvt", action="store_true", help="the leakage ECO swaps cells to RVT")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -619,7 +622,7 @@ def main():
     report = Report()
     design = read_def(args.def_file)
     masters = read_lef(args.lef)
-    check(design, masters, config, report, args.stage)
+    check(design, masters, config, report, args.stage, args.allow_rvt)
     check_layers(design, config, top.group(1), report)
 
     for note in report.notes:

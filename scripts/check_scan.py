@@ -13,7 +13,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 AND_GATE = re.compile(r"^AND2x")
 CLOCK_GATE = re.compile(r"^ICG")
-FLAVOURS = ("L", "SL")
+FLAVOURS = ("L", "SL", "R")
 MARGIN = 128                    # cycles beyond twice the longest chain
 
 
@@ -172,14 +172,17 @@ class Tracer:
 # CELL MODELS
 # The kit ships models of its R cells only, so the L and SL cells get renamed
 # copies. Their primitives are guarded by the kit's own ifdefs, so repeating
-# the files defines each once.
+# the files defines each once. Only the flavours in the netlist are written,
+# which keeps the build small.
 def write_models(path, kit_dir, design):
     kit_files = sorted(glob.glob(os.path.join(kit_dir, "asap7sc7p5t_*_RVT_*.v")))
     if not kit_files:
         raise FileNotFoundError(f"no cell models in {kit_dir}")
+    used = {found.group(1) for found in (re.search(r"_ASAP7_75t_(\w+)$", inst.master)
+                                         for inst in design.instances) if found}
     modeled = set()
     with open(path, "w") as handle:
-        for flavour in FLAVOURS:
+        for flavour in (name for name in FLAVOURS if name in used):
             for kit_file in kit_files:
                 with open(kit_file) as source:
                     text = source.read().replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}")

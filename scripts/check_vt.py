@@ -7,6 +7,7 @@ from collections import Counter
 import netlist as reader
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
 def verdict(status, text):
@@ -39,17 +40,20 @@ def main():
         else:
             unknown[inst.master] += 1
     if unknown:
-        verdict("FAIL", f"cells of no known flavour: {', '.join(sorted(unknown)[:5])}")
+        verdict("FAIL", f"no known flavour on {sum(unknown.values())} cells, such as "
+                        f"{', '.join(sorted(unknown)[:5])}")
     cells = sum(flavours.values())
     if cells == 0:
         verdict("FAIL", f"{args.netlist} holds no standard cell")
 
-    share = 100.0 * flavours["SL"] / cells
+    shares = {flavour: 100.0 * flavours[flavour] / cells for flavour in NAMES}
     print("flavour  cells   share")
-    for name in ("R", "L", "SL"):
-        print(f"{name:<7}  {flavours[name]:>6}  {100.0 * flavours[name] / cells:5.1f}%")
-    figure = f"{share:.1f}% of {cells} cells are SLVT ({flavours['SL']}), limit {args.limit_pct:g}%"
-    verdict("PASS" if share <= args.limit_pct else "FAIL", figure)
+    for flavour, name in NAMES.items():
+        print(f"{name:<7}  {flavours[flavour]:>6}  {shares[flavour]:5.1f}%")
+    mix = ", ".join(f"{name} {shares[flavour]:.1f}%" for flavour, name in NAMES.items())
+    figure = (f"{shares['SL']:.1f}% of {cells} cells are SLVT ({flavours['SL']}), limit {args.limit_pct:g}% "
+              f"({mix})")
+    verdict("PASS" if shares["SL"] <= args.limit_pct else "FAIL", figure)
 
 
 if __name__ == "__main__":
