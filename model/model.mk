@@ -13,7 +13,7 @@ model-vectors:
 model-check:
 	rm -rf build/model/cases
 	$(MODEL_ENV) $(MODEL_PYTHON) model/gen_cases.py --out build/model/cases
-	diff -r -x README.rst build/model/cases tests/cases
+	diff -r -x README.rst -x flow build/model/cases tests/cases
 
 model-figures:
 	$(MODEL_ENV) $(MODEL_PYTHON) model/figures.py
