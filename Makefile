@@ -12,6 +12,8 @@ LOG_DIR    := $(FLOW_DIR)/logs
 STAMP      := python3 flow/stamp.py
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
+include eco/config.mk
+
 export DESIGN_TOP DESIGN_PARAMETERS DESIGN_FILES FLOW_DIR SYNTH_DIR SYNTH_NETLIST
 export TECH_LEF SC_LEF MACRO_LEF RC_SETUP TRACKS_SETUP SIGNOFF_HELPER_DIR
 export LIB_SLOW LIB_FAST LIB_DRIVER_SLOW LIB_DRIVER_FAST LIB_MACRO SDC_FUNC SDC_SHIFT
@@ -29,6 +31,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW
 # changes only when they do, so a fresh checkout or a touched file rebuilds
 # nothing that is already built from the same content.
 .DELETE_ON_ERROR:
+.PHONY: check-leakage check-leakage-bad read-constraints-bad
 .PHONY: all synth floorplan pdn pins global place cts groute route eco gds pictures signoff check-floorplan check-place check-final equiv-final count-hold flow-check ci signoff-function early equiv clean FORCE
 all: gds pictures
 
@@ -203,10 +206,11 @@ check-place: $(FLOW_DIR)/6_place.odb
 
 # The same check on the final, filled layout: fill cells are not counted.
 FINAL_DEF ?= $(FLOW_DIR)/10_final.def
+FINAL_CHECK_ARGS ?=
 
 check-final: $(FINAL_DEF)
 	@mkdir -p $(CHECKS_OUT)
-	@$(FLOORPLAN_CHECK) --stage placed --def $(FINAL_DEF) > $(CHECKS_OUT)/final.txt; \
+	@$(FLOORPLAN_CHECK) --stage placed --def $(FINAL_DEF) $(FINAL_CHECK_ARGS) > $(CHECKS_OUT)/final.txt; \
 	status=$$?; cat $(CHECKS_OUT)/final.txt; \
 	if [ $$status = 0 ]; then echo "CHECK final PASS"; else echo "CHECK final FAIL: see $(CHECKS_OUT)/final.txt"; fi; \
 	exit $$status
@@ -232,25 +236,67 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off in both modes and at every corner,
-# then the project's own checks on the final layout and the four-state reset
-# check. Each step runs even after one fails, and any failure fails the target.
+# Every stage to GDS and the leakage ECO on top, the whole sign-off of both
+# layouts side by side, then the project's own checks on each, the four-state
+# reset check, the power reports of both and the leakage target. Each step
+# runs even after one fails, and any failure fails the target.
 SIGNOFF_OUT   := build/signoff/lubin_nlec
+LEAKAGE_OUT   := build/signoff/lubin_nlec-leakage
 SIGNOFF_JOBS  ?= 4
+SIGNOFF_CPUS  ?= 0-6
+LEAKAGE_CPUS  ?= 7-13
 FINAL_CHECKS   = CHECK_NETLIST=$(FLOW_DIR)/10_final.v CHECK_DEF=$(FLOW_DIR)/10_final.def \
                  LATENCY_REPORT=$(SIGNOFF_OUT)/report.json
+LEAKAGE_CHECKS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def FINAL_DEF=$(ECO_DIR)/final.def \
+                 FINAL_CHECK_ARGS=--allow-rvt EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_OUT=$(ECO_DIR)/equiv_final \
+                 CHECKS_OUT=$(CHECKS_DIR)/leakage LATENCY_REPORT=$(LEAKAGE_OUT)/report.json
 SIGNOFF_STEPS := check-final equiv-final check-scan check-slvt check-read-wires check-read-paths check-latency xcheck
+LEAKAGE_STEPS := check-final equiv-final check-scan check-slvt check-read-wires check-read-paths check-latency
+POWER_RELEASE  = POWER_DIR=build/power/release POWER_DEF=$(FLOW_DIR)/10_final.def \
+                 POWER_SPEF_DIR=$(SIGNOFF_OUT)/parasitics POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl
+POWER_LEAKAGE  = POWER_DIR=build/power/leakage POWER_DEF=$(ECO_DIR)/final.def \
+                 POWER_SPEF_DIR=$(LEAKAGE_OUT)/parasitics POWER_ACTIVITY=$(LEAKAGE_OUT)/activity/activity.tcl
+LEAKAGE_MIN_CUT_PCT := 40
 
 # Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
-signoff: gds
-	@mkdir -p $(SIGNOFF_OUT); failed=""; \
-	$(CPU_PIN) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_OUT).log; \
-	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+signoff: gds eco-leakage
+	@mkdir -p $(SIGNOFF_OUT) $(LEAKAGE_OUT); failed=""; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	  > $(SIGNOFF_OUT).log 2>&1 & \
+	taskset -c $(LEAKAGE_CPUS) signoff run signoff/lubin_nlec_leakage.toml --out $(LEAKAGE_OUT) -j $(SIGNOFF_JOBS) \
+	  > $(LEAKAGE_OUT).log 2>&1 & \
+	wait; \
+	for log in $(SIGNOFF_OUT).log $(LEAKAGE_OUT).log; do \
+	  grep -v '^  pass' $$log | tail -40; \
+	  tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$log"; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(FINAL_CHECKS) || failed="$$failed $$step"; \
 	done; \
+	for step in $(LEAKAGE_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(LEAKAGE_CHECKS) || failed="$$failed leakage:$$step"; \
+	done; \
+	$(MAKE) --no-print-directory power-report $(POWER_RELEASE) POWER_CPUS=7-10 > build/power-release.log 2>&1 & \
+	$(MAKE) --no-print-directory power-report $(POWER_LEAKAGE) POWER_CPUS=11-14 > build/power-leakage.log 2>&1 & \
+	wait; \
+	for log in build/power-release.log build/power-leakage.log; do \
+	  cat $$log; grep -q '^CHECK power-report PASS' $$log || failed="$$failed power-report:$$log"; \
+	done; \
+	$(MAKE) --no-print-directory check-leakage || failed="$$failed check-leakage"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off and project checks passed"
+
+# LEAKAGE TARGET
+# The ECO's cell leakage at SS against the release's, from the two power reports.
+check-leakage:
+	@python3 scripts/check_leakage.py --before build/power/release/power.json --after build/power/leakage/power.json \
+	  --min-cut-pct $(LEAKAGE_MIN_CUT_PCT)
+
+# The same reports given twice must fail, since nothing is saved.
+check-leakage-bad:
+	@! python3 scripts/check_leakage.py --before build/power/release/power.json --after build/power/release/power.json \
+	  --min-cut-pct $(LEAKAGE_MIN_CUT_PCT)
+	@echo "check-leakage-bad: the check fails on a layout that saves nothing, as it must"
 
 signoff-function:
 	signoff run signoff/lubin_nlec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -278,6 +324,13 @@ equiv-final: $(EQUIV_NETLIST)
 	else echo "CHECK equiv-final FAIL: ended with $$status, $${verdict:-no verdict}; see $(EQUIV_OUT).log"; fi; \
 	exit $$status
 
+# The constraint reader must stop on a file that defines no clock, also in a
+# plain OpenROAD session.
+read-constraints-bad:
+	@! openroad -no_init -no_splash -exit tests/cases/flow/read_constraints.tcl > $(LOG_DIR)/read_constraints_bad.log 2>&1
+	@grep -m 1 'defines no clock' $(LOG_DIR)/read_constraints_bad.log
+	@echo "read-constraints-bad: the reader stops on a file without a clock, as it must"
+
 clean:
 	rm -rf $(FLOW_DIR)
 
@@ -285,3 +338,7 @@ FORCE:
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# LEAKAGE ECO AND POWER REPORTS
+include eco/leakage.mk
+include flow/power.mk
