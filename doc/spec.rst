@@ -595,6 +595,20 @@ to 2% per rail at the workload's power, with 1.5 mW for each 256x32 and
 M9 straps every 20 um the drop was 6.6% (the run records, runs 007 and
 008).
 
+Threshold flavours
+------------------
+
+The flow places LVT and SLVT cells, with SLVT held to 35% of the cells,
+and bars RVT. Release 1.1 gives back leakage on the routed release 1.0
+layout by an ECO that swaps cells for their twins of a higher flavour,
+which have the same outline and pins, so that only the implant layers
+change. The clock tree and its gates keep their flavour, so the insertion
+delay and skew stay as released. Every path keeps 20 ps of setup at SS,
+because the release had 67.6 ps that the design does not need. The cells'
+leakage at SS must fall at least 40% below release 1.0. The macros' views
+are typical only and carry the same leakage at every corner, so that
+target is set on the cells.
+
 Internal interfaces
 -------------------
 

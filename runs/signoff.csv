@@ -16,3 +16,20 @@ lubin_nlec,setup_slack_ns,0.067626
 lubin_nlec,synth_cells,64838
 lubin_nlec,timed_endpoints,67110
 lubin_nlec,wire_length_um,465056
+lubin_nlec-leakage,bench_apb_core_wait_cycles,4
+lubin_nlec-leakage,bench_cycles_per_sample,5
+lubin_nlec-leakage,bench_latency_cycles,460
+lubin_nlec-leakage,cell_area_um2,12505.2
+lubin_nlec-leakage,core_area_um2,27191.1
+lubin_nlec-leakage,die_area_um2,28665.4
+lubin_nlec-leakage,excepted_endpoints,252
+lubin_nlec-leakage,exceptions,16
+lubin_nlec-leakage,hold_slack_ns,0.00795
+lubin_nlec-leakage,latency_spread_cycles,0
+lubin_nlec-leakage,max_delays_ns,0.941
+lubin_nlec-leakage,period_ns,0.941
+lubin_nlec-leakage,power_mw,71.0823
+lubin_nlec-leakage,setup_slack_ns,0.021234
+lubin_nlec-leakage,synth_cells,64838
+lubin_nlec-leakage,timed_endpoints,67110
+lubin_nlec-leakage,wire_length_um,465056
