@@ -13,6 +13,18 @@ def verdict(status, text):
     sys.exit(0 if status == "PASS" else 1)
 
 
+def read_modes(config):
+    """Modes of a sign-off configuration and of the files that it includes."""
+    with open(config, "rb") as handle:
+        settings = tomllib.load(handle)
+    modes = {}
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        modes.update(read_modes(path))
+    modes.update({mode["name"]: mode["sdc"] for mode in settings.get("mode", [])})
+    return modes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True, help="sign-off configuration that lists the modes")
@@ -26,8 +38,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        with open(args.config, "rb") as handle:
-            modes = {mode["name"]: mode["sdc"] for mode in tomllib.load(handle).get("mode", [])}
+        modes = read_modes(args.config)
     except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
         verdict("FAIL", f"cannot read the modes from {args.config}: {error}")
     if not modes:
