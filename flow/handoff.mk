@@ -1,8 +1,26 @@
 # HAND-OFF VIEWS
-# The views are written from the final routed database as it stands in
-# FLOW_DIR. No flow stage is a prerequisite, so that building them never
-# reruns the flow: run make eco gds first.
+# The views are written from a final routed database as it stands. No flow
+# or ECO stage is a prerequisite, so that building them never reruns the
+# layout: run make eco-leakage first (or make eco gds for the release layout).
 HANDOFF_DIR     ?= build/handoff
+
+# LAYOUT
+# The leakage ECO's layout by default, the released one with
+# HANDOFF_LAYOUT=release. Each file can also be named on its own. The ECO's
+# database is read by the layout tool only, like the flow's.
+HANDOFF_LAYOUT  ?= leakage
+ifeq ($(HANDOFF_LAYOUT),leakage)
+HANDOFF_ODB     ?= $(ECO_DIR)/final.odb
+HANDOFF_NETLIST ?= $(ECO_DIR)/final.v
+HANDOFF_GDS     ?= $(ECO_DIR)/final.gds
+else ifeq ($(HANDOFF_LAYOUT),release)
+HANDOFF_ODB     ?= $(FLOW_DIR)/10_final.odb
+HANDOFF_NETLIST ?= $(FLOW_DIR)/10_final.v
+HANDOFF_GDS     ?= $(FLOW_DIR)/final.gds
+else
+$(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not leakage or release)
+endif
+
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
@@ -16,7 +34,7 @@ HANDOFF_VIEWS   := $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE)_ss.li
                    $(HANDOFF_BASE).v $(HANDOFF_BASE)_ss.spef $(HANDOFF_BASE)_ff.spef \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc)
 HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/timing_$(mode)_$(corner).rpt))
-HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl
+HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl
 
 # Plain timing sessions, pinned like the layout sessions.
 HANDOFF_PIN      = taskset -c $(HANDOFF_CPUS)
@@ -24,12 +42,13 @@ HANDOFF_STA      = $(HANDOFF_PIN) sta -no_init -no_splash -threads $(HANDOFF_THR
 HANDOFF_OPENROAD = $(HANDOFF_PIN) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 # LIBRARIES OF EACH CORNER
-# The drivers' RVT buffers are loaded because the SDCs name them.
+# The ECO leaves RVT cells in the layout, so every session reads that
+# flavour too. Its INVBUF library holds the drivers that the SDCs name
+# (LIB_DRIVER_SLOW and LIB_DRIVER_FAST), which are not listed again.
 LIB_TYP         := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT)
-LIB_DRIVER_TYP  := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
-HANDOFF_LIBS_ss := $(LIB_SLOW) $(LIB_DRIVER_SLOW) $(LIB_MACRO)
-HANDOFF_LIBS_tt := $(LIB_TYP) $(LIB_DRIVER_TYP) $(LIB_MACRO)
-HANDOFF_LIBS_ff := $(LIB_FAST) $(LIB_DRIVER_FAST) $(LIB_MACRO)
+HANDOFF_LIBS_ss := $(LIB_SLOW) $(call corner_libs,RVT,SS) $(LIB_MACRO)
+HANDOFF_LIBS_tt := $(LIB_TYP) $(call corner_libs,RVT,TT) $(LIB_MACRO)
+HANDOFF_LIBS_ff := $(LIB_FAST) $(call corner_libs,RVT,FF) $(LIB_MACRO)
 HANDOFF_LEFS    := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 HANDOFF_SOURCE_func  := $(SDC_FUNC)
 HANDOFF_SOURCE_shift := $(SDC_SHIFT)
@@ -49,18 +68,16 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING)
 # Taken again only when the content differs.
 $(HANDOFF_BASE).gds: FORCE
 	@mkdir -p $(@D)
-	@cmp -s $(FLOW_DIR)/final.gds $@ || cp $(FLOW_DIR)/final.gds $@
+	@cmp -s $(HANDOFF_GDS) $@ || cp $(HANDOFF_GDS) $@
 
 $(HANDOFF_BASE).v: FORCE
 	@mkdir -p $(@D)
-	@cmp -s $(FLOW_DIR)/10_final.v $@ || cp $(FLOW_DIR)/10_final.v $@
+	@cmp -s $(HANDOFF_NETLIST) $@ || cp $(HANDOFF_NETLIST) $@
 
 # CONSTRAINTS OF THE TIMING VIEWS
-# The func drivers are RVT buffers, whose library neither corner's session
-# loads, so the func constraints stop there. A driver has no place in a view
-# either: write_timing_model can count the clock port's driver into every arc,
-# and the top gives its own. The views are written from the func constraints
-# without their set_driving_cell lines.
+# A driver has no place in a view: write_timing_model can count the clock
+# port's driver into every arc, and the top gives its own. The views are
+# written from the func constraints without their set_driving_cell lines.
 $(HANDOFF_SDC): $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
@@ -68,7 +85,7 @@ $(HANDOFF_SDC): $(SDC_FUNC)
 
 # ABSTRACT
 $(HANDOFF_DIR)/layout.stamp: FORCE
-	@$(HANDOFF_PIN) $(STAMP) $@ $(FLOW_DIR)/10_final.odb flow/handoff.tcl
+	@$(HANDOFF_PIN) $(STAMP) $@ $(HANDOFF_ODB) flow/handoff.tcl
 
 $(HANDOFF_BASE).lef: $(HANDOFF_DIR)/layout.stamp
 	@mkdir -p $(HANDOFF_LOGS)
@@ -79,17 +96,17 @@ $(HANDOFF_BASE).lef: $(HANDOFF_DIR)/layout.stamp
 # extracts the wires and writes its own SPEF beside its view.
 define HANDOFF_VIEW
 $(HANDOFF_DIR)/$(1).stamp: $(HANDOFF_SDC) FORCE
-	@$(HANDOFF_PIN) $(STAMP) $$@ $(FLOW_DIR)/10_final.odb flow/handoff.tcl flow/constraints.tcl $(HANDOFF_SDC) $(RCX_RULES) \
-	  -- $(2) $(LIB_MACRO) $(PNR_EXTRACT_ARGS)
+	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_ODB) flow/handoff.tcl flow/constraints.tcl $(HANDOFF_SDC) $(RCX_RULES) \
+	  -- $(HANDOFF_LIBS_$(1)) $(PNR_EXTRACT_ARGS)
 
 $(HANDOFF_BASE)_$(1).lib $(HANDOFF_BASE)_$(1).spef &: $(HANDOFF_DIR)/$(1).stamp
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_STEP=corner HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2) $(LIB_MACRO)" \
+	HANDOFF_STEP=corner HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
 	  $$(HANDOFF_RUN) > $(HANDOFF_LOGS)/$(1).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1)
-	@grep '^worst slack\|period_min' $(HANDOFF_LOGS)/$(1).log
+	@grep '^worst slack\|period_min\|^leakage' $(HANDOFF_LOGS)/$(1).log
 endef
-$(eval $(call HANDOFF_VIEW,ss,$(LIB_SLOW)))
-$(eval $(call HANDOFF_VIEW,ff,$(LIB_FAST)))
+$(eval $(call HANDOFF_VIEW,ss))
+$(eval $(call HANDOFF_VIEW,ff))
 
 # STAND-ALONE SDC
 # The committed SDCs take their port budgets from sign-off's helper. Each

@@ -1,6 +1,6 @@
 set out $::env(HANDOFF_DIR)
 set top $::env(DESIGN_TOP)
-read_db $::env(FLOW_DIR)/10_final.odb
+read_db $::env(HANDOFF_ODB)
 
 if {$::env(HANDOFF_STEP) eq "layout"} {
     # ABSTRACT
@@ -50,4 +50,22 @@ if {$::env(HANDOFF_STEP) eq "layout"} {
 
     # TIMING VIEW
     write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
+
+    # LEAKAGE
+    # write_timing_model gives the cell no leakage, so the block's total at
+    # this corner, macros included, is added to the view in its unit (1 pW).
+    set leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
+    puts [format "leakage %.4f mW" [expr {$leakage * 1e3}]]
+    set view $out/${top}_$corner.lib
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n *leakage_power_unit *: *1pW *;} $text]} { error "$view has another leakage unit" }
+    set opening "\n  cell \\(\"?$top\"?\\) \\x7b\n"
+    if {![regexp -indices $opening $text found]} { error "$view has no cell $top" }
+    set at [expr {[lindex $found 1] + 1}]
+    set line [format "    cell_leakage_power : %.1f;\n" [expr {$leakage * 1e12}]]
+    set handle [open $view w]
+    puts -nonewline $handle [string range $text 0 [expr {$at - 1}]]$line[string range $text $at end]
+    close $handle
 }
