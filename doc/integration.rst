@@ -71,9 +71,9 @@ by the grid builder, so the top must not rely on drawing across the block.
 
 The block's static IR drop was judged with bumps every 40 um on each rail,
 each a 16 um pad feeding the M9 straps under it, and stays within 2% per
-rail (run 016). The requirement's 2% is for the block alone. At the top
-the drops add, so the top's own grid down to the M9 straps needs a budget
-of its own.
+rail (1.44% on VDD and 1.62% on VSS, run 023). The requirement's 2% is for
+the block alone. At the top the drops add, so the top's own grid down to
+the M9 straps needs a budget of its own.
 
 Clocks and port timing
 ----------------------
@@ -88,23 +88,24 @@ at each corner:
 ======  =====  =========  ======  ======  ======  ======
 corner  clock  sinks      min     mean    max     skew
 ======  =====  =========  ======  ======  ======  ======
-SS      clk    registers  193.3   206.7   246.6   53.3
+SS      clk    registers  193.1   206.4   245.8   52.7
 SS      clk    macros     225.3   249.1   264.8   39.5
-SS      pclk   registers  50.9    64.3    86.8    35.9
-FF      clk    registers  110.4   120.3   143.1   32.7
+SS      pclk   registers  50.8    64.1    86.2    35.3
+FF      clk    registers  110.2   120.1   142.8   32.6
 FF      clk    macros     132.6   142.8   153.1   20.5
-FF      pclk   registers  30.1    38.3    51.6    21.4
+FF      pclk   registers  30.1    38.1    51.1    21.1
 ======  =====  =========  ======  ======  ======  ======
 
 The figures are in ps, from the rising edge at the clock pin to each
-sink's clock pin, midway between the early and late arrival (run 019).
+sink's clock pin, midway between the early and late arrival, on the
+release 1.1 layout (run 025; release 1.0 differed by 0.8 ps at most).
 Shift gives the same figures. The registers on port paths stand within
 8.8 ps of the mean at SS and 6.6 ps at FF for ``clk``, and within 22.5 ps
 for ``pclk``. Of the 16,258 registers, 15,668 (96.4%) sit behind one of
 the 257 clock gates. Sign-off's own mean arrivals agree (207.3 ps at SS and
 120.9 ps at FF for ``clk``, run 018).
 
-The views come from the final layout, one session a corner, from
+The views come from the final layout of release 1.1, one session a corner, from
 constraints without driving cells. The stand-alone SDCs
 (``lubin_nlec_func.sdc`` and ``lubin_nlec_shift.sdc`` in the hand-off
 folder) write each budget as a plain input or output delay against the
@@ -167,11 +168,30 @@ back whole. No ATPG was run, so the fault coverage is not known.
 Power
 -----
 
-On the testbench's sustained workload at the typical corner the block
-draws 71.9 mW (run 016), of which the nine macros take 57.3 mW, the clock
-network 3.5 mW and leakage 1.4 mW. The macros' share follows the fakeram
-models, so the total is an estimate. Leakage at SS is several times that
-at TT, and the workload is the bench's, not a measured traffic mix.
+Release 1.1 swaps cells off the critical paths to higher threshold
+flavours, so 63% of the cells are RVT, 30% LVT and 6.5% SLVT (run 023).
+On the testbench's sustained workload at the typical corner the block draws
+71.1 mW (sign-off, run 023), of which the nine macros take 57.3 mW. The
+macros' share follows the fakeram models, so the total is an estimate. The
+project's power report (``make power-report``) gives, for release 1.1 and
+release 1.0, in mW:
+
+=======  ================  ================  ================
+corner   cell leakage      cell total        macro leakage
+                                             (estimate)
+=======  ================  ================  ================
+SS       0.707 (1.913)     11.84 (14.12)     1.160
+TT       0.089 (0.261)     13.76 (14.59)     1.160
+FF       0.055 (0.159)     18.01 (19.10)     1.160
+=======  ================  ================  ================
+
+The release 1.0 figures are in parentheses. SS is at 100 C, TT at 25 C and
+FF at 0 C, which is why FF leaks less than TT. The macros' views are
+typical only and give the same leakage at every corner. The timing views
+carry the block's leakage at their corner, macros included (1.789 mW at SS,
+1.209 mW at FF, without activity). The workload is the bench's, not a
+measured traffic mix, and the switching of the macros' read-data nets is
+left out of the report's cell totals.
 
 Estimates
 ---------
@@ -195,3 +215,8 @@ Not checked
   no antenna rules.
 * Sign-off's DRC deck ran on draws of windows of the die, not on all of it
   (README).
+* The timing views are made on the layout tool's own extraction, which
+  reads setup at SS 21 ps lower than sign-off on the release 1.1 layout
+  (+0.3 ps against +21.2 ps, run 025). A top that times the block from the
+  views therefore sees almost no setup margin inside it at SS, although
+  sign-off gives 21 ps.

@@ -27,6 +27,10 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 016    setup margin 40 ps           sign-off    +67.6     0         +7.0    0 (3)     0      12,505 um²
 017    clean-checkout make signoff  sign-off    +67.6     0         +7.0    0 (3)     0      12,505 um²
 018    release run (--release)      sign-off    +67.6     0         +7.0    0 (3)     0      12,505 um²
+021    leakage ECO (own timing)     ECO         +20.0     0         +8.0    n/a       n/a    12,505 um²
+022    ECO layout, --record         sign-off    +21.2     0         +8.0    0 (3)     0      12,505 um²
+023    clean-checkout make signoff  sign-off    +21.2     0         +8.0    0 (3)     0      12,505 um²
+024    ECO release run (--release)  sign-off    +21.2     0         +8.0    0 (3)     0      12,505 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -53,3 +57,13 @@ to a 40 ps margin on it, was signed off whole with ``--record`` and rewrote
 ``runs/signoff.csv``. Its picture is ``016-final.png``. Run 017 is ``make
 signoff`` from a clean checkout of that layout, with every project check,
 and run 018 the release run on the same checkout.
+
+Run 020 prices the release layout with the power report, as the "before"
+table of the leakage ECO. Run 021 is the ECO on the release layout, with
+the attempts that led to its rounds, and run 022 signs its layout off as
+``lubin_nlec-leakage`` with ``--record``. Run 023 is ``make signoff`` from
+a clean checkout, which rebuilds and signs off both layouts, and run 024
+the release run of the ECO configuration. Run 023's rows give the ECO
+layout; the release layout read as in runs 016 to 018. Run 025 writes the
+hand-off views from the ECO layout. The ECO changes no cell's place or
+size, so the cell area stays.

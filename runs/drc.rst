@@ -28,3 +28,24 @@ Ten draws, the default one of runs 016 to 018 and seeds 1 to 9, found no
 violation, and an eleventh with seed 10 found none either. Stock markers lie in the rules that stock blocks of the kit
 break too, and sign-off does not judge them. Each draw took 13 to 37
 minutes on three or four cores, beside other runs.
+
+Leakage ECO layout
+------------------
+
+The ECO changes only the cells' threshold flavour, so the metal and vias
+are the release's (run 022, frozen). Its layout was drawn with the default
+draw (runs 022 and 023) and seeds 1 to 3 (``signoff run
+signoff/lubin_nlec_leakage.toml --only drc --seed N``):
+
+=========  ==========  =============
+draw       violations  stock markers
+=========  ==========  =============
+default    0           55,040
+1          0           48,051
+2          0           53,074
+3          0           44,890
+=========  ==========  =============
+
+Each draw gave the same stock markers as the same draw of the release
+layout, as expected of unchanged metal. The ECO layout was drawn in these
+four draws only.

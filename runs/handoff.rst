@@ -6,7 +6,9 @@ handoff`` writes its views and timing reports into ``build/handoff`` from the
 final routed database in ``build/flow``, and ``make check-handoff`` holds
 them against each other and against the committed constraints. ``make
 clock-report`` measures the clock tree on the same netlist and wires.
-``FLOW_DIR`` and ``HANDOFF_DIR`` move the input and the output. Every session
+``HANDOFF_DIR`` moves the output. Since release 1.1 the input is the leakage
+ECO's layout, and ``HANDOFF_LAYOUT=release`` takes the release 1.0 layout
+instead (run 025). Every session
 runs on cores 12 to 14 with three threads (``HANDOFF_CPUS``,
 ``HANDOFF_THREADS``).
 
