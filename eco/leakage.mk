@@ -10,12 +10,13 @@ SETTINGS_LEAKAGE = $(ECO_SETUP_TARGET) $(ECO_BARS_SLVT) $(ECO_BARS_LVT) $(ECO_LI
 eco-leakage: $(ECO_DIR)/final.gds eco-leakage-report
 
 # EXTRACTION OF THE RELEASED WIRES
+# The swaps change no wire, so this one file serves every round and corner.
 $(ECO_DIR)/extract.stamp: $(ECO_START_DEF) FORCE
 	@mkdir -p $(ECO_LOGS)
-	@$(STAMP) $@ $(ECO_START_DEF) eco/extract.tcl -- $(RCX_RULES) $(LIB_DRIVER_SLOW)
+	@$(STAMP) $@ $(ECO_START_DEF) flow/extract_kit.tcl -- $(RCX_RULES) $(RC_SETUP) $(LIB_DRIVER_SLOW)
 
 $(ECO_DIR)/start.spef: $(ECO_DIR)/extract.stamp
-	$(CPU_PIN) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/extract.tcl \
+	EXTRACT_DEF=$(ECO_START_DEF) EXTRACT_SPEF=$@ $(CPU_PIN) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract_kit.tcl \
 	  > $(ECO_LOGS)/1_extract.log 2>&1 || (tail -20 $(ECO_LOGS)/1_extract.log; exit 1)
 
 # SWAPS

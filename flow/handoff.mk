@@ -9,14 +9,20 @@ HANDOFF_DIR     ?= build/handoff
 # HANDOFF_LAYOUT=release. Each file can also be named on its own. The ECO's
 # database is read by the layout tool only, like the flow's.
 HANDOFF_LAYOUT  ?= leakage
+# HANDOFF_SIGNOFF names the layout's rows in runs/signoff.csv, whose setup
+# and hold the views are held to.
 ifeq ($(HANDOFF_LAYOUT),leakage)
 HANDOFF_ODB     ?= $(ECO_DIR)/final.odb
+HANDOFF_DEF     ?= $(ECO_DIR)/final.def
 HANDOFF_NETLIST ?= $(ECO_DIR)/final.v
 HANDOFF_GDS     ?= $(ECO_DIR)/final.gds
+HANDOFF_SIGNOFF ?= $(DESIGN_TOP)-leakage
 else ifeq ($(HANDOFF_LAYOUT),release)
 HANDOFF_ODB     ?= $(FLOW_DIR)/10_final.odb
+HANDOFF_DEF     ?= $(FLOW_DIR)/10_final.def
 HANDOFF_NETLIST ?= $(FLOW_DIR)/10_final.v
 HANDOFF_GDS     ?= $(FLOW_DIR)/final.gds
+HANDOFF_SIGNOFF ?= $(DESIGN_TOP)
 else
 $(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not leakage or release)
 endif
@@ -57,11 +63,12 @@ HANDOFF_SOURCE_shift := $(SDC_SHIFT)
 HANDOFF_SPEF_ss := $(HANDOFF_BASE)_ss.spef
 HANDOFF_SPEF_tt := $(HANDOFF_BASE)_ss.spef
 HANDOFF_SPEF_ff := $(HANDOFF_BASE)_ff.spef
+HANDOFF_VIEW_DIR := $(HANDOFF_WORK)/view
 
 $(HANDOFF_DIR)/%: FLOW_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_DIR)/%: FLOW_CPUS = $(HANDOFF_CPUS)
 
-.PHONY: handoff check-handoff check-handoff-bad clock-report clock-report-bad
+.PHONY: handoff check-handoff check-handoff-bad handoff-libs-bad clock-report clock-report-bad
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING)
 
 # COPIES
@@ -91,19 +98,52 @@ $(HANDOFF_BASE).lef: $(HANDOFF_DIR)/layout.stamp
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=layout $(HANDOFF_RUN) > $(HANDOFF_LOGS)/layout.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/layout.log; exit 1)
 
-# TIMING VIEWS AND PARASITICS
-# One session for each corner, with that corner's libraries alone. Each
-# extracts the wires and writes its own SPEF beside its view.
-define HANDOFF_VIEW
-$(HANDOFF_DIR)/$(1).stamp: $(HANDOFF_SDC) FORCE
-	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_ODB) flow/handoff.tcl flow/constraints.tcl $(HANDOFF_SDC) $(RCX_RULES) \
-	  -- $(HANDOFF_LIBS_$(1)) $(PNR_EXTRACT_ARGS)
+# PARASITICS
+# The layout's DEF extracted as sign-off extracts it (flow/extract_kit.tcl):
+# the kit's rules, layer and via resistances and the rules' one process
+# corner. The rules hold a single model, so the file serves as maximum RC
+# beside the SS view and as minimum RC beside the FF view, as sign-off's
+# SS, TT and FF files are one extraction. The layout tool's own extraction
+# read up to 21 ps less setup at SS.
+$(HANDOFF_WORK)/extract.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(HANDOFF_PIN) $(STAMP) $@ $(HANDOFF_DEF) flow/extract_kit.tcl -- $(RCX_RULES) $(RC_SETUP) $(LIB_DRIVER_SLOW) \
+	  $(HANDOFF_LEFS)
 
-$(HANDOFF_BASE)_$(1).lib $(HANDOFF_BASE)_$(1).spef &: $(HANDOFF_DIR)/$(1).stamp
+$(HANDOFF_WORK)/extracted.spef: $(HANDOFF_WORK)/extract.stamp
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_STEP=corner HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
-	  $$(HANDOFF_RUN) > $(HANDOFF_LOGS)/$(1).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1)
-	@grep '^worst slack\|period_min\|^leakage' $(HANDOFF_LOGS)/$(1).log
+	EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_SPEF=$@ $(HANDOFF_OPENROAD) flow/extract_kit.tcl \
+	  > $(HANDOFF_LOGS)/extract.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_LOGS)/extract.log; exit 1)
+
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_WORK)/extracted.spef
+	@cmp -s $< $@ || cp $< $@
+
+# TIMING VIEWS
+# One session for each corner in the open timer, with that corner's
+# libraries alone (scripts/handoff_view.tcl): with both loaded, the fast view
+# would carry the slow corner's clock-to-output. It times the final netlist
+# on that SPEF as sign-off does, writes the raw model and measures what the
+# model leaves out, and scripts/handoff_view.py completes the view. The
+# layout tool's timer read up to 4 ps less setup than sign-off on the same
+# SPEF (some OA331 and OA332 arcs), so it writes no view.
+define HANDOFF_VIEW
+$(HANDOFF_VIEW_DIR)/$(1).stamp: $(HANDOFF_SDC) $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(1)) $(HANDOFF_SDC) scripts/handoff_view.tcl \
+	  scripts/handoff_design.tcl scripts/handoff_procs.tcl -- $(HANDOFF_LIBS_$(1)) $(HANDOFF_LEFS)
+
+$(HANDOFF_VIEW_DIR)/$(1).raw.lib $(HANDOFF_VIEW_DIR)/$(1).tsv &: $(HANDOFF_VIEW_DIR)/$(1).stamp
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_NETLIST=$(HANDOFF_BASE).v \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=$(1) \
+	  HANDOFF_FIGURES=$(HANDOFF_VIEW_DIR)/$(1).tsv HANDOFF_RAW=$(HANDOFF_VIEW_DIR)/$(1).raw.lib \
+	  $$(HANDOFF_OPENROAD) scripts/handoff_view.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	  || (rm -f $(HANDOFF_VIEW_DIR)/$(1).tsv; tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1)
+	@grep '^worst slack\|least period\|^leakage\|^early' $(HANDOFF_LOGS)/$(1).log
+
+$(HANDOFF_BASE)_$(1).lib: $(HANDOFF_VIEW_DIR)/$(1).raw.lib $(HANDOFF_VIEW_DIR)/$(1).tsv scripts/handoff_view.py
+	$(HANDOFF_PIN) python3 scripts/handoff_view.py --raw $(HANDOFF_VIEW_DIR)/$(1).raw.lib \
+	  --figures $(HANDOFF_VIEW_DIR)/$(1).tsv --top $(DESIGN_TOP) --out $$@
 endef
 $(eval $(call HANDOFF_VIEW,ss))
 $(eval $(call HANDOFF_VIEW,ff))
@@ -159,20 +199,39 @@ HANDOFF_COMPARE = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
 HANDOFF_CHECK = $(HANDOFF_PIN) python3 scripts/check_handoff.py check --top $(DESIGN_TOP) --config flow/config.mk \
                 --netlist $(HANDOFF_BASE).v --lef $(HANDOFF_BASE).lef --gds $(HANDOFF_BASE).gds \
                 --spef $(HANDOFF_BASE)_ss.spef $(HANDOFF_BASE)_ff.spef \
-                $(foreach mode,$(HANDOFF_MODES),--standalone $(HANDOFF_BASE)_$(mode).sdc)
+                $(foreach mode,$(HANDOFF_MODES),--standalone $(HANDOFF_BASE)_$(mode).sdc) \
+                --signoff runs/signoff.csv --signoff-name $(HANDOFF_SIGNOFF)
+HANDOFF_SESSIONS = --session ss=$(HANDOFF_VIEW_DIR)/ss.tsv --session ff=$(HANDOFF_VIEW_DIR)/ff.tsv
 
 check-handoff: handoff
-	@$(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_COMPARE)
+	@$(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_SESSIONS) $(HANDOFF_COMPARE)
 
-# The same check on two spoilt inputs, each of which it must fail: a fast
-# view with one port taken out, and a func SDC whose reference budget is 10 ps
-# longer, timed at SS.
+# The same check on three spoilt inputs, each of which it must fail: a fast
+# view with one port taken out, a func SDC whose reference budget is 10 ps
+# longer, timed at SS, and the views that the layout tool writes on its own
+# extraction (flow/handoff.tcl, step own), as release 1.1 and earlier did.
 HANDOFF_BAD       := $(HANDOFF_DIR)/bad
 HANDOFF_BAD_PORT  ?= rx_valid
 HANDOFF_BAD_MATCH ?= ref_valid
 HANDOFF_BAD_STEP  ?= 10
 
-check-handoff-bad: handoff
+HANDOFF_OWN := $(HANDOFF_BAD)/own
+
+define HANDOFF_OWN_VIEW
+$(HANDOFF_OWN)/$(1).stamp: $(HANDOFF_SDC) FORCE
+	@mkdir -p $$(@D)
+	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_ODB) flow/handoff.tcl flow/constraints.tcl scripts/handoff_procs.tcl \
+	  $(HANDOFF_SDC) $(RCX_RULES) -- $(HANDOFF_LIBS_$(1)) $(PNR_EXTRACT_ARGS)
+
+$(HANDOFF_OWN)/$(DESIGN_TOP)_$(1).lib $(HANDOFF_OWN)/$(DESIGN_TOP)_$(1).tsv &: $(HANDOFF_OWN)/$(1).stamp
+	HANDOFF_DIR=$(HANDOFF_OWN) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_STEP=own HANDOFF_CORNER=$(1) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" $$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_OWN)/$(1).log 2>&1 \
+	  || (rm -f $(HANDOFF_OWN)/$(DESIGN_TOP)_$(1).tsv; tail -20 $(HANDOFF_OWN)/$(1).log; exit 1)
+endef
+$(eval $(call HANDOFF_OWN_VIEW,ss))
+$(eval $(call HANDOFF_OWN_VIEW,ff))
+
+check-handoff-bad: handoff $(HANDOFF_OWN)/$(DESIGN_TOP)_ss.lib $(HANDOFF_OWN)/$(DESIGN_TOP)_ff.lib
 	@mkdir -p $(HANDOFF_BAD)
 	@$(HANDOFF_PIN) python3 scripts/check_handoff.py drop-port --liberty $(HANDOFF_BASE)_ff.lib --port '$(HANDOFF_BAD_PORT)' \
 	  --out $(HANDOFF_BAD)/$(DESIGN_TOP)_ff.lib
@@ -183,17 +242,42 @@ check-handoff-bad: handoff
 	  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_BAD)/func_ss.log 2>&1 \
 	  || (tail -20 $(HANDOFF_BAD)/func_ss.log; exit 1)
 	@failed=""; \
-	if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BAD)/$(DESIGN_TOP)_ff.lib $(HANDOFF_COMPARE) \
+	if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BAD)/$(DESIGN_TOP)_ff.lib $(HANDOFF_SESSIONS) $(HANDOFF_COMPARE) \
 	  > $(HANDOFF_BAD)/view.log 2>&1; then failed="$$failed view"; fi; \
 	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/view.log; \
 	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/view.log || failed="$$failed view"; \
-	if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib \
+	if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_SESSIONS) \
 	  $(subst $(HANDOFF_WORK)/timing/func_ss.tsv,$(HANDOFF_BAD)/func_ss.tsv,$(HANDOFF_COMPARE)) \
 	  > $(HANDOFF_BAD)/sdc.log 2>&1; then failed="$$failed sdc"; fi; \
 	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/sdc.log; \
 	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/sdc.log || failed="$$failed sdc"; \
+	if $(HANDOFF_CHECK) --slow $(HANDOFF_OWN)/$(DESIGN_TOP)_ss.lib --fast $(HANDOFF_OWN)/$(DESIGN_TOP)_ff.lib \
+	  --session ss=$(HANDOFF_OWN)/$(DESIGN_TOP)_ss.tsv --session ff=$(HANDOFF_OWN)/$(DESIGN_TOP)_ff.tsv $(HANDOFF_COMPARE) \
+	  > $(HANDOFF_BAD)/own.log 2>&1; then failed="$$failed own"; fi; \
+	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/own.log; \
+	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/own.log || failed="$$failed own"; \
 	if [ -n "$$failed" ]; then echo "CHECK handoff-bad FAIL: the check passed or gave no verdict on:$$failed"; exit 1; fi; \
-	echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT) and on the func SDC with the $(HANDOFF_BAD_MATCH) budget $(HANDOFF_BAD_STEP) ps longer"
+	echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT), on the func SDC with the $(HANDOFF_BAD_MATCH) budget $(HANDOFF_BAD_STEP) ps longer and on the views of the layout tool's own extraction"
+
+# LIBRARIES OF A VIEW SESSION
+# The SS view session with one flavour's libraries left out must stop on the
+# instances that have no Liberty cell. The release layout has no RVT cell,
+# so there the SLVT libraries are left out.
+HANDOFF_BAD_FLAVOUR ?= $(if $(filter release,$(HANDOFF_LAYOUT)),SLVT,RVT)
+HANDOFF_LIBS_SHORT  := $(filter-out $(call corner_libs,$(HANDOFF_BAD_FLAVOUR),SS),$(HANDOFF_LIBS_ss))
+
+handoff-libs-bad: $(HANDOFF_SDC) $(HANDOFF_BASE).v $(HANDOFF_SPEF_ss)
+	@mkdir -p $(HANDOFF_BAD)/libs
+	@if [ "$(words $(HANDOFF_LIBS_SHORT))" = "$(words $(HANDOFF_LIBS_ss))" ]; then \
+	  echo "CHECK handoff-libs-bad FAIL: no $(HANDOFF_BAD_FLAVOUR) library to leave out"; exit 1; fi
+	@if HANDOFF_LIBS="$(HANDOFF_LIBS_SHORT)" HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_NETLIST=$(HANDOFF_BASE).v \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_ss) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=ss \
+	  HANDOFF_FIGURES=$(HANDOFF_BAD)/libs/ss.tsv HANDOFF_RAW=$(HANDOFF_BAD)/libs/ss.raw.lib \
+	  $(HANDOFF_OPENROAD) scripts/handoff_view.tcl > $(HANDOFF_BAD)/libs/ss.log 2>&1; then \
+	  echo "CHECK handoff-libs-bad FAIL: the view session ran to its end without the $(HANDOFF_BAD_FLAVOUR) libraries"; exit 1; fi
+	@if grep -h 'have no Liberty cell' $(HANDOFF_BAD)/libs/ss.log; then \
+	  echo "CHECK handoff-libs-bad PASS: the view session stopped without the $(HANDOFF_BAD_FLAVOUR) libraries"; \
+	else tail -5 $(HANDOFF_BAD)/libs/ss.log; echo "CHECK handoff-libs-bad FAIL: the session stopped for another reason"; exit 1; fi
 
 # CLOCK REPORT
 # Insertion delay and skew at register and macro clock pins, per mode at SS

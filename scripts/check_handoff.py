@@ -429,10 +429,14 @@ def check_gds(path, top, size, report):
 # STAND-ALONE SDC
 GENERATOR = "scripts/handoff_sdc.py"
 HELPER_WORDS = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff|\{\*\}", re.M)
-SLACK_TOLERANCE_PS = 1.0
 # A port's slack moves with the one reference pin that the stand-alone SDC
 # keeps for both corners, which may stand up to 2 ps off the helper's pick.
 PORT_TOLERANCE_PS = 2.0
+# The worst slack was held to 1 ps while the worst paths lay inside the
+# block. On sign-off's extraction the worst func setup at FF of the release
+# layout is a port path, which carries the pin's gap like any port (1.15 ps,
+# run 026), so the worst slack is held to the ports' tolerance.
+SLACK_TOLERANCE_PS = PORT_TOLERANCE_PS
 
 
 def check_standalone(path, report):
@@ -593,6 +597,80 @@ def compare_corners(slow, fast, load, report):
     return compared
 
 
+# VIEWS AGAINST SIGN-OFF
+# The view sessions time the block as sign-off does, so their worst setup at
+# SS and worst hold at FF stand within this of the figures that sign-off
+# recorded for the layout, and the slow view's least period of each clock
+# within the clock's period.
+SIGNOFF_TOLERANCE_PS = 2.0
+
+
+def read_signoff(path, name):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.strip().split(",")
+            if len(fields) == 3 and fields[0] == name:
+                figures[fields[1]] = fields[2]
+    return figures
+
+
+def compare_signoff(args, slow, report):
+    """Rows of the table and faults: the view sessions and the slow view against sign-off's record."""
+    try:
+        recorded = read_signoff(args.signoff, args.signoff_name)
+    except OSError as error:
+        report.fail(f"sign-off's record: {error}")
+        return []
+    sessions = {}
+    for item in args.session:
+        corner, path = item.split("=", 1)
+        try:
+            sessions[corner] = read_figures(path)
+        except OSError as error:
+            report.fail(f"{corner} view session: {error}")
+    rows = []
+    for corner, check, figure in (("ss", "setup", "setup_slack_ns"), ("ff", "hold", "hold_slack_ns")):
+        if figure not in recorded:
+            report.fail(f"runs/signoff.csv has no {figure} for {args.signoff_name}")
+            continue
+        if corner not in sessions or check not in sessions[corner]:
+            report.fail(f"no worst {check} from the {corner.upper()} view session")
+            continue
+        limit = float(recorded[figure]) * 1000.0
+        try:
+            found = float(sessions[corner][check])
+        except ValueError:
+            report.fail(f"{corner.upper()} view session: worst {check} reads {sessions[corner][check]}")
+            continue
+        rows.append((f"{check} at {corner.upper()}", found, limit))
+        if found < 0:
+            report.fail(f"{corner.upper()} view session: worst {check} {found:.3f} ps is negative")
+        if abs(found - limit) > SIGNOFF_TOLERANCE_PS:
+            report.fail(f"{corner.upper()} view session: worst {check} {found:.3f} ps, sign-off recorded "
+                        f"{limit:.3f} ps for {args.signoff_name} (tolerance {SIGNOFF_TOLERANCE_PS:g} ps)")
+    if "period_ns" not in recorded:
+        report.fail(f"runs/signoff.csv has no period_ns for {args.signoff_name}")
+    elif slow:
+        period = float(recorded["period_ns"]) * 1000.0
+        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+        clock = args.period_clock
+        least = slow.scalar(clock, "minimum_period", point) if clock in slow.pins else None
+        if least is None:
+            report.fail(f"the slow view has no minimum_period for {clock}")
+        else:
+            rows.append((f"least period of {clock} (SS view)", least, period))
+            if least > period + 1e-6:
+                report.fail(f"the slow view's least period of {clock} is {least:.3f} ps, over the clock's {period:g} ps")
+    return rows
+
+
+def print_signoff(rows, name):
+    print(f"view sessions against sign-off's record of {name}, in ps")
+    for label, found, limit in rows:
+        print(f"{label:<32}{found:>10.3f}{limit:>10.3f}{found - limit:>9.3f}")
+
+
 def check(args):
     report = Report()
     config = read_config(args.config)
@@ -620,6 +698,10 @@ def check(args):
             figures(macro, {"SS": slow, "FF": fast}, load)
     print(f"{len(args.spef)} SPEF files, {spef_nets} nets, compared net by net for total capacitance")
 
+    signoff_rows = compare_signoff(args, slow, report)
+    if signoff_rows:
+        print_signoff(signoff_rows, args.signoff_name)
+
     rows = []
     if not args.compare:
         report.fail("no stand-alone SDC was timed against the helper")
@@ -640,7 +722,10 @@ def check(args):
         count = len(report.faults)
         print(f"CHECK handoff FAIL: {count} fault{'' if count == 1 else 's'} in the views")
         sys.exit(1)
-    print(f"CHECK handoff PASS: {len(ports)} ports in the LEF, both views, the SPEF and the netlist; "
+    print(f"CHECK handoff PASS: the view sessions time setup at SS and hold at FF within {SIGNOFF_TOLERANCE_PS:g} ps "
+          f"of sign-off's record of {args.signoff_name}, and the slow view's least period of {args.period_clock} "
+          f"is within its period; "
+          f"{len(ports)} ports in the LEF, both views, the SPEF and the netlist; "
           f"the fast clock-to-output is below the slow one on {compared} outputs; "
           f"the stand-alone SDCs time as the helper within {SLACK_TOLERANCE_PS:g} ps at the worst ends and {PORT_TOLERANCE_PS:g} ps at every port in {len(rows)} sessions")
 
@@ -679,6 +764,58 @@ def shift_budget(args):
     print(f"{args.out}: {args.sdc} with the -max budget of {args.match} {found.group(2)} + {args.by:g} ps")
 
 
+# TWO VIEWS OF ONE CORNER
+def compare_views(args):
+    """Change of every port's arcs from one view to another, at zero slew and the given load.
+
+    A setup or hold constraint that grows, or a clock-to-output that grows,
+    takes that much from the port's slack at the top. Early and late
+    clock-to-output are compared each with its like; the older views mark
+    the early arc with an sdf_cond, the newer with a comment.
+    """
+    before, after = View(args.before, args.top), View(args.after, args.top)
+    point = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
+             "constrained_pin_transition": 0.0, "total_output_net_capacitance": args.load}
+
+    def delays(view, name):
+        found = {}
+        for arc in view.arcs(name):
+            if arc.attributes.get("timing_type") != "rising_edge":
+                continue
+            values = [view.value(arc, kind, point) for kind in ("cell_rise", "cell_fall")]
+            values = [value for value in values if value is not None]
+            if values:
+                key = (arc.attributes["related_pin"])
+                found.setdefault(key, []).append(max(values))
+        return {clock: (min(v), max(v)) for clock, v in found.items()}
+
+    rows = []
+    for name in sorted(before.pins.keys() & after.pins.keys()):
+        for kind in ("setup_rising", "hold_rising"):
+            first, second = before.constraint(name, kind, point), after.constraint(name, kind, point)
+            if first and second:
+                rows.append((kind.split("_")[0], name, first[1], second[1]))
+            elif first or second:
+                rows.append((kind.split("_")[0], name, first[1] if first else None, second[1] if second else None))
+        first, second = delays(before, name), delays(after, name)
+        for clock in sorted(first.keys() | second.keys()):
+            for index, side in ((1, "late clock-to-output"), (0, "early clock-to-output")):
+                rows.append((side, f"{name} ({clock})", first[clock][index] if clock in first else None,
+                             second[clock][index] if clock in second else None))
+    missing = [row for row in rows if row[2] is None or row[3] is None]
+    for kind in ("setup", "hold", "late clock-to-output", "early clock-to-output"):
+        pairs = [row for row in rows if row[0] == kind and row[2] is not None and row[3] is not None]
+        if not pairs:
+            print(f"{kind}: no arc in both views")
+            continue
+        worst = max(pairs, key=lambda row: abs(row[3] - row[2]))
+        mean = sum(row[3] - row[2] for row in pairs) / len(pairs)
+        print(f"{kind}: {len(pairs)} arcs, mean change {mean:+.2f} ps, largest {worst[3] - worst[2]:+.2f} ps "
+              f"at {worst[1]} ({worst[2]:.2f} to {worst[3]:.2f})")
+    for row in missing:
+        print(f"{row[0]} {row[1]}: only in the {'first' if row[3] is None else 'second'} view")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -693,6 +830,11 @@ def main():
     views.add_argument("--gds", required=True)
     views.add_argument("--standalone", required=True, action="append", metavar="SDC")
     views.add_argument("--compare", action="append", default=[], metavar="MODE:CORNER:HELPER=STANDALONE")
+    views.add_argument("--signoff", required=True, help="sign-off's record, runs/signoff.csv")
+    views.add_argument("--signoff-name", required=True, help="the layout's name in the record")
+    views.add_argument("--session", action="append", required=True, metavar="CORNER=FIGURES",
+                       help="figures of a view session (ss and ff)")
+    views.add_argument("--period-clock", default="clk")
     spoil = commands.add_parser("drop-port")
     spoil.add_argument("--liberty", required=True)
     spoil.add_argument("--port", required=True)
@@ -702,7 +844,15 @@ def main():
     budget.add_argument("--match", required=True)
     budget.add_argument("--by", type=float, required=True)
     budget.add_argument("--out", required=True)
+    views_change = commands.add_parser("compare-views")
+    views_change.add_argument("--top", required=True)
+    views_change.add_argument("--before", required=True)
+    views_change.add_argument("--after", required=True)
+    views_change.add_argument("--load", type=float, required=True, help="output load in fF")
     args = parser.parse_args()
+    if args.command == "compare-views":
+        compare_views(args)
+        return
     if args.command == "drop-port":
         drop_port(args)
         return

@@ -1,3 +1,5 @@
+source scripts/handoff_procs.tcl
+
 # DESIGN
 # The cell LEFs are read only where the tool builds a database from the
 # netlist (openroad). The macros are then blocks, which sign-off's port
@@ -9,6 +11,24 @@ foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(DESIGN_TOP)
 
+# LIBRARIES
+# An instance that joins a net must have a Liberty cell in the libraries
+# read, or the timer takes it for a black box with a warning only (a list
+# that loses a flavour). Fill and tap cells join no net and have none.
+set references {}
+foreach inst [get_cells *] { dict incr references [get_property $inst ref_name] }
+set unmatched {}
+dict for {reference count} $references {
+    if {[llength [get_lib_cells -quiet */$reference]]} continue
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $reference" *]]
+    if {[llength [get_nets -quiet -of_objects $pins]]} { dict set unmatched $reference $count }
+}
+if {[dict size $unmatched]} {
+    set count [tcl::mathop::+ {*}[dict values $unmatched]]
+    set names [lrange [lsort [dict keys $unmatched]] 0 4]
+    error "$count instances have no Liberty cell in the libraries read ([dict size $unmatched] cells: [join $names {, }])"
+}
+
 # CLOCK GATES
 # With SE held at 1 (scan_en in shift), the kit's ICG views pass no rising
 # edge in OpenSTA, which would leave every register behind a gate unclocked.
@@ -19,66 +39,4 @@ link_design $::env(DESIGN_TOP)
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7*"]
 if {[llength $clock_gates] > 0} {
     set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
-}
-
-# CAPTURED OUTPUT
-# OpenSTA's with_output_to_variable catches an error inside its body and
-# returns it as text, so the output is taken here and an error still stops.
-proc captured {body} {
-    sta::redirect_string_begin
-    set failed [catch {uplevel 1 $body} result]
-    set text [sta::redirect_string_end]
-    if {$failed} { error $result }
-    return $text
-}
-
-# CONSTRAINTS
-# A name that matches nothing stops the session.
-proc read_checked_sdc {path} {
-    set messages [captured [list read_sdc $path]]
-    puts -nonewline $messages
-    foreach line [split $messages \n] {
-        if {[regexp {not found|does nothing|matches nothing} $line]} { error "$path: $line" }
-    }
-}
-
-# FIGURES
-# Worst, total and count of violations each way, and the worst setup and hold
-# slack of every port. A port's slack property reads 0 for a port held by case
-# analysis, and minus its arrival for an unread input, so a value at or below
-# 0 is checked by a path search. The hold side is searched too where setup
-# found no path. A port without a path reads INF.
-proc slack_text {value} {
-    if {![string is double -strict $value] || [string match -nocase *inf* $value]} {
-        return [string map {inf INF Inf INF} $value]
-    }
-    return [format %.3f $value]
-}
-
-proc searched_slack {port side} {
-    set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set ends [find_timing_paths $way $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} { return INF }
-    return [slack_text [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]]
-}
-
-proc port_slacks {port} {
-    set setup [slack_text [get_property $port slack_max]]
-    if {$setup ne "INF" && $setup <= 0} { set setup [searched_slack $port max] }
-    set hold [slack_text [get_property $port slack_min]]
-    if {$setup eq "INF" || ($hold ne "INF" && $hold <= 0)} { set hold [searched_slack $port min] }
-    return [list $setup $hold]
-}
-
-proc write_figures {path} {
-    set handle [open $path w]
-    foreach {check side} {setup max hold min} {
-        puts $handle "worst\t$check\t[slack_text [worst_slack -$side]]"
-        puts $handle "total\t$check\t[slack_text [total_negative_slack -$side]]"
-        puts $handle "violating\t$check\t[sta::endpoint_violation_count $side]"
-    }
-    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-        puts $handle "port\t[get_full_name $port]\t[join [port_slacks $port] \t]"
-    }
-    close $handle
 }

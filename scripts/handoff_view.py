@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+"""Complete a timing view that the open timer's write_timing_model wrote.
+
+The raw model lacks what the view session measured beside it
+(scripts/handoff_view.tcl): the supply pins and their voltages, the block's
+leakage, each clock's least period (minimum_period) and the earliest
+clock-to-output of every output, and its setup and hold constraints at the
+inputs leave out the timing derates. This adds the first and puts the
+derated constraints in place of the nominal ones where the session measured
+them; it changes nothing else but the closing semicolon of the area line.
+Stops on anything in the raw model or the figures that it cannot place.
+"""
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"handoff_view: {message}")
+
+
+def read_figures(path):
+    periods, early, checks, leakage = {}, {}, {}, None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "period":
+                periods[fields[1]] = float(fields[2])
+            elif fields[0] == "leakage":
+                leakage = float(fields[1])
+            elif fields[0] == "check":
+                pin, clock, kind, edge, derated = fields[1:6]
+                checks.setdefault((pin, clock, kind), {})[edge] = None if derated == "NONE" else float(derated)
+            elif fields[0] == "early":
+                pin, clock, edge, load, value = fields[1:6]
+                early.setdefault((pin, clock), {}).setdefault(edge, []).append((float(load), float(value)))
+    if leakage is None:
+        fail(f"{path} has no leakage line")
+    if not periods:
+        fail(f"{path} has no period line")
+    if not early:
+        fail(f"{path} has no early line")
+    if not checks:
+        fail(f"{path} has no check line")
+    return periods, early, checks, leakage
+
+
+def pin_spans(cell_text):
+    """(name, start, end) of every pin group in the cell, end at its closing brace."""
+    spans = []
+    for found in re.finditer(r'\n    pin\("([^"]+)"\) \{', cell_text):
+        close = cell_text.find("\n    }", found.end())
+        if close < 0:
+            fail(f"pin {found.group(1)} has no closing brace")
+        spans.append((found.group(1), found.start(), close))
+    return spans
+
+
+def timing_groups(pin_text):
+    """Text of each timing group of a pin, as written at six spaces."""
+    groups = []
+    for found in re.finditer(r"\n      timing\(\) \{", pin_text):
+        close = pin_text.find("\n      }", found.end())
+        if close < 0:
+            fail("a timing group has no closing brace")
+        groups.append(pin_text[found.start():close + len("\n      }")])
+    return groups
+
+
+def table(kind, template, loads, values):
+    index = ",  ".join(f"{load:.5f}" for load in loads)
+    numbers = ",".join(f"{value:.5f}" for value in values)
+    return (f"\n        {kind}({template}) {{\n          index_1(\"{index}\");\n"
+            f"          values(\"{numbers}\");\n        }}")
+
+
+def early_group(late, clock, edges):
+    """An arc like the late one, with the earliest delays and the late transitions."""
+    found = re.search(r"cell_rise\((\w+)\)", late)
+    if not found:
+        fail(f"the late arc from {clock} has no cell_rise table")
+    template = found.group(1)
+    text = (f"\n      timing() {{\n        /* earliest clock-to-output, measured in the view session */"
+            f"\n        related_pin : \"{clock}\";\n        timing_type : rising_edge;")
+    for edge in ("rise", "fall"):
+        points = sorted(edges.get(edge, []))
+        if not points:
+            fail(f"no early {edge} figures from {clock}")
+        text += table(f"cell_{edge}", template, [p[0] for p in points], [p[1] for p in points])
+        transition = re.search(rf"\n        {edge}_transition\(\w+\) \{{.*?\n        \}}", late, re.S)
+        if not transition:
+            fail(f"the late arc from {clock} has no {edge}_transition table")
+        text += transition.group(0)
+    return text + "\n      }"
+
+
+def derated_check(group, values):
+    """The group with its scalar rise and fall constraints replaced by the derated ones."""
+    for edge, value in values.items():
+        pattern = re.compile(rf'({edge}_constraint\(scalar\) \{{\s+values\(")[^"]+("\))')
+        group, count = pattern.subn(rf"\g<1>{value:.5f}\g<2>", group)
+        if count != 1:
+            fail(f"a check arc has {count} scalar {edge}_constraint tables")
+    return group.replace("timing() {", "timing() {\n        /* with the constraints' timing derates, as sign-off times */", 1)
+
+
+def minimum_period(clock, period):
+    return (f"\n      timing() {{\n        related_pin : \"{clock}\";\n        timing_type : minimum_period;"
+            f"\n        rise_constraint(scalar) {{\n          values(\"{period:.3f}\");\n        }}"
+            f"\n        fall_constraint(scalar) {{\n          values(\"{period:.3f}\");\n        }}\n      }}")
+
+
+def complete(text, top, periods, early, checks, leakage):
+    voltage = re.search(r"\n\s*nom_voltage\s*:\s*([\d.]+)\s*;", text)
+    if not voltage:
+        fail("the raw model has no nom_voltage")
+    if not re.search(r"\n\s*leakage_power_unit\s*:\s*1pW\s*;", text):
+        fail("the raw model's leakage unit is not 1pW")
+    # The model's area line has no closing semicolon, which strict readers refuse.
+    text, count = re.subn(r"(\n    area : [\d.]+) *\n", r"\1;\n", text, count=1)
+    if count != 1 and not re.search(r"\n    area : [\d.]+;", text):
+        fail("the raw model has no area line")
+    voltage = re.search(r"\n\s*nom_voltage\s*:\s*([\d.]+)\s*;", text)
+    at = voltage.end()
+    text = (text[:at] + f'\n\n  voltage_map("VDD", {float(voltage.group(1)):.2f});'
+            f'\n  voltage_map("VSS", 0.00);' + text[at:])
+
+    opening = re.search(rf'\n  cell \("?{re.escape(top)}"?\) \{{\n', text)
+    if not opening:
+        fail(f"the raw model has no cell {top}")
+    head = opening.end()
+    macro = re.compile(r"    is_macro_cell : true;\n").search(text, head)
+    if not macro:
+        fail("the raw cell is not marked as a macro")
+    supply = (f"    cell_leakage_power : {leakage * 1e12:.1f};\n"
+              '    pg_pin("VDD") {\n      pg_type : primary_power;\n      voltage_name : "VDD";\n    }\n'
+              '    pg_pin("VSS") {\n      pg_type : primary_ground;\n      voltage_name : "VSS";\n    }\n')
+    text = text[:macro.end()] + supply + text[macro.end():]
+
+    cell_start = opening.start()
+    spans = pin_spans(text[cell_start:])
+    names = {name for name, _, _ in spans}
+    for name in list(periods) + [pin for pin, _ in early]:
+        if name not in names:
+            fail(f"the raw cell has no pin {name}")
+    # Insert from the end, so that earlier offsets hold.
+    placed_periods, placed_early, placed_checks = set(), set(), set()
+    derated_count = 0
+    for name, start, end in reversed(spans):
+        start, end = cell_start + start, cell_start + end
+        pin_text = text[start:end]
+        for group in timing_groups(pin_text):
+            clock = re.search(r'related_pin : "([^"]+)";', group)
+            kind = re.search(r"timing_type : (\w+);", group)
+            if not clock or not kind or (name, clock.group(1), kind.group(1)) not in checks:
+                continue
+            values = {edge: value for edge, value in checks[(name, clock.group(1), kind.group(1))].items()
+                      if value is not None}
+            placed_checks.add((name, clock.group(1), kind.group(1)))
+            if values:
+                pin_text = pin_text.replace(group, derated_check(group, values), 1)
+                derated_count += len(values)
+        text = text[:start] + pin_text + text[end:]
+        end = start + len(pin_text)
+        addition = ""
+        if name in periods:
+            if "timing_type : minimum_period" in pin_text:
+                fail(f"{name} already has a minimum_period")
+            addition += minimum_period(name, periods[name])
+            placed_periods.add(name)
+        for group in timing_groups(pin_text):
+            clock = re.search(r'related_pin : "([^"]+)";', group)
+            if clock and "timing_type : rising_edge;" in group and (name, clock.group(1)) in early:
+                addition += early_group(group, clock.group(1), early[(name, clock.group(1))])
+                placed_early.add((name, clock.group(1)))
+        text = text[:end] + addition + text[end:]
+    if placed_periods != set(periods):
+        fail(f"no clock pin for {sorted(set(periods) - placed_periods)}")
+    if placed_checks != set(checks):
+        missing = sorted(f"{pin} {kind} from {clock}" for pin, clock, kind in set(checks) - placed_checks)
+        fail(f"no check arc for the figures of {', '.join(missing[:5])}")
+    kept = sum(1 for values in checks.values() for value in values.values() if value is None)
+    if placed_early != set(early):
+        missing = sorted(f"{pin} from {clock}" for pin, clock in set(early) - placed_early)
+        fail(f"no late arc to pair with the early figures of {', '.join(missing[:5])}")
+    return text, len(placed_early), derated_count, kept
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--raw", required=True)
+    parser.add_argument("--figures", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    periods, early, checks, leakage = read_figures(args.figures)
+    with open(args.raw) as handle:
+        text = handle.read()
+    text, arcs, derated, kept = complete(text, args.top, periods, early, checks, leakage)
+    with open(args.out, "w") as handle:
+        handle.write(f"/* {args.out.rsplit('/', 1)[-1]}: written by write_timing_model and completed by "
+                     f"scripts/handoff_view.py */\n" + text)
+    print(f"{args.out}: leakage {leakage * 1e3:.4f} mW, least period "
+          + ", ".join(f"{clock} {value:.2f} ps" for clock, value in sorted(periods.items()))
+          + f", {arcs} early clock-to-output arcs, {derated} input constraints with the derates"
+          + f" ({kept} kept nominal)")
+
+
+if __name__ == "__main__":
+    main()
