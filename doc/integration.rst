@@ -88,25 +88,34 @@ at each corner:
 ======  =====  =========  ======  ======  ======  ======
 corner  clock  sinks      min     mean    max     skew
 ======  =====  =========  ======  ======  ======  ======
-SS      clk    registers  193.1   206.4   245.8   52.7
-SS      clk    macros     225.3   249.1   264.8   39.5
-SS      pclk   registers  50.8    64.1    86.2    35.3
-FF      clk    registers  110.2   120.1   142.8   32.6
-FF      clk    macros     132.6   142.8   153.1   20.5
-FF      pclk   registers  30.1    38.1    51.1    21.1
+SS      clk    registers  193.7   207.0   245.8   52.1
+SS      clk    macros     227.4   250.3   266.3   38.9
+SS      pclk   registers  50.6    63.4    84.8    34.2
+FF      clk    registers  110.9   120.8   143.8   32.9
+FF      clk    macros     134.1   143.8   154.3   20.2
+FF      pclk   registers  30.0    37.9    50.5    20.5
 ======  =====  =========  ======  ======  ======  ======
 
 The figures are in ps, from the rising edge at the clock pin to each
 sink's clock pin, midway between the early and late arrival, on the
-release 1.1 layout (run 025; release 1.0 differed by 0.8 ps at most).
-Shift gives the same figures. The registers on port paths stand within
-8.8 ps of the mean at SS and 6.6 ps at FF for ``clk``, and within 22.5 ps
-for ``pclk``. Of the 16,258 registers, 15,668 (96.4%) sit behind one of
+release 1.1 layout and sign-off's extraction (run 026; release 1.0
+differed by 0.7 ps at most). Shift gives the same figures. The registers
+on port paths stand within 9.5 ps of the mean at SS and 6.8 ps at FF for
+``clk``, and within 21.4 ps for ``pclk``. Of the 16,258 registers, 15,668 (96.4%) sit behind one of
 the 257 clock gates. Sign-off's own mean arrivals agree (207.3 ps at SS and
 120.9 ps at FF for ``clk``, run 018).
 
 The views come from the final layout of release 1.1, one session a corner, from
-constraints without driving cells. The stand-alone SDCs
+constraints without driving cells, on sign-off's extraction and timed by
+the same timer, so that the SS view's session reads sign-off's setup at SS
+and the FF view's session its hold at FF, each within 0.001 ps (run 026).
+The SPEF files beside them are that extraction. The views' delay arcs (the
+early and the late clock-to-output of each output, and the clock tree
+paths) leave out the constraints' ±5% derates, which the top applies with
+its own; the setup and hold constraints at the inputs carry them, except
+those of ``rst_n`` and ``presetn``, which are nominal. Each view gives a
+``minimum_period`` for each clock (``clk`` 919.8 ps at SS, 534.9 ps at FF)
+and no minimum pulse width. The stand-alone SDCs
 (``lubin_nlec_func.sdc`` and ``lubin_nlec_shift.sdc`` in the hand-off
 folder) write each budget as a plain input or output delay against the
 register that sits at the mean arrival, so they read in any timer without
@@ -188,8 +197,8 @@ FF       0.055 (0.159)     18.01 (19.10)     1.160
 The release 1.0 figures are in parentheses. SS is at 100 C, TT at 25 C and
 FF at 0 C, which is why FF leaks less than TT. The macros' views are
 typical only and give the same leakage at every corner. The timing views
-carry the block's leakage at their corner, macros included (1.789 mW at SS,
-1.209 mW at FF, without activity). The workload is the bench's, not a
+carry the block's leakage at their corner, macros included (1.792 mW at SS,
+1.210 mW at FF, without activity, run 026). The workload is the bench's, not a
 measured traffic mix, and the switching of the macros' read-data nets is
 left out of the report's cell totals.
 
@@ -215,8 +224,5 @@ Not checked
   no antenna rules.
 * Sign-off's DRC deck ran on draws of windows of the die, not on all of it
   (README).
-* The timing views are made on the layout tool's own extraction, which
-  reads setup at SS 21 ps lower than sign-off on the release 1.1 layout
-  (+0.3 ps against +21.2 ps, run 025). A top that times the block from the
-  views therefore sees almost no setup margin inside it at SS, although
-  sign-off gives 21 ps.
+* The timing views carry no minimum pulse width, and the reset inputs'
+  setup and hold arcs are nominal, without the derates (run 026).

@@ -12,6 +12,53 @@ instead (run 025). Every session
 runs on cores 12 to 14 with three threads (``HANDOFF_CPUS``,
 ``HANDOFF_THREADS``).
 
+Since release 1.1.1 (run 026) every session times the layout on sign-off's
+extraction. ``flow/extract_kit.tcl`` extracts the chosen layout's DEF with
+the kit's rules, layer and via resistances and the rules' process corner,
+as sign-off does, and its file is both ``lubin_nlec_ss.spef`` and
+``lubin_nlec_ff.spef``. The Liberty views are written by the open timer
+(``scripts/handoff_view.tcl`` in openroad, completed by
+``scripts/handoff_view.py``), not by the layout tool, and ``make
+check-handoff`` holds their sessions to sign-off's record. The sections
+below that describe the views, the SPEF, the check and the open items say
+what changed; the tables of figures further down are still those of run
+019 on the layout tool's own extraction, and run 026 gives the figures of
+both layouts on sign-off's extraction.
+
+Release 1.1.1 (run 026)
+-----------------------
+
+=========  ======================  ============  ============  ============
+layout     figure (ps)             run 025/019   run 026       sign-off
+=========  ======================  ============  ============  ============
+1.1 (ECO)  setup, SS view session  -0.12         +21.235       +21.234
+1.1 (ECO)  hold, FF view session   +8.06         +7.950        +7.950
+1.1 (ECO)  least period clk, SS    941.12        919.765       941 (period)
+1.0        setup, SS view session  +55.86        +67.627       +67.626
+1.0        hold, FF view session   +7.24         +7.039        +7.039
+1.0        least period clk, SS    885.14        873.373       941 (period)
+=========  ======================  ============  ============  ============
+
+Timing reports on the stand-alone SDCs, worst setup / hold in ps, 0
+violating ends everywhere (run 026):
+
+=====  ======  =================  =================
+mode   corner  release 1.1 (ECO)  release 1.0
+=====  ======  =================  =================
+func   SS      +21.2 / +23.4      +67.6 / +23.2
+func   TT      +137.9 / +14.3     +159.8 / +12.3
+func   FF      +182.4 / +7.95     +193.5 / +7.04
+shift  SS      +726.4 / +23.4     +787.0 / +23.2
+shift  TT      +800.9 / +14.3     +835.2 / +12.3
+shift  FF      +842.5 / +7.95     +863.1 / +7.04
+=====  ======  =================  =================
+
+The stand-alone SDCs' clk reference register is
+``u_front.u_fft.plain0_q[56]`` on release 1.1, 0.12 ps from the helper's
+picks, and ``u_kernel.g_lane[3].u_lane.g_kept[3].value[22]`` on release
+1.0, 1.15 ps from them; every port's slack stands within 0.12 and 1.15 ps
+of the helper's.
+
 The figures below are those of run 019, ``make handoff check-handoff
 clock-report`` on the release layout (runs 016 to 018), in 15 minutes 43
 seconds on cores 12 to 14 while DRC draws ran on the other cores.
@@ -35,22 +82,32 @@ file                                 content
 ``reports/clock.txt``                clock report (``make clock-report``)
 ===================================  ==============================================================
 
-Each timing view comes from a layout session that loads one corner's cell
+Each timing view comes from a session that loads one corner's cell
 libraries and the macros' typical views, reads the func constraints without
-their ``set_driving_cell`` lines (``views.sdc``), extracts the wires, writes
-and reads that corner's SPEF and runs write_timing_model. With two corners in
-one session the fast view keeps the slow minimum period (see below). The
-arcs count the routed clock tree, so the clock insertion delay is in them.
+their ``set_driving_cell`` lines (``views.sdc``) and the corner's SPEF, and
+runs write_timing_model. With two corners in one session the fast view
+keeps the slow minimum period (see below). The arcs count the routed clock
+tree, so the clock insertion delay is in them. Until run 026 the session
+ran in the layout tool and extracted the wires itself; since then it runs
+in the open timer on sign-off's extraction, writes the model before any
+other timing, and adds what the open timer's model leaves out, each figure
+measured in the same session: a ``minimum_period`` for each clock, the
+early clock-to-output of every output beside the late one, the supply pins
+with their voltages, and the block's leakage. The delay arcs leave out the
+constraints' ±5% derates, which a top applies itself; the inputs' setup and
+hold constraints carry them, since a top does not derate a cell's checks
+(400 of 408; the reset inputs' 8 stay nominal, their paths ending under an
+exception that ignores the clock's latency).
 
 The two SPEF files are equal. The kit's extraction rules
 (``rcx_patterns.rules``) hold a single corner, and sign-off also extracts
 ASAP7 with one set, so the maximum-RC and the minimum-RC file come from the
-same model. Each is still written by its own corner's session and sits beside
-the view made from it. The files are not equal byte for byte: extraction runs
-on several threads, which renumbers nodes and moves the last digit of some
-coupling capacitances (581 of 3,032,195 lines differ). Every one of the
-78,173 nets has the same total capacitance in both, and the check holds them
-to that.
+same model. Since run 026 both are copies of one extraction of the chosen
+layout by ``flow/extract_kit.tcl``, whose body equals sign-off's. Until
+then each view session wrote its own with the layout tool's extractor, and
+the two differed in the last digit of some coupling capacitances (581 of
+3,032,195 lines). The check holds every net to the same total capacitance
+in both.
 
 The abstract blocks every layer from M1 to M7 over the whole die and leaves
 M8 and M9 open, where the supply straps are the pins. Every stage depends on a
@@ -160,9 +217,10 @@ the ten test ports are held by case analysis in func. In shift every port
 has a 5000 ps budget. The scan inputs' worst hold is 27.0 ps at SS and
 9.2 ps at FF, and the other inputs' 42.7 and 16.4 ps.
 
-These reports time our own extraction in OpenSTA. Sign-off extracts again
-and reads +67.6 ps of setup at SS (run 018), so the reports' +56.3 ps is
-the more cautious figure.
+These reports of run 019 time the layout tool's own extraction in OpenSTA.
+Sign-off extracts again and reads +67.6 ps of setup at SS (run 018). Since
+run 026 the reports time sign-off's extraction and read +67.6 ps too (see
+the release 1.1.1 table above).
 
 Clock report
 ------------
@@ -262,16 +320,43 @@ ports. It fails when:
 * a stand-alone SDC does not name its generator on the first line, still
   sources a file or calls the helper, or has no reference pin,
 * in either mode at SS or FF, the worst setup or hold slack, or any port's
-  setup or hold slack, differs by more than 1 ps (2 ps for a port) between the stand-alone SDC
+  setup or hold slack, differs by more than 2 ps between the stand-alone SDC
   in ``sta`` and the committed SDC with the helper, or the stand-alone session
-  saw the helper.
+  saw the helper (the worst slack was held to 1 ps until run 026, when the
+  worst func setup at FF of release 1.0 became a port path, which carries
+  the reference register's 1.15 ps gap like any port),
+* the SS view session's worst setup or the FF view session's worst hold is
+  negative or more than 2 ps from ``setup_slack_ns`` or ``hold_slack_ns``
+  that sign-off recorded for the layout in ``runs/signoff.csv``
+  (``HANDOFF_SIGNOFF``), or the slow view's ``minimum_period`` of ``clk`` is
+  over ``period_ns`` (since run 026).
 
 Port slacks are compared as well as the worst slack, because a changed budget
 can leave the worst path untouched. The plain sessions are those of the
 timing reports at SS and FF, which ``make handoff`` runs, so ``make
-check-handoff`` itself takes 17 seconds once they stand. ``make check-handoff-bad`` runs it on two spoilt inputs
-and must see it fail on both: the FF view without ``rx_valid``, and the func
-SDC with the ``ref_*`` budget 10 ps longer, timed at SS::
+check-handoff`` itself takes 17 seconds once they stand. ``make check-handoff-bad`` runs it on three spoilt inputs
+and must see it fail on each: the FF view without ``rx_valid``, the func
+SDC with the ``ref_*`` budget 10 ps longer, timed at SS, and (since run 026)
+the views that the layout tool writes on its own extraction, the way
+release 1.1 and earlier wrote them (``flow/handoff.tcl``, step ``own``).
+Run 026 on release 1.1::
+
+    FAIL: SS view session: worst setup -0.122 ps is negative
+    FAIL: SS view session: worst setup -0.122 ps, sign-off recorded 21.234 ps for
+      lubin_nlec-leakage (tolerance 2 ps)
+    FAIL: the slow view's least period of clk is 941.147 ps, over the clock's 941 ps
+    CHECK handoff FAIL: 3 faults in the views
+
+and on release 1.0 ``FAIL: SS view session: worst setup 55.855 ps, sign-off
+recorded 67.626 ps for lubin_nlec (tolerance 2 ps)``. ``make
+handoff-libs-bad`` runs the SS view session without one flavour's libraries
+(RVT, or SLVT for release 1.0, which has no RVT cell), where it must stop::
+
+    Error: handoff_view.tcl, 12 45851 instances have no Liberty cell in the libraries
+      read (74 cells: AND2x2_ASAP7_75t_R, AND2x4_ASAP7_75t_R, ...)
+    CHECK handoff-libs-bad PASS: the view session stopped without the RVT libraries
+
+The first two spoilt inputs, as run 019 saw them::
 
     FAIL: fast view: ports without a pin: rx_valid
     FAIL: the corners' views have different arcs: rx_valid hold_rising, rx_valid setup_rising
@@ -317,16 +402,14 @@ target                         time on cores 12 to 14
 Open
 ----
 
-* The clk pin lies 1.13 ps from the helper's picks, against a tolerance of
-  2 ps. Ports that count from clk therefore time up to 1.13 ps off the
-  helper's, and the worst func setup at FF, a receive port path, 0.89 ps off
-  within the 1 ps limit. On another layout the generator may find no
+* On release 1.0 the clk pin lies 1.15 ps from the helper's picks (0.12 ps
+  on release 1.1), against a tolerance of 2 ps. Ports that count from clk
+  therefore time up to 1.15 ps off the helper's, and so does the worst func
+  setup at FF, a port path. On another layout the generator may find no
   register within 2 ps and stop. Per-corner SDCs would then be needed.
-* The layout tool's SS view session reports +55.9 ps of setup, the plain
-  sessions +56.3 ps. The view session reads the SDC before the wires, and
-  the difference has not been traced.
-* Sign-off extracts and times with its own set-up, so its slack differs from
-  these reports. The reports have not been compared with sign-off's.
+* The views carry no minimum pulse width; the layout tool's views had one
+  for each clock, and the open timer's model writer gives none.
+* The reset inputs' setup and hold arcs are nominal (see above).
 * write_timing_model leaves out exceptions given with ``-to`` or
   ``-through``, which here are the clock-crossing bounds. The views can be
   tighter than the block on such paths.
