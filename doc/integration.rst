@@ -115,7 +115,9 @@ paths) leave out the constraints' ±5% derates, which the top applies with
 its own; the setup and hold constraints at the inputs carry them, except
 those of ``rst_n`` and ``presetn``, which are nominal. Each view gives a
 ``minimum_period`` for each clock (``clk`` 919.8 ps at SS, 534.9 ps at FF)
-and no minimum pulse width. The stand-alone SDCs
+and no minimum pulse width: the open timer lists no pulse-width check on
+this layout (the layout tool's views of release 1.1 asked for about 125 ps
+at SS, against pulses of 470 ps). The stand-alone SDCs
 (``lubin_nlec_func.sdc`` and ``lubin_nlec_shift.sdc`` in the hand-off
 folder) write each budget as a plain input or output delay against the
 register that sits at the mean arrival, so they read in any timer without

@@ -407,8 +407,10 @@ Open
   therefore time up to 1.15 ps off the helper's, and so does the worst func
   setup at FF, a port path. On another layout the generator may find no
   register within 2 ps and stop. Per-corner SDCs would then be needed.
-* The views carry no minimum pulse width; the layout tool's views had one
-  for each clock, and the open timer's model writer gives none.
+* The views carry no minimum pulse width. The layout tool's views had one
+  for each clock (about 125 ps at SS); the open timer lists no pulse-width
+  check on this layout. Every such group in the kit's flop libraries
+  carries a ``when`` condition (70 of 70), the likely reason.
 * The reset inputs' setup and hold arcs are nominal (see above).
 * write_timing_model leaves out exceptions given with ``-to`` or
   ``-through``, which here are the clock-crossing bounds. The views can be
