@@ -341,4 +341,6 @@ include flow/handoff.mk
 
 # LEAKAGE ECO AND POWER REPORTS
 include eco/leakage.mk
+include eco/clip.mk
+include eco/clip_layout.mk
 include flow/power.mk

@@ -139,10 +139,5 @@ reason = "the APB protection bits are ignored, as the interface states"
 
 [[allow]]
 what = "unread_input"
-names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "no writable register has more than 16 bits, so the upper half of the write data is not stored"
-
-[[allow]]
-what = "unread_input"
 names = ["penable"]
 reason = "the slave decodes every access in its setup phase and answers in the access phase that APB4 always puts next, so the access phase needs no decode of its own"
