@@ -9,11 +9,13 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # REFERENCE
-# The scan outputs carry nothing in func, so they leave both designs.
+# The scan outputs carry nothing in func, so they leave both designs. A patched
+# copy of the sources comes in EQUIV_FILES, with its synthesis's hints in
+# EQUIV_HINTS.
 gatesyn ref --top "$DESIGN_TOP" $(for p in $DESIGN_PARAMETERS; do printf -- '-G %s ' "$p"; done) \
     $(for lib in $LIB_SLOW $LIB_MACRO; do printf -- '--lib %s ' "$lib"; done) \
     --remove-port scan_out --findings "$work/in/findings.txt" \
-    -o "$work/in/ref.v" $DESIGN_FILES
+    -o "$work/in/ref.v" ${EQUIV_FILES:-$DESIGN_FILES}
 
 # CANDIDATE
 python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
@@ -28,7 +30,7 @@ open(sys.argv[2], "w").write(head + ";" + body)
 PYTHON
 
 # HINTS
-cp -r "$SYNTH_DIR/stages" "$work/in/stages"
+cp -r "${EQUIV_HINTS:-$SYNTH_DIR/stages}" "$work/in/stages"
 
 # JOB
 dont_care=free

@@ -25,6 +25,7 @@ EQUIV_WALL_S  ?= 3000
 # A threshold swap on the routed design can leave RVT cells in the final
 # netlist, so the proof reads the slow RVT libraries beside LIB_SLOW.
 export EQUIV_LIBS = $(LIB_SLOW) $(call corner_libs,RVT,SS)
+export EQUIV_FILES EQUIV_HINTS
 
 # SIMULATION
 SIM           := poppy
