@@ -343,4 +343,5 @@ include flow/handoff.mk
 include eco/leakage.mk
 include eco/clip.mk
 include eco/clip_layout.mk
+include eco/clip_signoff.mk
 include flow/power.mk

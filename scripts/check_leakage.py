@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--min-cut-pct", type=float, required=True)
+    parser.add_argument("--report-only", action="store_true",
+                        help="print the figure against the limit without judging it")
     args = parser.parse_args()
 
     before = load(args.before)
@@ -47,6 +49,9 @@ def main():
     whole_cut = 100 * (1 - whole[1] / whole[0])
     line = (f"cell leakage at {corner} {cells[1]:.4f} mW, {cut:.1f}% below {cells[0]:.4f} mW "
             f"(limit {args.min_cut_pct:.0f}%); with the macros' typical views {whole_cut:.1f}% below")
+    if args.report_only:
+        print(f"REPORT leakage: {line}")
+        return
     if cut < args.min_cut_pct:
         print(f"CHECK leakage FAIL: {line}")
         sys.exit(1)

@@ -1,0 +1,42 @@
+# RELEASE 1.2 SIGN-OFF AND PROJECT CHECKS
+# The project's own checks on the ECO layout, against the patched sources:
+# the proof takes the copy's RTL and the patched synthesis, the scan shift
+# runs the rewritten chain record, and the four-state reset bench of the copy
+# reads CLIP back.
+CLIP_OUT        := build/signoff/lubin_nlec-clip
+CLIP_CONFIG     := signoff/lubin_nlec_clip.toml
+CLIP_LAYOUT     := $(CLIP_DIR)/final
+CLIP_CHAINS     := $(CLIP_DIR)/eco/scan_chains.txt
+CLIP_CHECKS      = CHECK_NETLIST=$(CLIP_LAYOUT).v CHECK_DEF=$(CLIP_LAYOUT).def FINAL_DEF=$(CLIP_LAYOUT).def \
+                   FINAL_CHECK_ARGS=--allow-rvt CHECK_CHAINS=$(CLIP_CHAINS) CHECK_CONFIG=$(CLIP_CONFIG) \
+                   EQUIV_NETLIST=$(CLIP_LAYOUT).v EQUIV_OUT=$(CLIP_DIR)/equiv_final \
+                   EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS=$(CLIP_SYNTH)/stages \
+                   CHECKS_OUT=$(CHECKS_DIR)/clip LATENCY_REPORT=$(CLIP_OUT)/report.json
+CLIP_STEPS      := check-final equiv-final check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck
+POWER_CLIP       = POWER_DIR=build/power/clip POWER_DEF=$(CLIP_LAYOUT).def \
+                   POWER_SPEF_DIR=$(CLIP_OUT)/parasitics POWER_ACTIVITY=$(CLIP_OUT)/activity/activity.tcl
+
+.PHONY: clip-checks clip-xcheck clip-xcheck-bad clip-leakage
+
+clip-checks:
+	@failed=""; for step in $(CLIP_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(CLIP_CHECKS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.2 checks failed:$$failed"; exit 1; fi
+
+# FOUR-STATE RESET CHECK OF THE COPY
+CLIP_XCHECK_FILES = $(CLIP_SRC)/rtl/lubin_tables_pkg.sv \
+                    $(filter-out $(CLIP_SRC)/rtl/lubin_tables_pkg.sv,$(sort $(wildcard $(CLIP_SRC)/rtl/*.sv))) \
+                    $(wildcard models/*.sv) $(wildcard sim/cells/*.sv) $(CLIP_SRC)/tests/xcheck/lubin_xcheck_tb.sv
+
+clip-xcheck: $(CLIP_SRC)/design.json
+	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/xcheck-clip XCHECK_FILES="$(CLIP_XCHECK_FILES)"
+
+clip-xcheck-bad: $(CLIP_SRC)/design.json
+	@$(MAKE) --no-print-directory xcheck-bad XCHECK_DIR=build/xcheck-clip XCHECK_FILES="$(CLIP_XCHECK_FILES)"
+
+# LEAKAGE OF RELEASE 1.2
+# Reported against release 1.0, as the leakage ECO's target is; not a target here.
+clip-leakage:
+	@python3 scripts/check_leakage.py --before build/power/release/power.json --after build/power/clip/power.json \
+	  --min-cut-pct $(LEAKAGE_MIN_CUT_PCT) --report-only
