@@ -100,6 +100,7 @@ address                  name      side  access   fields (reset value)
 0x014                    BAND_EN   core  RW       15:0 band enables (0xFFFF)
 0x018                    ERRORS    core  RW1C     0 rx_missing, 1 rx_extra, 2 ref_missing, 3 ref_extra,
                                                   4 resync (all 0)
+0x01C                    CLIP      core  RO/RW1C  15:0 count (0), RO; 16 clip (0), RW1C; from release 1.2
 0x040 + 4b (b = 0..15)   STEP      core  RW       15:0 step of band b (0)
 0x080 + 4b (b = 0..15)   DELAY     core  RW       4:0 bulk delay of band b (0); a value over 28 is stored as 28
 0x400 + 4(8b + 2k + τ)   WEIGHT    core  RO       15:0 I, 31:16 Q of the weight of band b, tap k, term τ
@@ -111,6 +112,18 @@ DELAY are staged: a write reaches the kernel at the next lane-pass start as
 the specification's configuration take-up section says, and a read returns
 the staged value. ERRORS bits are set by the frame unit and cleared by
 writing 1.
+
+CLIP (release 1.2) tells the firmware that the cleaned receive output
+saturates, which it reads as a diverging kernel or a receive level beyond
+range. A clean sample is clipped when the output quantization of
+``clean_i`` or ``clean_q`` saturates, that is, when ``rnd(A, 2)`` does not
+fit 16 bits (the specification's synthesis section). Each clipped sample
+sets ``clip`` and adds one to ``count``, which stops at 0xFFFF. The sample
+is counted at the ``clk`` edge at which its ``clean_valid`` rises. A write
+with bit 16 set clears both fields, and a write with bit 16 clear changes
+nothing and ends without an error. CLIP is status and is not staged, so a
+read returns the live value. ``rst_n`` clears it and ``presetn`` does not.
+In releases 1.0 and 1.1 the address 0x01C is not mapped.
 
 Concurrent requests
 -------------------
@@ -134,6 +147,8 @@ configuration write during a lane pass                 applies from the next lan
 two writes to one configuration register before a      the later one applies
 lane-pass start
 ERRORS clear and a new error event in one cycle        the new event sets its bit
+CLIP clear and a clipped sample at one ``clk`` edge      the sample wins: ``clip`` is 1 and ``count`` is 1 (release 1.2)
+CLIP count at 0xFFFF and another clipped sample        ``count`` stays 0xFFFF (release 1.2)
 APB access to a core register during the core's        ends with ``pslverr`` at once; nothing is written
 reset or sweep
 ``rst_n`` asserted while an access waits on the core   the access ends with ``pslverr`` once the reset reaches the APB

@@ -339,6 +339,10 @@ For frame m with band values ``E_k``, k = 0..15:
 Clean sample t reconstructs receive sample t - 63: the prototype pair delays
 the signal by 63 samples. The first clean sample after start is t = 11.
 
+From release 1.2 the bank also flags every clean sample for which
+``rnd(A(t), 2)`` of either part does not fit 16 bits, so that ``sat16``
+clamps it. The CLIP register counts these samples (see Output clip status).
+
 Frame sequencer and strobes
 ---------------------------
 
@@ -609,6 +613,31 @@ leakage at SS must fall at least 40% below release 1.0. The macros' views
 are typical only and carry the same leakage at every corner, so that
 target is set on the cells.
 
+Output clip status
+------------------
+
+Release 1.2 adds the CLIP register (LUBIN-NLEC interface, register map), so
+that the node's firmware can see the cleaned receive output saturate. The
+synthesis bank flags each clamped sample with ``out_clip`` beside
+``out_valid``, and the configuration unit counts it at the edge at which the
+frame unit raises ``clean_valid``. ``clip`` and the 16-bit ``count`` sit on
+the ungated ``clk`` beside ERRORS, and a clearing write that meets a
+counted sample at one edge leaves ``clip`` at 1 and ``count`` at 1, as a new
+event wins over a clear in ERRORS. The write data crosses the bridge one bit
+wider, so no crossing is added. The cleaned output, every other register and
+the latency of 460 cycles are unchanged.
+
+The layout of release 1.1 is released, so the change is made as a
+functional ECO on its routed database. The frozen sources stay as they are,
+and the change is a patch that the build applies to a copy of them. The
+patched copy is synthesized again, the registers whose logic cones differ
+from the release netlist are listed, and only those cones are built into
+the routed database, in free sites beside their loads, with every placed
+cell held. Its 20 new flops are scan flops on the shortest chain of their
+clock, clocked from the tree leaf of their neighbours. Only the touched nets
+are routed again. Every path keeps 15 ps of setup at SS and 5 ps of hold at
+FF, and the workload power at TT stays at or below 71.2 mW.
+
 Internal interfaces
 -------------------
 
@@ -643,12 +672,16 @@ Synthesis to frame unit (``out_*``): ``out_valid``, ``out_i/q`` (s16), in cycle
 ``T_m + 144 + 5n`` for clean sample ``N_m + n``; the frame unit's output
 register puts it on the port in the next cycle.
 
+Synthesis to configuration (release 1.2): ``out_clip``, high with
+``out_valid`` when that sample was clamped by its output quantization.
+
 Frame unit to configuration: error pulses ``rx_missing``, ``rx_extra``,
 ``ref_missing``, ``ref_extra``, ``resync``; ``core_ready`` (sweep done).
 
 Bridge to configuration (core side): ``cfg_req`` pulse with ``cfg_write``,
 ``cfg_weight`` (the WEIGHT window), ``cfg_addr[8:2]`` and ``cfg_wdata[15:0]``
-(no core register has more than 16 bits); ``cfg_done`` pulse with
+(no core register has more than 16 bits; from release 1.2 ``cfg_wdata[16:0]``,
+since CLIP is cleared with bit 16); ``cfg_done`` pulse with
 ``cfg_rdata[31:0]``, valid in that cycle only, within 20 cycles. The APB half
 decodes the address map, so only valid core accesses cross, and the request
 fields are captured again on ``clk`` once the synchronized request rises.
