@@ -139,7 +139,7 @@ $(HANDOFF_VIEW_DIR)/$(1).raw.lib $(HANDOFF_VIEW_DIR)/$(1).tsv &: $(HANDOFF_VIEW_
 	  HANDOFF_FIGURES=$(HANDOFF_VIEW_DIR)/$(1).tsv HANDOFF_RAW=$(HANDOFF_VIEW_DIR)/$(1).raw.lib \
 	  $$(HANDOFF_OPENROAD) scripts/handoff_view.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 	  || (rm -f $(HANDOFF_VIEW_DIR)/$(1).tsv; tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1)
-	@grep '^worst slack\|least period\|^leakage\|^early' $(HANDOFF_LOGS)/$(1).log
+	@grep '^worst slack\|least period\|pulse width\|^leakage\|^early' $(HANDOFF_LOGS)/$(1).log
 
 $(HANDOFF_BASE)_$(1).lib: $(HANDOFF_VIEW_DIR)/$(1).raw.lib $(HANDOFF_VIEW_DIR)/$(1).tsv scripts/handoff_view.py
 	$(HANDOFF_PIN) python3 scripts/handoff_view.py --raw $(HANDOFF_VIEW_DIR)/$(1).raw.lib \
@@ -206,12 +206,14 @@ HANDOFF_SESSIONS = --session ss=$(HANDOFF_VIEW_DIR)/ss.tsv --session ff=$(HANDOF
 check-handoff: handoff
 	@$(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_SESSIONS) $(HANDOFF_COMPARE)
 
-# The same check on three spoilt inputs, each of which it must fail: a fast
-# view with one port taken out, a func SDC whose reference budget is 10 ps
-# longer, timed at SS, and the views that the layout tool writes on its own
-# extraction (flow/handoff.tcl, step own), as release 1.1 and earlier did.
+# The same check on four spoilt inputs, each of which it must fail: a fast
+# view with one port taken out, a slow view without the minimum pulse width
+# of clk, a func SDC whose reference budget is 10 ps longer, timed at SS, and
+# the views that the layout tool writes on its own extraction
+# (flow/handoff.tcl, step own), as release 1.1 and earlier did.
 HANDOFF_BAD       := $(HANDOFF_DIR)/bad
 HANDOFF_BAD_PORT  ?= rx_valid
+HANDOFF_BAD_PULSE ?= clk
 HANDOFF_BAD_MATCH ?= ref_valid
 HANDOFF_BAD_STEP  ?= 10
 
@@ -235,6 +237,8 @@ check-handoff-bad: handoff $(HANDOFF_OWN)/$(DESIGN_TOP)_ss.lib $(HANDOFF_OWN)/$(
 	@mkdir -p $(HANDOFF_BAD)
 	@$(HANDOFF_PIN) python3 scripts/check_handoff.py drop-port --liberty $(HANDOFF_BASE)_ff.lib --port '$(HANDOFF_BAD_PORT)' \
 	  --out $(HANDOFF_BAD)/$(DESIGN_TOP)_ff.lib
+	@$(HANDOFF_PIN) python3 scripts/check_handoff.py drop-pulse --liberty $(HANDOFF_BASE)_ss.lib --pin '$(HANDOFF_BAD_PULSE)' \
+	  --out $(HANDOFF_BAD)/$(DESIGN_TOP)_ss.lib
 	@$(HANDOFF_PIN) python3 scripts/check_handoff.py shift-budget --sdc $(HANDOFF_BASE)_func.sdc --match '$(HANDOFF_BAD_MATCH)' \
 	  --by $(HANDOFF_BAD_STEP) --out $(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc
 	@HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" HANDOFF_NETLIST=$(HANDOFF_BASE).v HANDOFF_SPEF=$(HANDOFF_SPEF_ss) \
@@ -246,6 +250,11 @@ check-handoff-bad: handoff $(HANDOFF_OWN)/$(DESIGN_TOP)_ss.lib $(HANDOFF_OWN)/$(
 	  > $(HANDOFF_BAD)/view.log 2>&1; then failed="$$failed view"; fi; \
 	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/view.log; \
 	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/view.log || failed="$$failed view"; \
+	if $(HANDOFF_CHECK) --slow $(HANDOFF_BAD)/$(DESIGN_TOP)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_SESSIONS) $(HANDOFF_COMPARE) \
+	  > $(HANDOFF_BAD)/pulse.log 2>&1; then failed="$$failed pulse"; fi; \
+	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/pulse.log; \
+	grep -q '^FAIL: slow view: $(HANDOFF_BAD_PULSE) has no high pulse width' $(HANDOFF_BAD)/pulse.log || failed="$$failed pulse"; \
+	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/pulse.log || failed="$$failed pulse"; \
 	if $(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_SESSIONS) \
 	  $(subst $(HANDOFF_WORK)/timing/func_ss.tsv,$(HANDOFF_BAD)/func_ss.tsv,$(HANDOFF_COMPARE)) \
 	  > $(HANDOFF_BAD)/sdc.log 2>&1; then failed="$$failed sdc"; fi; \
@@ -257,7 +266,7 @@ check-handoff-bad: handoff $(HANDOFF_OWN)/$(DESIGN_TOP)_ss.lib $(HANDOFF_OWN)/$(
 	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/own.log; \
 	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/own.log || failed="$$failed own"; \
 	if [ -n "$$failed" ]; then echo "CHECK handoff-bad FAIL: the check passed or gave no verdict on:$$failed"; exit 1; fi; \
-	echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT), on the func SDC with the $(HANDOFF_BAD_MATCH) budget $(HANDOFF_BAD_STEP) ps longer and on the views of the layout tool's own extraction"
+	echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT), on the slow view without the pulse width of $(HANDOFF_BAD_PULSE), on the func SDC with the $(HANDOFF_BAD_MATCH) budget $(HANDOFF_BAD_STEP) ps longer and on the views of the layout tool's own extraction"
 
 # LIBRARIES OF A VIEW SESSION
 # The SS view session with one flavour's libraries left out must stop on the

@@ -453,11 +453,13 @@ def check_standalone(path, report):
 
 
 def read_figures(path):
-    figures = {"ports": {}, "helper": None}
+    figures = {"ports": {}, "helper": None, "pulse": {}}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "worst":
+            if fields[0] == "pulse":
+                figures["pulse"][(fields[1], fields[2])] = float(fields[3])
+            elif fields[0] == "worst":
                 figures[fields[1]] = fields[2]
             elif fields[0] == "port":
                 figures["ports"][fields[1]] = (fields[2], fields[3])
@@ -615,13 +617,7 @@ def read_signoff(path, name):
     return figures
 
 
-def compare_signoff(args, slow, report):
-    """Rows of the table and faults: the view sessions and the slow view against sign-off's record."""
-    try:
-        recorded = read_signoff(args.signoff, args.signoff_name)
-    except OSError as error:
-        report.fail(f"sign-off's record: {error}")
-        return []
+def read_sessions(args, report):
     sessions = {}
     for item in args.session:
         corner, path = item.split("=", 1)
@@ -629,6 +625,16 @@ def compare_signoff(args, slow, report):
             sessions[corner] = read_figures(path)
         except OSError as error:
             report.fail(f"{corner} view session: {error}")
+    return sessions
+
+
+def compare_signoff(args, sessions, slow, report):
+    """Rows of the table and faults: the view sessions and the slow view against sign-off's record."""
+    try:
+        recorded = read_signoff(args.signoff, args.signoff_name)
+    except OSError as error:
+        report.fail(f"sign-off's record: {error}")
+        return []
     rows = []
     for corner, check, figure in (("ss", "setup", "setup_slack_ns"), ("ff", "hold", "hold_slack_ns")):
         if figure not in recorded:
@@ -671,6 +677,92 @@ def print_signoff(rows, name):
         print(f"{label:<32}{found:>10.3f}{limit:>10.3f}{found - limit:>9.3f}")
 
 
+# MINIMUM PULSE WIDTH
+# Each view's clock pins must carry the high and low pulse width that its
+# session derived, as the open timer reads them at a top that holds the block
+# alone. The timer prints the required width to 0.01 ps.
+PULSE_TOLERANCE_PS = 0.005
+
+PULSE_SCRIPT = """\
+read_liberty {path}
+read_verilog {netlist}
+link_design pulse_top
+{clocks}
+report_check_types -min_pulse_width -verbose -max_count 1000
+puts "read to the end"
+"""
+
+
+def pulse_at_top(path, top, clocks):
+    """Required high and low pulse width at each clock pin, as OpenSTA reads the view at a top."""
+    with tempfile.TemporaryDirectory() as folder:
+        netlist = os.path.join(folder, "pulse_top.v")
+        with open(netlist, "w") as handle:
+            handle.write(f"module pulse_top ({', '.join(clocks)});\n  input {', '.join(clocks)};\n"
+                         f"  {top} block ({', '.join(f'.{clock}({clock})' for clock in clocks)});\nendmodule\n")
+        script = os.path.join(folder, "pulse_top.tcl")
+        with open(script, "w") as handle:
+            handle.write(PULSE_SCRIPT.format(
+                path=os.path.abspath(path), netlist=netlist,
+                clocks="\n".join(f"create_clock -name {clock} -period 10000 [get_ports {clock}]" for clock in clocks)))
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script],
+                             capture_output=True, text=True, timeout=300)
+    lines = (run.stdout + run.stderr).splitlines()
+    errors = [line for line in lines if line.startswith("Error")]
+    if run.returncode != 0 or errors or "read to the end" not in lines:
+        raise ValueError(f"OpenSTA cannot time {path} at a top: {errors[0] if errors else f'exit {run.returncode}'}")
+    found, pin = {}, None
+    for line in lines:
+        named = re.match(r"^Pin: block/(\S+)$", line)
+        if named:
+            pin = named.group(1)
+        required = re.match(r"^\s*([\d.]+)\s+required pulse width \((high|low)\)", line)
+        if required and pin:
+            found[(pin, required.group(2))] = float(required.group(1))
+    return found
+
+
+def check_pulse(path, corner, view, session, top, report):
+    """Rows of the pulse-width table for one view and faults where it lacks its derivation."""
+    clocks = sorted(name for name, pin in view.pins.items() if pin.attributes.get("clock") == "true")
+    if not clocks:
+        report.fail(f"{corner}: no clock pin to carry a pulse width")
+        return []
+    if session is None:
+        report.fail(f"{corner}: no view session figures for the pulse-width derivation")
+        return []
+    try:
+        found = pulse_at_top(path, top, clocks)
+    except (OSError, ValueError, subprocess.SubprocessError) as error:
+        report.fail(f"{corner}: {error}")
+        return []
+    rows = []
+    for clock in clocks:
+        for side in ("high", "low"):
+            need = session["pulse"].get((clock, side))
+            read = found.get((clock, side))
+            rows.append((corner, clock, side, read, need))
+            if need is None:
+                report.fail(f"{corner}: the view session derived no {side} pulse width for {clock}")
+            elif read is None:
+                report.fail(f"{corner}: {clock} has no {side} pulse width that the open timer reads "
+                            f"(the derivation asks for {need:.3f} ps)")
+            elif read < need - PULSE_TOLERANCE_PS:
+                report.fail(f"{corner}: {clock} {side} pulse width {read:.2f} ps, below its derivation's {need:.3f} ps")
+            written = view.pins[clock].attributes.get(f"min_pulse_width_{side}")
+            if need is not None and written is not None and float(written) < need - 1e-6:
+                report.fail(f"{corner}: {clock} min_pulse_width_{side} is {written} ps, below its derivation's "
+                            f"{need:.5f} ps")
+    return rows
+
+
+def print_pulse(rows):
+    print("minimum pulse width at the clock pins, as read at a top and as derived, in ps")
+    for corner, clock, side, read, need in rows:
+        print(f"{corner + ' ' + clock + ' ' + side:<24}{'none' if read is None else f'{read:.2f}':>10}"
+              f"{'none' if need is None else f'{need:.3f}':>10}")
+
+
 def check(args):
     report = Report()
     config = read_config(args.config)
@@ -698,7 +790,15 @@ def check(args):
             figures(macro, {"SS": slow, "FF": fast}, load)
     print(f"{len(args.spef)} SPEF files, {spef_nets} nets, compared net by net for total capacitance")
 
-    signoff_rows = compare_signoff(args, slow, report)
+    sessions = read_sessions(args, report)
+    pulse_rows = []
+    for path, corner, view, session in ((args.slow, "slow view", slow, "ss"), (args.fast, "fast view", fast, "ff")):
+        if view:
+            pulse_rows += check_pulse(path, corner, view, sessions.get(session), args.top, report)
+    if pulse_rows:
+        print_pulse(pulse_rows)
+
+    signoff_rows = compare_signoff(args, sessions, slow, report)
     if signoff_rows:
         print_signoff(signoff_rows, args.signoff_name)
 
@@ -725,6 +825,7 @@ def check(args):
     print(f"CHECK handoff PASS: the view sessions time setup at SS and hold at FF within {SIGNOFF_TOLERANCE_PS:g} ps "
           f"of sign-off's record of {args.signoff_name}, and the slow view's least period of {args.period_clock} "
           f"is within its period; "
+          f"both views carry the pulse width of their derivation at {len({row[1] for row in pulse_rows})} clock pins; "
           f"{len(ports)} ports in the LEF, both views, the SPEF and the netlist; "
           f"the fast clock-to-output is below the slow one on {compared} outputs; "
           f"the stand-alone SDCs time as the helper within {SLACK_TOLERANCE_PS:g} ps at the worst ends and {PORT_TOLERANCE_PS:g} ps at every port in {len(rows)} sessions")
@@ -745,6 +846,26 @@ def drop_port(args):
     with open(args.out, "w") as handle:
         handle.write(text[:found.start()] + text[at + 1:])
     print(f"{args.out}: {args.liberty} without the pin {args.port}")
+
+
+# A VIEW WITH ONE CLOCK'S PULSE WIDTH TAKEN OUT
+def drop_pulse(args):
+    with open(args.liberty) as handle:
+        text = handle.read()
+    found = re.search(r'\n\s*pin\s*\(\s*"?' + re.escape(args.pin) + r'"?\s*\)\s*\{', text)
+    if not found:
+        sys.exit(f"{args.liberty} has no pin {args.pin}")
+    depth = 0
+    for at in range(found.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            break
+    pin_text, count = re.subn(r"\n\s*min_pulse_width_(?:high|low)\s*:[^;]*;", "", text[found.start():at + 1])
+    if count == 0:
+        sys.exit(f"{args.liberty}: {args.pin} has no min_pulse_width_high or _low")
+    with open(args.out, "w") as handle:
+        handle.write(text[:found.start()] + pin_text + text[at + 1:])
+    print(f"{args.out}: {args.liberty} without the minimum pulse width of {args.pin}")
 
 
 # AN SDC WITH ONE BUDGET CHANGED
@@ -839,6 +960,10 @@ def main():
     spoil.add_argument("--liberty", required=True)
     spoil.add_argument("--port", required=True)
     spoil.add_argument("--out", required=True)
+    pulse = commands.add_parser("drop-pulse")
+    pulse.add_argument("--liberty", required=True)
+    pulse.add_argument("--pin", required=True)
+    pulse.add_argument("--out", required=True)
     budget = commands.add_parser("shift-budget")
     budget.add_argument("--sdc", required=True)
     budget.add_argument("--match", required=True)
@@ -855,6 +980,9 @@ def main():
         return
     if args.command == "drop-port":
         drop_port(args)
+        return
+    if args.command == "drop-pulse":
+        drop_pulse(args)
         return
     if args.command == "shift-budget":
         shift_budget(args)

@@ -3,11 +3,12 @@
 
 The raw model lacks what the view session measured beside it
 (scripts/handoff_view.tcl): the supply pins and their voltages, the block's
-leakage, each clock's least period (minimum_period) and the earliest
-clock-to-output of every output, and its setup and hold constraints at the
-inputs leave out the timing derates. This adds the first and puts the
-derated constraints in place of the nominal ones where the session measured
-them; it changes nothing else but the closing semicolon of the area line.
+leakage, each clock's least period (minimum_period) and minimum pulse width,
+and the earliest clock-to-output of every output, and its setup and hold
+constraints at the inputs leave out the timing derates. This adds the first
+and puts the derated constraints in place of the nominal ones where the
+session measured them; it changes nothing else but the closing semicolon of
+the area line.
 Stops on anything in the raw model or the figures that it cannot place.
 """
 import argparse
@@ -21,10 +22,13 @@ def fail(message):
 
 def read_figures(path):
     periods, early, checks, leakage = {}, {}, {}, None
+    pulses = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "period":
+            if fields[0].startswith("pulse"):
+                read_pulse(pulses, fields)
+            elif fields[0] == "period":
                 periods[fields[1]] = float(fields[2])
             elif fields[0] == "leakage":
                 leakage = float(fields[1])
@@ -42,7 +46,74 @@ def read_figures(path):
         fail(f"{path} has no early line")
     if not checks:
         fail(f"{path} has no check line")
-    return periods, early, checks, leakage
+    for clock in periods:
+        for side in ("high", "low"):
+            if (side, "need") not in pulses.get(clock, {}):
+                fail(f"{path} has no {side} pulse width for {clock}")
+    return periods, early, checks, leakage, pulses
+
+
+def read_pulse(pulses, fields):
+    kind, clock = fields[0], fields[1]
+    found = pulses.setdefault(clock, {"sinks": [], "without": []})
+    if kind == "pulse":
+        side, need, pin, master, group, slew, shrink = fields[2:9]
+        found[(side, "need")] = {"need": float(need), "pin": pin, "master": master, "group": float(group),
+                                 "slew": float(slew), "shrink": float(shrink), "when": fields[9] if len(fields) > 9 else ""}
+    elif kind == "pulse_group":
+        found[(fields[2], "group")] = (float(fields[3]), fields[4])
+    elif kind == "pulse_shrink":
+        found[(fields[2], "shrink")] = (float(fields[3]), fields[4])
+    elif kind == "pulse_sinks":
+        found["sinks"].append((fields[2], int(fields[3])))
+    elif kind == "pulse_without":
+        found["without"].append((fields[2], int(fields[3])))
+    else:
+        fail(f"unknown figure line {kind}")
+
+
+def wrapped(words, indent, width=96):
+    lines, line = [], indent
+    for word in words:
+        if len(line) + len(word) + 1 > width and line.strip():
+            lines.append(line.rstrip())
+            line = indent
+        line += word + " "
+    lines.append(line.rstrip())
+    return "\n".join(lines)
+
+
+def pulse_width(clock, found):
+    """Comment and attributes of a clock pin's minimum pulse width."""
+    indent = " " * 9
+    count = sum(number for _, number in found["sinks"])
+    text = (f"\n      /* Minimum pulse width: the largest over the {count} pins of {clock} that have a pulse-width"
+            f"\n{indent}group in the kit's libraries, each the pin's largest group at its clock slew plus"
+            f"\n{indent}the pulse's shrink from this pin to it (late opening edge against early closing"
+            f"\n{indent}edge, with the derates and no reconvergence credit).")
+    for side in ("high", "low"):
+        sink = found[(side, "need")]
+        when = sink["when"] or "no condition"
+        text += (f"\n{indent}{side}: {sink['need']:.3f} ps = {sink['group']:.3f} ps group of "
+                 f"{sink['master']} (when {when}, slew {sink['slew']:.1f} ps)"
+                 f"\n{indent}  + {sink['shrink']:.3f} ps shrink, at {sink['pin']}")
+    for side in ("high", "low"):
+        group, master = found[(side, "group")]
+        shrink, pin = found[(side, "shrink")]
+        text += (f"\n{indent}largest {side} group {group:.3f} ps ({master}), "
+                 f"largest {side} shrink {shrink:.3f} ps ({pin})")
+    masters = [f"{master} {number}," for master, number in sorted(found["sinks"], key=lambda item: -item[1])]
+    masters[-1] = masters[-1].rstrip(",")
+    text += "\n" + wrapped(["pins:"] + masters, indent)
+    if found["without"]:
+        without = ", ".join(f"{master} {number}" for master, number in sorted(found["without"]))
+        text += f"\n{indent}clock pins without a pulse-width group: {without}"
+    text += " */"
+    if "*/" in text[:-3]:
+        fail(f"the pulse-width comment of {clock} would end early")
+    for side in ("high", "low"):
+        text += f"\n      min_pulse_width_{side} : {found[(side, 'need')]['need']:.5f};"
+    return text
 
 
 def pin_spans(cell_text):
@@ -110,7 +181,7 @@ def minimum_period(clock, period):
             f"\n        fall_constraint(scalar) {{\n          values(\"{period:.3f}\");\n        }}\n      }}")
 
 
-def complete(text, top, periods, early, checks, leakage):
+def complete(text, top, periods, early, checks, leakage, pulses):
     voltage = re.search(r"\n\s*nom_voltage\s*:\s*([\d.]+)\s*;", text)
     if not voltage:
         fail("the raw model has no nom_voltage")
@@ -144,7 +215,7 @@ def complete(text, top, periods, early, checks, leakage):
         if name not in names:
             fail(f"the raw cell has no pin {name}")
     # Insert from the end, so that earlier offsets hold.
-    placed_periods, placed_early, placed_checks = set(), set(), set()
+    placed_periods, placed_early, placed_checks, placed_pulses = set(), set(), set(), set()
     derated_count = 0
     for name, start, end in reversed(spans):
         start, end = cell_start + start, cell_start + end
@@ -160,6 +231,14 @@ def complete(text, top, periods, early, checks, leakage):
             if values:
                 pin_text = pin_text.replace(group, derated_check(group, values), 1)
                 derated_count += len(values)
+        if name in periods:
+            if "min_pulse_width" in pin_text:
+                fail(f"{name} already has a minimum pulse width")
+            clock_line = re.search(r"\n      clock : true;", pin_text)
+            if not clock_line:
+                fail(f"the clock pin {name} is not marked as a clock")
+            pin_text = pin_text[:clock_line.end()] + pulse_width(name, pulses[name]) + pin_text[clock_line.end():]
+            placed_pulses.add(name)
         text = text[:start] + pin_text + text[end:]
         end = start + len(pin_text)
         addition = ""
@@ -174,8 +253,8 @@ def complete(text, top, periods, early, checks, leakage):
                 addition += early_group(group, clock.group(1), early[(name, clock.group(1))])
                 placed_early.add((name, clock.group(1)))
         text = text[:end] + addition + text[end:]
-    if placed_periods != set(periods):
-        fail(f"no clock pin for {sorted(set(periods) - placed_periods)}")
+    if placed_periods != set(periods) or placed_pulses != set(periods):
+        fail(f"no clock pin for {sorted(set(periods) - (placed_periods & placed_pulses))}")
     if placed_checks != set(checks):
         missing = sorted(f"{pin} {kind} from {clock}" for pin, clock, kind in set(checks) - placed_checks)
         fail(f"no check arc for the figures of {', '.join(missing[:5])}")
@@ -193,15 +272,18 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    periods, early, checks, leakage = read_figures(args.figures)
+    periods, early, checks, leakage, pulses = read_figures(args.figures)
     with open(args.raw) as handle:
         text = handle.read()
-    text, arcs, derated, kept = complete(text, args.top, periods, early, checks, leakage)
+    text, arcs, derated, kept = complete(text, args.top, periods, early, checks, leakage, pulses)
     with open(args.out, "w") as handle:
         handle.write(f"/* {args.out.rsplit('/', 1)[-1]}: written by write_timing_model and completed by "
                      f"scripts/handoff_view.py */\n" + text)
     print(f"{args.out}: leakage {leakage * 1e3:.4f} mW, least period "
           + ", ".join(f"{clock} {value:.2f} ps" for clock, value in sorted(periods.items()))
+          + ", minimum pulse width "
+          + ", ".join(f"{clock} {pulses[clock][('high', 'need')]['need']:.2f}/"
+                      f"{pulses[clock][('low', 'need')]['need']:.2f} ps" for clock in sorted(periods))
           + f", {arcs} early clock-to-output arcs, {derated} input constraints with the derates"
           + f" ({kept} kept nominal)")
 

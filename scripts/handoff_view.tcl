@@ -8,7 +8,9 @@
 #   period CLOCK PS       least period of the clock from its own paths,
 #   leakage W             the block's leakage at this corner, macros included,
 #   early PIN CLOCK EDGE LOAD PS   earliest clock-to-output at each load of
-#                         the model's table, which the model leaves out.
+#                         the model's table, which the model leaves out,
+#   pulse CLOCK SIDE PS ...        least high and low pulse at the clock pin,
+#                         with the sink that sets it (see MINIMUM PULSE WIDTH).
 source scripts/handoff_design.tcl
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
@@ -50,6 +52,111 @@ foreach clock [all_clocks] {
 set leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
 puts $handle "leakage\t$leakage"
 puts [format "leakage %.4f mW" [expr {$leakage * 1e3}]]
+
+# MINIMUM PULSE WIDTH
+# Found here rather than by the timer, which drops every pulse-width check of
+# a clock that an exception starts from (the crossing bounds), never checks a
+# clock gate and takes one of a pin's conditional groups, not the largest.
+# Each pin with a pulse-width group needs its largest group at its own slew
+# plus the pulse's shrink on the way to it: the late opening edge against the
+# early closing edge, with the derates and no reconvergence credit.
+set width_masters {}
+dict for {reference count} $references {
+    foreach cell [get_lib_cells -quiet */$reference] {
+        foreach arcs [join [get_timing_edges -of_objects $cell]] {
+            if {[$arcs role] eq "width"} { dict set width_masters $reference [[$arcs from] name] 1 }
+        }
+    }
+}
+set width_pins {}
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![dict exists $width_masters $master]} continue
+    foreach name [dict keys [dict get $width_masters $master]] {
+        lappend width_pins [get_pins -of_objects $inst -filter "lib_pin_name == $name"]
+    }
+}
+if {![llength $width_pins]} { error "no pin of the netlist has a pulse-width group" }
+
+set pulse {}
+set largest_group {}
+set largest_shrink {}
+set sinks {}
+foreach pin $width_pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        error "[get_full_name $pin] has a pulse-width group and [llength $clocks] clocks"
+    }
+    set clock [lindex $clocks 0]
+    set name [get_name $clock]
+    set master [get_property [$pin instance] ref_name]
+    dict incr sinks [list $name $master]
+
+    # Arrivals of the falling edge are counted from the clock's own fall.
+    set fall [sta::format_time [lindex [$clock waveform] 1] 6]
+    set rise_late [get_property $pin arrival_max_rise]
+    set rise_early [get_property $pin arrival_min_rise]
+    set fall_late [expr {[get_property $pin arrival_max_fall] - $fall}]
+    set fall_early [expr {[get_property $pin arrival_min_fall] - $fall}]
+    if {$rise_early < 0 || $fall_early < 0 || $rise_late >= $fall} {
+        error "[get_full_name $pin]: arrivals of $name [format {%.1f and %.1f} $rise_late $fall_late] ps, not those of a non-inverted clock"
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set widths {}
+    foreach edge [get_timing_edges -from $pin -to $pin] {
+        if {[$edge role] eq "width"} { lappend widths $edge }
+    }
+
+    # A width arc that ends on the fall is the high pulse's.
+    foreach side {high low} property {delay_max_fall delay_max_rise} \
+        shrink [list [expr {$rise_late - $fall_early}] [expr {$fall_late - $rise_early}]] {
+        set group 0.0
+        set when ""
+        foreach edge $widths {
+            set value [get_property $edge $property]
+            if {$value > $group} {
+                set group $value
+                set when [$edge cond]
+            }
+        }
+        set need [expr {$group + $shrink}]
+        set key [list $name $side]
+        if {![dict exists $pulse $key] || $need > [lindex [dict get $pulse $key] 0]} {
+            dict set pulse $key [list $need [get_full_name $pin] $master $group $slew $shrink $when]
+        }
+        if {![dict exists $largest_group $key] || $group > [lindex [dict get $largest_group $key] 0]} {
+            dict set largest_group $key [list $group $master]
+        }
+        if {![dict exists $largest_shrink $key] || $shrink > [lindex [dict get $largest_shrink $key] 0]} {
+            dict set largest_shrink $key [list $shrink [get_full_name $pin]]
+        }
+    }
+}
+
+# The macros' Liberty has a minimum period on their clock pins but no
+# pulse-width group. Such pins are counted for the view's comment.
+set without {}
+foreach pin [all_registers -clock_pins] {
+    if {[dict exists $width_masters [get_property [$pin instance] ref_name]]} continue
+    foreach clock [get_property $pin clocks] {
+        dict incr without [list [get_name $clock] [get_property [$pin instance] ref_name]]
+    }
+}
+
+foreach key [lsort [dict keys $pulse]] {
+    lassign $key name side
+    lassign [dict get $pulse $key] need pin master group slew shrink when
+    puts $handle [join [list pulse $name $side [format %.5f $need] $pin $master [format %.5f $group] \
+        [format %.5f $slew] [format %.5f $shrink] $when] \t]
+    puts [format "%s pulse width %s %.3f ps: %.3f ps group of %s at %s plus %.3f ps shrink" \
+        $name $side $need $group $master $pin $shrink]
+    lassign [dict get $largest_group $key] largest owner
+    puts $handle [join [list pulse_group $name $side [format %.5f $largest] $owner] \t]
+    lassign [dict get $largest_shrink $key] largest owner
+    puts $handle [join [list pulse_shrink $name $side [format %.5f $largest] $owner] \t]
+}
+dict for {key count} $sinks { puts $handle [join [list pulse_sinks {*}$key $count] \t] }
+dict for {key count} $without { puts $handle [join [list pulse_without {*}$key $count] \t] }
 
 # INPUT CHECKS
 set file [open $raw]
