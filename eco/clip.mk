@@ -20,8 +20,9 @@ $(CLIP_DIR)/src.stamp: FORCE
 	@mkdir -p $(CLIP_LOGS)
 	@$(STAMP) $@ $(CLIP_SOURCES) $(CLIP_PATCHES) eco/clip/copy.py
 
+# The copy's cases are written by its own, patched model.
 $(CLIP_SRC)/design.json: $(CLIP_DIR)/src.stamp
-	python3 eco/clip/copy.py --out $(CLIP_SRC) $(CLIP_PATCHES) > $(CLIP_LOGS)/0_copy.log 2>&1 \
+	python3 eco/clip/copy.py --out $(CLIP_SRC) --generate $(CLIP_PATCHES) > $(CLIP_LOGS)/0_copy.log 2>&1 \
 	  || (cat $(CLIP_LOGS)/0_copy.log; exit 1)
 	@tail -1 $(CLIP_LOGS)/0_copy.log
 

@@ -7,6 +7,7 @@ that every patch applies with 'patch -p1' from OUT. A patch that does not apply
 cleanly stops the copy.
 """
 import argparse
+import filecmp
 import json
 import os
 import shutil
@@ -14,6 +15,33 @@ import subprocess
 import sys
 
 TREES = ["rtl", "model", "tb", os.path.join("tests", "cases"), os.path.join("tests", "xcheck")]
+CASES = os.path.join("tests", "cases")
+
+
+def generate(out):
+    """Write the copy's cases with its own model over the copied ones.
+
+    Every vector file of the frozen cases must come out byte for byte as it
+    was, so that the patched model changes nothing that releases 1.0 and 1.1
+    were checked against.
+    """
+    cases = os.path.join(out, CASES)
+    env = dict(os.environ, PYTHONDONTWRITEBYTECODE="1", OPENBLAS_NUM_THREADS="1", OMP_NUM_THREADS="1")
+    result = subprocess.run([sys.executable, os.path.join(out, "model", "gen_cases.py"), "--out", cases],
+                            env=env, capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0:
+        print(result.stderr, end="", file=sys.stderr)
+        sys.exit("copy.py: the copy's gen_cases.py failed")
+    changed = []
+    for root, _, files in os.walk(CASES):
+        for name in files:
+            frozen = os.path.join(root, name)
+            if name.endswith(".hex") and not filecmp.cmp(frozen, os.path.join(out, frozen), shallow=False):
+                changed.append(frozen)
+    if changed:
+        sys.exit(f"copy.py: the patched model rewrites {len(changed)} frozen vector files: "
+                 + " ".join(sorted(changed)[:8]))
 
 
 def moved(path, out):
@@ -26,6 +54,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--cases-arg", default="cases",
                         help="the bench's plusarg that names the case folder")
+    parser.add_argument("--generate", action="store_true",
+                        help="write the copy's cases with the patched model")
     parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
@@ -45,6 +75,8 @@ def main():
         if result.returncode != 0 or "FAILED" in result.stdout or "fuzz" in result.stdout:
             print(result.stderr, end="", file=sys.stderr)
             sys.exit(f"copy.py: {patch} does not apply cleanly")
+    if args.generate:
+        generate(args.out)
 
     with open(os.path.join(args.out, "design.json")) as handle:
         design = json.load(handle)
