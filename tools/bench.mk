@@ -49,3 +49,36 @@ bench-poppy:
 	@mkdir -p $(BENCH_DIR)/poppy
 	poppy sim --top $(BENCH_TOP) -Itb --cache $(BENCH_DIR)/poppy $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
 	  +test=$(BENCH_RUN) +period_ns=$(BENCH_PERIOD)
+
+# COUNT STOP OF RELEASE 1.2
+# The patched copy's clip_stop run, on its RTL and in Verilator as sign-off
+# builds the bench. Sign-off's extra bench of lubin_nlec-clip does not count
+# at a release, so make signoff runs the stop here too. clip-stop-bad runs it
+# on a copy of the RTL whose count wraps past 0xFFFF, where it must fail.
+CLIP_STOP_DIR   := build/bench-clip
+CLIP_STOP_RUN    = +test=clip_stop +cases=$(CLIP_SRC)/tests/cases +period_ns=$(BENCH_PERIOD)
+CLIP_STOP_BUILD  = verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+                   -I$(CLIP_SRC)/tb -Mdir $(1)/obj -o $(BENCH_TOP)
+
+.PHONY: clip-stop clip-stop-bad
+
+clip-stop: clip-src
+	@mkdir -p $(CLIP_STOP_DIR)
+	@$(call CLIP_STOP_BUILD,$(CLIP_STOP_DIR)) $(BENCH_MODELS) $(CLIP_FILES) $(CLIP_SRC)/tb/lubin_nlec_tb.sv \
+	  > $(CLIP_STOP_DIR)/build.log 2>&1 || { tail -20 $(CLIP_STOP_DIR)/build.log; echo "CHECK clip-stop FAIL: the bench does not build"; exit 1; }
+	@timeout 600 $(CLIP_STOP_DIR)/obj/$(BENCH_TOP) $(CLIP_STOP_RUN) > $(CLIP_STOP_DIR)/run.log 2>&1; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(CLIP_STOP_DIR)/run.log | tail -1); \
+	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|CHECK FAILED' $(CLIP_STOP_DIR)/run.log; then \
+	  echo "CHECK clip-stop PASS: $$(grep -m1 '^run clip_stop' $(CLIP_STOP_DIR)/run.log | cut -c1-120)"; \
+	else echo "CHECK clip-stop FAIL: $${verdict:-no verdict}, see $(CLIP_STOP_DIR)/run.log"; exit 1; fi
+
+clip-stop-bad: clip-src
+	@rm -rf $(CLIP_STOP_DIR)/bad && mkdir -p $(CLIP_STOP_DIR)/bad && cp -r $(CLIP_SRC)/rtl $(CLIP_STOP_DIR)/bad/rtl
+	@sed -i "s/clip_count != 16'hFFFF/1'b1/" $(CLIP_STOP_DIR)/bad/rtl/lubin_config.sv
+	@grep -q "clip_count + {15'd0, 1'b1}" $(CLIP_STOP_DIR)/bad/rtl/lubin_config.sv || { echo "CHECK clip-stop-bad FAIL: the wrap was not planted"; exit 1; }
+	@$(call CLIP_STOP_BUILD,$(CLIP_STOP_DIR)/bad) $(BENCH_MODELS) $(subst $(CLIP_SRC)/rtl,$(CLIP_STOP_DIR)/bad/rtl,$(CLIP_FILES)) \
+	  $(CLIP_SRC)/tb/lubin_nlec_tb.sv > $(CLIP_STOP_DIR)/bad/build.log 2>&1 || { tail -20 $(CLIP_STOP_DIR)/bad/build.log; exit 1; }
+	@timeout 600 $(CLIP_STOP_DIR)/bad/obj/$(BENCH_TOP) $(CLIP_STOP_RUN) > $(CLIP_STOP_DIR)/bad/run.log 2>&1; \
+	if grep -q '^BENCH PASS' $(CLIP_STOP_DIR)/bad/run.log && ! grep -q 'BENCH FAIL\|CHECK FAILED' $(CLIP_STOP_DIR)/bad/run.log; then \
+	  echo "CHECK clip-stop-bad FAIL: the run passed a count that wraps"; exit 1; fi
+	@echo "CHECK clip-stop-bad PASS: the run failed on the wrapping count: $$(grep -m1 'CHECK FAILED\|BENCH FAIL' $(CLIP_STOP_DIR)/bad/run.log | cut -c1-160)"

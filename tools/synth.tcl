@@ -37,8 +37,16 @@ read_sdc -read_dir $::env(SIGNOFF_HELPER_DIR) $::env(SDC_FUNC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # BUILD
+# SYNTH_LIKE names the choices of an earlier run, whose operators and register
+# polarities a patched copy then follows, so that its netlist can be proved
+# against the earlier one's layout. Every run writes its own choices.
 file mkdir $out
-synthesize -stages $out/stages
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $out/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out/stages
+}
+report_choices > $out/choices.txt
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_design_area > $out/area.txt

@@ -17,6 +17,9 @@ PNR_ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
 PNR_EXTRACT_ARGS = -exact
 PNR_ECO_SCRIPT := tools/eco_rounds.tcl
 PNR_ROUTE_CHECK_SCRIPT := tools/route_check.tcl
+# The CLIP ECO mends its new logic with the tool's loop of repair and routing,
+# the start cells held.
+PNR_CLIP_REPAIR_SCRIPT := tools/clip_repair.tcl
 
 # EQUIVALENCE
 EQUIV         := eqcheck
