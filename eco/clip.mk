@@ -27,11 +27,19 @@ $(CLIP_SRC)/design.json: $(CLIP_DIR)/src.stamp
 	@tail -1 $(CLIP_LOGS)/0_copy.log
 
 # SYNTHESIS OF THE PATCHED RTL
+# The operators are built as the release's synthesis built them, where they
+# are unchanged. Without that, the new netlist's multipliers take other forms,
+# and the proof of the ECO layout against it leaves them undecided.
+CLIP_LIKE     := $(SYNTH_DIR)/choices.txt
+
 clip-synth: $(CLIP_NETLIST)
 
-$(CLIP_DIR)/synth.stamp: $(CLIP_SRC)/design.json FORCE
-	@$(STAMP) $@ $(CLIP_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) -- $(SETTINGS_SYNTH)
+$(CLIP_LIKE): $(SYNTH_NETLIST)
+
+$(CLIP_DIR)/synth.stamp: $(CLIP_SRC)/design.json $(CLIP_LIKE) FORCE
+	@$(STAMP) $@ $(CLIP_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(CLIP_LIKE) -- $(SETTINGS_SYNTH)
 
 $(CLIP_NETLIST): $(CLIP_DIR)/synth.stamp
-	DESIGN_FILES="$(CLIP_FILES)" SYNTH_DIR=$(CLIP_SYNTH) $(SYNTH_RUN) > $(CLIP_LOGS)/1_synth.log 2>&1 \
+	SYNTH_LIKE=$(CLIP_LIKE) DESIGN_FILES="$(CLIP_FILES)" SYNTH_DIR=$(CLIP_SYNTH) $(SYNTH_RUN) > $(CLIP_LOGS)/1_synth.log 2>&1 \
 	  || (tail -20 $(CLIP_LOGS)/1_synth.log; exit 1)
+	@grep -h 'FLOW-063' $(CLIP_LOGS)/1_synth.log

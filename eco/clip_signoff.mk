@@ -12,7 +12,7 @@ CLIP_CHECKS      = CHECK_NETLIST=$(CLIP_LAYOUT).v CHECK_DEF=$(CLIP_LAYOUT).def F
                    EQUIV_NETLIST=$(CLIP_LAYOUT).v EQUIV_OUT=$(CLIP_DIR)/equiv_final \
                    EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS=$(CLIP_SYNTH)/stages \
                    CHECKS_OUT=$(CHECKS_DIR)/clip LATENCY_REPORT=$(CLIP_OUT)/report.json
-CLIP_STEPS      := check-final equiv-final check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck
+CLIP_STEPS      := check-final equiv-final check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck clip-stop
 POWER_CLIP       = POWER_DIR=build/power/clip POWER_DEF=$(CLIP_LAYOUT).def \
                    POWER_SPEF_DIR=$(CLIP_OUT)/parasitics POWER_ACTIVITY=$(CLIP_OUT)/activity/activity.tcl
 
@@ -40,3 +40,9 @@ clip-xcheck-bad: $(CLIP_SRC)/design.json
 clip-leakage:
 	@python3 scripts/check_leakage.py --before build/power/release/power.json --after build/power/clip/power.json \
 	  --min-cut-pct $(LEAKAGE_MIN_CUT_PCT) --report-only
+
+# LANDING CHECK OF THE PATCH
+# The sources and the bench of release 1.2, on the patched copy.
+.PHONY: clip-function
+clip-function: clip-src
+	signoff run $(CLIP_CONFIG) --only design,bench --out build/signoff/ci-clip-function

@@ -1,6 +1,9 @@
 include = ["signoff/lubin_nlec.limits.toml", "signoff/lubin_nlec.common.toml"]
 name = "lubin_nlec-clip"
 design = "build/clip/src/design.json"
+# The proof against the patched synthesis takes its multipliers, which that
+# synthesis maps otherwise, four times as long as the release's.
+patience = 4
 
 [files]
 synth = "build/clip/synth/lubin_nlec.v"
@@ -16,7 +19,17 @@ gds = "build/clip/final.gds"
 start = "build/leakage/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9", "V9", "Pad"]
-reason = "functional ECO on the signed-off release 1.1 layout: new cells in free sites, touched nets routed again, every start cell and the grid in place"
+except = ["u_config.clip$_DFFE_PP_", "u_config.clip_count*", "u_synthesis.out_clip$_DFF_P_", "u_bridge.request_data[16]$_DFF_P_", "u_bridge.cfg_wdata[16]$_DFF_P_"]
+reason = "functional ECO on the signed-off release 1.1 layout: new cells in free sites, touched nets routed again, every start cell and the grid in place; the 20 new flops of the CLIP register are new sinks on existing clock-tree leaves"
+
+# COUNT STOP
+# The stop at 0xFFFF takes 66,000 clean samples, so it runs on the RTL alone.
+
+[[extra_bench]]
+top = "lubin_nlec_tb"
+files = ["build/clip/src/tb/lubin_nlec_tb.sv"]
+inc = ["build/clip/src/tb"]
+plusargs = ["+test=clip_stop +cases=build/clip/src/tests/cases"]
 
 # ECO TARGETS
 
