@@ -7,8 +7,12 @@ corners, the clock and power plans, and the design's own hazards. Each row
 below is a fault that was shown with a failing case, with the fix that the
 specification now carries and the test or run that covers it. DR-1 to DR-12
 come from the first review of the plan. DR-13 comes from a second reading of
-the plan, and DR-14 and later were found while the specification was
-written.
+the plan, and DR-14 to DR-17 were found while the specification was
+written. DR-18 to DR-30 come from the review of release 1.2 (the CLIP
+register and its functional ECO on the release 1.1 layout), which worked
+the clear-and-event cycle, resets and the sweep, the count's stop, the
+chains, the clock leaves and hold on the new flops through the plan and
+the RTL patch before the ECO was built.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +170,122 @@ written.
        mux. Capacity, ports and the one-cycle read are unchanged.
      - the register-file read-path check and the 60 um read-net check on
        the routed design
+   * - DR-18
+     - serious
+     - The ECO configuration keeps ``clock_tree``, which sign-off compares
+       by cells, places and sinks. The 20 new flops hang on existing
+       leaves, so the frozen check fails on each of them.
+     - The 20 flops are listed under ``except`` in ``[frozen]``, with the
+       reason, and ``clock_tree`` holds for everything else.
+     - sign-off's frozen check of ``lubin_nlec-clip`` (12 of 12, 20
+       changes allowed)
+   * - DR-19
+     - serious
+     - The start layout holds 343,808 fillers. Fill taken out under a new
+       cell could count as removed start cells, and fill put back as added
+       cells, against ``cells_moved`` 0 and ``cells_added`` 500.
+     - Measured on the first trial: sign-off does not count fill. The ECO
+       takes out 1,520 fillers where new cells go and puts fill back in
+       the gaps; ``cells_added`` is 407, removed and moved 0.
+     - sign-off's frozen figures of ``lubin_nlec-clip``
+   * - DR-20
+     - serious
+     - The clk chains are west-to-east slabs. Chains 0 and 1 tie as the
+       shortest (5,396), and splicing all 19 clk flops into chain 0 at one
+       point adds about 340 um of scan wire between clock leaves, where
+       the worst hold already sits on a scan link.
+     - Of the shortest chains of a clock, the ECO takes the one that the
+       new flops reach with the least added wire, and splices each new
+       flop between the two consecutive members nearest to it. The 19 clk
+       flops go into chain 1 (5,415, 102.5 um added), and
+       ``request_data[16]`` into chain 3 (70).
+     - the scan shift simulation with the new chain record; hold at FF in
+       shift
+   * - DR-21
+     - serious
+     - The registers run lists 0x01C as unmapped and expects ``pslverr``
+       there, and its random writes would clear CLIP whenever bit 16 is
+       set. On the patched RTL the run fails.
+     - The bench patch drops 0x01C from the unmapped list and treats CLIP
+       as a core register that clears on bit 16. The locked bench stays as
+       it is; only the copy changes.
+     - the registers run on the patched bench
+   * - DR-22
+     - minor
+     - The model counts clamps per part: 131 parts clip in 107 samples of
+       the saturate case, so a count taken from the tally is wrong. Only
+       the saturate case clips, and no reset run starts from a nonzero
+       CLIP.
+     - The model writes a clip flag for each clean sample (``clip.hex``)
+       and CLIP after each stream (``clipreg.hex``). A clipping case is
+       added, and the core reset alone runs on a clipping stream.
+     - the saturate run with reads in mid-traffic and at the end; the
+       copy's model tests
+   * - DR-23
+     - minor
+     - The test list lacks ``presetn`` alone with a nonzero CLIP, an access
+       in the first cycle after ``presetn`` rises, and a CLIP clear caught
+       by a reset in each cycle of its bridge transfer.
+     - ``presetn`` alone with a nonzero CLIP is added to the saturate run.
+       A CLIP access in the first cycle after ``presetn`` rises and a CLIP
+       clear in the bridge run's reset sweep are not added, and both stay
+       listed as open (the apb_reset and bridge runs cover them for the
+       other core registers).
+     - the saturate run; open for the other two
+   * - DR-24
+     - minor
+     - With at most 107 clipped samples a run, bits 7 to 15 of the count
+       and its stop compare change only in a stop test, so mutants on the
+       carries would survive.
+     - The bench cannot preload the count at the ports, so the clip_stop
+       run counts every sample from 0 to 0xFFFF (65,720 clipped samples)
+       and through every carry, on the RTL.
+     - the clip_stop run (extra bench and ``make clip-stop``)
+   * - DR-25
+     - minor
+     - ``pwdata[16]`` had no load and no port buffer in release 1.1, and
+       its neighbours needed three or four hold buffers each at FF, so a
+       single delay buffer would not close hold.
+     - The ECO gives ``pwdata[16]`` a port buffer, as the flow does every
+       port, and the repair loop adds hold buffers on the new nets.
+     - sign-off's hold at FF and electrical check
+   * - DR-26
+     - minor
+     - The ERRORS flops sit on three leaves. All 17 CLIP flops on one leaf
+       would give it 27 sinks, where no leaf of that buffer drives more
+       than 22.
+     - Each new flop takes the leaf of the nearest start flop with the same
+       clock source, within the largest leaf of its driver's master in the
+       release: leaves 174 and 175 take 10 and 7 (20 and 17 sinks).
+     - sign-off's clock and slack checks
+   * - DR-27
+     - minor
+     - ``out_clip`` drives logic about 93 um away, and the copied cones
+       come without the buffers that layout adds.
+     - After routing, a repair loop on the new nets adds buffers with
+       every start cell held.
+     - sign-off's electrical check
+   * - DR-28
+     - note
+     - The changed cones leave start gates with no load (the old next-state
+       logic of ``rdata`` and the APB decode). Removing them fails the
+       frozen placement check.
+     - They are kept: 20 start gates drive nothing in release 1.2, beside
+       the one of release 1.1. The structure check passes with them.
+     - sign-off's structure and frozen checks; the ECO's run record
+   * - DR-29
+     - note
+     - The bridge timing statement matched the RTL but held only with the
+       previous acknowledge low, and gave no edge for a read.
+     - The interface document states both: a write lands at the fourth
+       rising ``clk`` edge after P2, and a read returns the value after
+       that edge.
+     - the saturate run's clears at offsets -1, 0 and +1
+   * - DR-30
+     - note
+     - The new configuration had no rows in the record of sign-off figures,
+       the integration notes gave release 1.1's chains and registers, and
+       the plan had no hand-off views for release 1.2.
+     - The record run adds its rows, the integration notes give the new
+       chains and register, and the views are made from the ECO layout.
+     - sign-off's record check; ``make check-handoff``

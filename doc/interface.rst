@@ -177,3 +177,12 @@ acknowledge, and the next core access waits until the synchronized
 acknowledge is low again. Each half of the bridge is held in reset by its
 own domain's reset and by the other domain's raw reset synchronized into
 its clock.
+
+With both clocks running and the previous acknowledge already low, the
+APB half registers an access at the ``pclk`` edge that ends its setup phase
+and the request at the next ``pclk`` edge (P2). A core register takes a
+write at the fourth rising ``clk`` edge after P2, and a read returns the
+value that the register holds after that same edge. In silicon the
+request synchronizer can add one ``clk`` cycle to this; in a simulation
+with fixed clock phases the edge is exact, which the CLIP tests of release
+1.2 use to place a clear at the edge of a clipped sample.
