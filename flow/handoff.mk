@@ -1,17 +1,25 @@
 # HAND-OFF VIEWS
 # The views are written from a final routed database as it stands. No flow
 # or ECO stage is a prerequisite, so that building them never reruns the
-# layout: run make eco-leakage first (or make eco gds for the release layout).
+# layout: run make clip-eco first (make eco-leakage for release 1.1, make eco gds
+# for release 1.0).
 HANDOFF_DIR     ?= build/handoff
 
 # LAYOUT
-# The leakage ECO's layout by default, the released one with
-# HANDOFF_LAYOUT=release. Each file can also be named on its own. The ECO's
-# database is read by the layout tool only, like the flow's.
-HANDOFF_LAYOUT  ?= leakage
+# Release 1.2, the CLIP ECO's layout, by default; release 1.1 (the leakage
+# ECO's) with HANDOFF_LAYOUT=leakage and release 1.0 with
+# HANDOFF_LAYOUT=release. Each file can also be named on its own. The ECOs'
+# databases are read by the layout tool only, like the flow's.
+HANDOFF_LAYOUT  ?= clip
 # HANDOFF_SIGNOFF names the layout's rows in runs/signoff.csv, whose setup
 # and hold the views are held to.
-ifeq ($(HANDOFF_LAYOUT),leakage)
+ifeq ($(HANDOFF_LAYOUT),clip)
+HANDOFF_ODB     ?= build/clip/final.odb
+HANDOFF_DEF     ?= build/clip/final.def
+HANDOFF_NETLIST ?= build/clip/final.v
+HANDOFF_GDS     ?= build/clip/final.gds
+HANDOFF_SIGNOFF ?= $(DESIGN_TOP)-clip
+else ifeq ($(HANDOFF_LAYOUT),leakage)
 HANDOFF_ODB     ?= $(ECO_DIR)/final.odb
 HANDOFF_DEF     ?= $(ECO_DIR)/final.def
 HANDOFF_NETLIST ?= $(ECO_DIR)/final.v
@@ -24,7 +32,7 @@ HANDOFF_NETLIST ?= $(FLOW_DIR)/10_final.v
 HANDOFF_GDS     ?= $(FLOW_DIR)/final.gds
 HANDOFF_SIGNOFF ?= $(DESIGN_TOP)
 else
-$(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not leakage or release)
+$(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not clip, leakage or release)
 endif
 
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
