@@ -219,10 +219,11 @@ flow-check: global check-floorplan
 
 # CI
 # The landing checks: the model and its vectors, the sources and the bench
-# with coverage and mutants, the flow through global placement with its own checks, the
-# early sign-off on that layout and the proof of its netlist. Every step runs
+# with coverage and mutants, the bench of release 1.2 on its patched copy, the
+# flow through global placement with its own checks, the early sign-off on
+# that layout and the proof of its netlist. Every step runs
 # even after one fails, and the last line counts them.
-CI_STEPS := model-test model-check signoff-function flow-check early equiv
+CI_STEPS := model-test model-check signoff-function clip-function flow-check early equiv
 
 ci:
 	@passed=0; failed=0; names=""; \
@@ -236,15 +237,17 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Every stage to GDS and the leakage ECO on top, the whole sign-off of both
-# layouts side by side, then the project's own checks on each, the four-state
-# reset check, the power reports of both and the leakage target. Each step
-# runs even after one fails, and any failure fails the target.
+# Every stage to GDS, the leakage ECO and the CLIP ECO on top, the whole
+# sign-off of the three layouts side by side, then the project's own checks on
+# each, the four-state reset check, the power reports of all three, the
+# leakage target of release 1.1 and the leakage figure of release 1.2. Each
+# step runs even after one fails, and any failure fails the target.
 SIGNOFF_OUT   := build/signoff/lubin_nlec
 LEAKAGE_OUT   := build/signoff/lubin_nlec-leakage
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_CPUS  ?= 0-6
-LEAKAGE_CPUS  ?= 7-13
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_CPUS  ?= 0-4
+LEAKAGE_CPUS  ?= 5-9
+CLIP_CPUS     ?= 10-14
 FINAL_CHECKS   = CHECK_NETLIST=$(FLOW_DIR)/10_final.v CHECK_DEF=$(FLOW_DIR)/10_final.def \
                  LATENCY_REPORT=$(SIGNOFF_OUT)/report.json
 LEAKAGE_CHECKS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def FINAL_DEF=$(ECO_DIR)/final.def \
@@ -259,14 +262,16 @@ POWER_LEAKAGE  = POWER_DIR=build/power/leakage POWER_DEF=$(ECO_DIR)/final.def \
 LEAKAGE_MIN_CUT_PCT := 40
 
 # Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
-signoff: gds eco-leakage
-	@mkdir -p $(SIGNOFF_OUT) $(LEAKAGE_OUT); failed=""; \
+signoff: gds eco-leakage clip-eco
+	@mkdir -p $(SIGNOFF_OUT) $(LEAKAGE_OUT) $(CLIP_OUT); failed=""; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  > $(SIGNOFF_OUT).log 2>&1 & \
 	taskset -c $(LEAKAGE_CPUS) signoff run signoff/lubin_nlec_leakage.toml --out $(LEAKAGE_OUT) -j $(SIGNOFF_JOBS) \
 	  > $(LEAKAGE_OUT).log 2>&1 & \
+	taskset -c $(CLIP_CPUS) signoff run $(CLIP_CONFIG) --out $(CLIP_OUT) -j $(SIGNOFF_JOBS) \
+	  > $(CLIP_OUT).log 2>&1 & \
 	wait; \
-	for log in $(SIGNOFF_OUT).log $(LEAKAGE_OUT).log; do \
+	for log in $(SIGNOFF_OUT).log $(LEAKAGE_OUT).log $(CLIP_OUT).log; do \
 	  grep -v '^  pass' $$log | tail -40; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$log"; \
 	done; \
@@ -276,13 +281,18 @@ signoff: gds eco-leakage
 	for step in $(LEAKAGE_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(LEAKAGE_CHECKS) || failed="$$failed leakage:$$step"; \
 	done; \
-	$(MAKE) --no-print-directory power-report $(POWER_RELEASE) POWER_CPUS=7-10 > build/power-release.log 2>&1 & \
-	$(MAKE) --no-print-directory power-report $(POWER_LEAKAGE) POWER_CPUS=11-14 > build/power-leakage.log 2>&1 & \
+	for step in $(CLIP_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(CLIP_CHECKS) || failed="$$failed clip:$$step"; \
+	done; \
+	$(MAKE) --no-print-directory power-report $(POWER_RELEASE) POWER_CPUS=0-3 > build/power-release.log 2>&1 & \
+	$(MAKE) --no-print-directory power-report $(POWER_LEAKAGE) POWER_CPUS=4-7 > build/power-leakage.log 2>&1 & \
+	$(MAKE) --no-print-directory power-report $(POWER_CLIP) POWER_CPUS=8-11 > build/power-clip.log 2>&1 & \
 	wait; \
-	for log in build/power-release.log build/power-leakage.log; do \
+	for log in build/power-release.log build/power-leakage.log build/power-clip.log; do \
 	  cat $$log; grep -q '^CHECK power-report PASS' $$log || failed="$$failed power-report:$$log"; \
 	done; \
 	$(MAKE) --no-print-directory check-leakage || failed="$$failed check-leakage"; \
+	$(MAKE) --no-print-directory clip-leakage || failed="$$failed clip-leakage"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off and project checks passed"
 
