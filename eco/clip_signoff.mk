@@ -55,24 +55,24 @@ clip-function: clip-src
 # band select and the reset inputs, over every value of the 31 operand bits
 # that remain. clip-prove-bad inverts one of them in the synthesis, where the
 # proof must fail.
-CLIP_PROVE_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_kernel.u_step.mantissa[$(bit)])
-CLIP_PROVE_SPLIT     := reg:u_kernel.u_step.stage_parity[2] port:rst_n port:test_mode reg:u_rst_n_clk_sync.stable
-CLIP_PROVE_JOBS      ?= 8
-CLIP_PROVE            = $(CPU_PIN) python3 scripts/prove_cones.py --first $(CLIP_LAYOUT).v --second $(CLIP_NETLIST) \
-                        --liberty $(EQUIV_LIBS) $(LIB_MACRO) --registers $(CLIP_PROVE_REGISTERS) --split $(CLIP_PROVE_SPLIT) \
-                        --max-support 32 --jobs $(CLIP_PROVE_JOBS)
+CLIP_PROOF_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_kernel.u_step.mantissa[$(bit)])
+CLIP_PROOF_SPLIT     := reg:u_kernel.u_step.stage_parity[2] port:rst_n port:test_mode reg:u_rst_n_clk_sync.stable
+CLIP_PROOF_JOBS      ?= 8
+CLIP_PROOF            = $(CPU_PIN) python3 scripts/prove_cones.py --first $(CLIP_LAYOUT).v --second $(CLIP_NETLIST) \
+                        --liberty $(EQUIV_LIBS) $(LIB_MACRO) --registers $(CLIP_PROOF_REGISTERS) --split $(CLIP_PROOF_SPLIT) \
+                        --max-support 32 --jobs $(CLIP_PROOF_JOBS)
 
 .PHONY: clip-prove clip-prove-bad
 
 clip-prove:
 	@mkdir -p $(CHECKS_DIR)/clip
-	@$(CLIP_PROVE) --work $(CHECKS_DIR)/clip/prove > $(CHECKS_DIR)/clip/prove.log 2>&1; status=$$?; \
+	@$(CLIP_PROOF) --work $(CHECKS_DIR)/clip/prove > $(CHECKS_DIR)/clip/prove.log 2>&1; status=$$?; \
 	grep '^CHECK' $(CHECKS_DIR)/clip/prove.log || { echo "CHECK prove-cones FAIL: no verdict, see $(CHECKS_DIR)/clip/prove.log"; exit 1; }; \
 	exit $$status
 
 clip-prove-bad:
 	@mkdir -p $(CHECKS_DIR)/clip
-	@if $(CLIP_PROVE) --mutate 'u_kernel.u_step.mantissa[7]' --work $(CHECKS_DIR)/clip/prove-bad \
+	@if $(CLIP_PROOF) --mutate 'u_kernel.u_step.mantissa[7]' --work $(CHECKS_DIR)/clip/prove-bad \
 	  > $(CHECKS_DIR)/clip/prove-bad.log 2>&1; then \
 	  echo "CHECK clip-prove-bad FAIL: the proof passed a mantissa bit inverted"; exit 1; fi
 	@grep -q '^CHECK prove-cones FAIL: u_kernel.u_step.mantissa\[7\] differs' $(CHECKS_DIR)/clip/prove-bad.log \
