@@ -634,8 +634,9 @@ patched copy is synthesized again, the registers whose logic cones differ
 from the release netlist are listed, and only those cones are built into
 the routed database, in free sites beside their loads, with every placed
 cell held. Its 20 new flops are scan flops on the shortest chain of their
-clock, clocked from the tree leaf of their neighbours. Only the touched nets
-are routed again. Every path keeps 15 ps of setup at SS and 5 ps of hold at
+clock, each clocked from the tree leaf of the nearest flop that shares its
+clock gate (or the ungated clock), within the load of the tree's largest
+leaf. Only the touched nets are routed again. Every path keeps 15 ps of setup at SS and 5 ps of hold at
 FF, and the workload power at TT stays at or below 71.2 mW.
 
 Internal interfaces

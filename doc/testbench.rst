@@ -231,3 +231,60 @@ left four survivors. We read each against the RTL:
   too. Only entry 10 of lane 1 was simulated. Entries 0 and 1 hold a sum
   of zero after the first frame in every stream, and one LSB more leaves
   the clean sample as it is.
+
+Release 1.2: CLIP
+-----------------
+
+The bench of release 1.2 is ``eco/clip/bench.patch``, which ``make
+clip-src`` applies to a copy of this bench under ``build/clip/src``; the
+bench above stays as it is for releases 1.0 and 1.1. It keeps its own model
+of CLIP: the value after a reset or a clear plus the clipped samples
+counted since, as the copy's ``clip.hex`` lists them. A sample is counted at
+the edge at which ``clean_valid`` rises, and a write takes effect at the
+fourth rising ``clk`` edge after P2, as the interface document's bridge
+timing gives it.
+
+=====================  ==================================================================
+what                   check
+=====================  ==================================================================
+CLIP reads             bits 31:17 zero, ``clip`` set exactly when ``count`` is not zero,
+                       ``count`` between the model's value at P2 and at the edge that
+                       completes the read; reads placed where no sample can be counted
+                       must match exactly
+after a stream         CLIP against the bench's model, and the model against
+                       ``clipreg.hex`` where nothing cleared the stream
+reset values           CLIP reads zero after every core reset
+register map           CLIP is a core register: refused in the reset and the sweep,
+                       sub-word writes end with ``pslverr``, a write with bit 16 clear
+                       ends without an error and changes nothing
+=====================  ==================================================================
+
+============  ==================================================================
+run           what it adds
+============  ==================================================================
+workload      CLIP read six times during the stream and once after it, all zero
+saturate      the saturate case with six reads and the count after it; then
+              the clipping case after an ``rst_n`` pulse, with CLIP read in the
+              first cycle after the sweep; a write with bit 16 clear and
+              sub-word writes; five clears at 0, -1, +1, 0 and 0 edges from a
+              clipped sample; ``rst_n`` alone in mid-traffic, a read in the
+              first cycle after that sweep and the case played again;
+              ``presetn`` alone, which leaves CLIP, and a last clear
+registers     CLIP in the reset, the sweep, four patterns, sub-word writes;
+              25 unmapped and misaligned addresses (0x01C has left the list)
+clip_stop     the clipstop case, on the RTL only: reads as the count nears
+              0xFFFF, at its stop and after, the final count 0x1FFFF and a
+              clear to zero
+============  ==================================================================
+
+The twelve runs take 6 to 10 s on the RTL and clip_stop under 6 s. The stop
+needs 65,535 clipped samples, at least 327,675 cycles, which would take
+about 10 minutes for each of the eight gate-level runs (the core reset run
+takes 180 s on a netlist against 1.6 s on the RTL), and all twelve runs of
+the bench are in use. It is therefore an extra bench of sign-off, which
+does not count at a release, and ``make clip-stop`` runs it again in
+``make signoff``. Sign-off's mutants over five draws put three in the new
+logic, all caught, and none in the count and clear flops, so the rule that
+a sample wins over a clear at the same edge rests on the saturate run's
+clears. A CLIP access in the first cycle after ``presetn`` rises and a CLIP
+clear in the bridge run's reset sweep are not tested.

@@ -218,3 +218,50 @@ the strongly correlated b3 and b5 regressors rather than misadjustment.
 Part of the remaining error is aliasing in the bands, which more taps
 reduce only slowly (least squares on an echo-only line gives 23.4 dB with
 three taps, 25.9 dB with five and 27.2 dB with eight).
+
+Release 1.2: CLIP
+-----------------
+
+The model of release 1.2 is ``eco/clip/model.patch`` on a copy of this
+model, which ``make clip-src`` applies and then runs, so that the copy's
+cases are written by the patched model. The copy stops if any vector file
+of the frozen cases comes out different, so the patch leaves every vector
+of releases 1.0 and 1.1 as it was.
+
+A clean sample is clipped when ``rnd(A, 2)`` of its I or its Q part does
+not fit 16 bits, which is the value that the "clean" tally point clamps.
+The model counts samples, not parts: in the saturate case 131 parts clip in
+107 samples. Its CLIP register sets ``clip`` and adds one to ``count`` for
+each clipped sample, stops at 0xFFFF, clears on a write with bit 16 and
+lets a sample win over a clear at the same edge.
+
+================  ======  ========================================================
+file              digits  line
+================  ======  ========================================================
+``clip.hex``      1       per line of ``clean.hex``, the parts that the output
+                          clip clamped (bit 0 I, bit 1 Q)
+``clipreg.hex``   8       CLIP after each stream
+================  ======  ========================================================
+
+============  ======  ======  ===============  ============================================
+case          frames  clean   clipped samples  content
+============  ======  ======  ===============  ============================================
+saturate      81      972     107              as in release 1.1, clipping from frame 63
+clipping      161     1,932   160              the workload's echo with receive bursts of
+                                               1 to 12 slots at a full-scale corner about
+                                               every four frames, in short runs with idle
+                                               stretches of 175 to 465 cycles between
+clipstop      5,521   66,252  65,720           every sample clips from frame 45 on
+============  ======  ======  ===============  ============================================
+
+No other case clips a sample. A receive signal alone cannot make every
+sample clip, since the round trip has a gain of 0.94 to 1.08 and the band
+errors saturate at 16 bits. In the clipstop case reference and receive are
+sixteen band-centre tones with the phases of a Frank sequence, which have
+the same magnitude in every sample: the kernel learns a weak reference for
+38 frames, adaptation is then switched off, and from frame 40 the
+reference rises to 32,400, so that every band error and every output
+sample saturates. The tones are built from square roots only, so the
+vectors are the same on every platform. The copy's model tests add the
+register rules and check that every flagged part sits at a limit and that
+the flags add up to the "clean" tally.
