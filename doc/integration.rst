@@ -6,7 +6,9 @@ which places four copies, one per RF port. These notes give what the top
 level must provide around it. The ports, registers and request outcomes are
 in the interface document (LUBIN-NLEC interface), and the arithmetic and
 schedule in the specification (LUBIN-NLEC specification). Figures name the
-run that made them (records in ``runs/``).
+run that made them (records in ``runs/``). The notes describe release 1.2,
+which keeps the ports, pins and outline of releases 1.0 and 1.1 and adds
+the CLIP register.
 
 Placement
 ---------
@@ -88,36 +90,42 @@ at each corner:
 ======  =====  =========  ======  ======  ======  ======
 corner  clock  sinks      min     mean    max     skew
 ======  =====  =========  ======  ======  ======  ======
-SS      clk    registers  193.7   207.0   245.8   52.1
-SS      clk    macros     227.4   250.3   266.3   38.9
-SS      pclk   registers  50.6    63.4    84.8    34.2
-FF      clk    registers  110.9   120.8   143.8   32.9
-FF      clk    macros     134.1   143.8   154.3   20.2
-FF      pclk   registers  30.0    37.9    50.5    20.5
+SS      clk    registers  193.9   207.3   246.1   52.2
+SS      clk    macros     227.7   250.6   266.5   38.8
+SS      pclk   registers  50.7    64.1    85.7    35.0
+FF      clk    registers  111.0   120.9   143.9   32.9
+FF      clk    macros     134.2   144.0   154.4   20.2
+FF      pclk   registers  30.0    38.2    50.9    20.9
 ======  =====  =========  ======  ======  ======  ======
 
 The figures are in ps, from the rising edge at the clock pin to each
 sink's clock pin, midway between the early and late arrival, on the
-release 1.1 layout and sign-off's extraction (run 026; release 1.0
-differed by 0.7 ps at most). Shift gives the same figures. The registers
-on port paths stand within 9.5 ps of the mean at SS and 6.8 ps at FF for
-``clk``, and within 21.4 ps for ``pclk``. Of the 16,258 registers, 15,668 (96.4%) sit behind one of
-the 257 clock gates. Sign-off's own mean arrivals agree (207.3 ps at SS and
-120.9 ps at FF for ``clk``, run 018).
+release 1.2 layout and sign-off's extraction (run 029; release 1.1 read
+0.3 ps less at the mean, run 026). Shift gives the same figures. The
+registers on port paths stand within 9.4 ps of the mean at SS and 6.8 ps at
+FF for ``clk``, and within 21.6 ps for ``pclk``. Of the 16,278 registers,
+15,670 (96.3%) sit behind one of the 257 clock gates. Sign-off's own mean
+arrival of ``clk`` agrees (207.3 ps at SS and 120.9 ps at FF, run 029).
 
-The views come from the final layout of release 1.1, one session a corner, from
+The views come from the final layout of release 1.2, one session a corner, from
 constraints without driving cells, on sign-off's extraction and timed by
 the same timer, so that the SS view's session reads sign-off's setup at SS
-and the FF view's session its hold at FF, each within 0.001 ps (run 026).
+and the FF view's session its hold at FF, each within 0.001 ps (+17.083 ps
+and +7.950 ps, run 029).
 The SPEF files beside them are that extraction. The views' delay arcs (the
 early and the late clock-to-output of each output, and the clock tree
 paths) leave out the constraints' ±5% derates, which the top applies with
 its own; the setup and hold constraints at the inputs carry them, except
 those of ``rst_n`` and ``presetn``, which are nominal. Each view gives a
-``minimum_period`` for each clock (``clk`` 919.8 ps at SS, 534.9 ps at FF)
-and no minimum pulse width: the open timer lists no pulse-width check on
-this layout (the layout tool's views of release 1.1 asked for about 125 ps
-at SS, against pulses of 470 ps). The stand-alone SDCs
+``minimum_period`` for each clock (``clk`` 923.9 ps at SS, 534.9 ps at FF)
+and a minimum pulse width on each clock pin, the largest that a sink of the
+tree needs: its Liberty group at its clock slew plus the pulse's shrink on
+the way to it, with the derates. For ``clk`` that is 125.6 ps high (an
+SDFHx3 RVT flop) and 121.4 ps low (an ICGx8DC clock gate) at SS, and 59.0
+and 70.7 ps at FF, against pulses of 470 ps; for ``pclk`` 71.2 and 81.5 ps
+at SS. The open timer itself lists no pulse-width check on this layout,
+because a false path or maximum delay from a clock (the crossing bounds)
+drops every pulse-width check of that clock's sinks. The stand-alone SDCs
 (``lubin_nlec_func.sdc`` and ``lubin_nlec_shift.sdc`` in the hand-off
 folder) write each budget as a plain input or output delay against the
 register that sits at the mean arrival, so they read in any timer without
@@ -146,6 +154,11 @@ Resets and bring-up
 * Set ``CTRL.adapt_en``, then ``CTRL.cancel_en`` once the echo has
   converged. A write takes effect at the next frame's lane pass.
 * ``ERRORS`` records strobe faults and resyncs. Write 1s to clear it.
+* From release 1.2, ``CLIP`` (0x01C) counts the clean samples whose output
+  quantization saturated, up to 0xFFFF, and bit 16 tells that one did since
+  the last clear. Read it at any time, and write bit 16 to clear both. A
+  count that keeps rising points to a diverging kernel or a receive level
+  beyond range.
 
 The cleaned signal comes out 460 cycles after the receive sample, in every
 run of the testbench on RTL and on the final netlist. Weights can be read
@@ -159,19 +172,22 @@ Scan
 Every flop is a scan flop (SDFH, which has only an inverted output, so the
 chains invert at every stage). There are four chains.
 
-=======  ========  =====
-chain    clock     flops
-=======  ========  =====
-0        ``clk``   5,396
-1        ``clk``   5,396
-2        ``clk``   5,397
-3        ``pclk``  69
-=======  ========  =====
+=======  ========  =============  =============
+chain    clock     release 1.2    releases 1.0
+                                  and 1.1
+=======  ========  =============  =============
+0        ``clk``   5,396          5,396
+1        ``clk``   5,415          5,396
+2        ``clk``   5,397          5,397
+3        ``pclk``  70             69
+=======  ========  =============  =============
 
-In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns
-and the reset synchronizers are bypassed, so the tester holds ``rst_n`` and
-``presetn`` high. A pattern shifts 5,397 cycles, 54.0 us at 100 MHz, with
-the unload of one pattern overlapped with the load of the next.
+Release 1.2 adds the 20 flops of CLIP and of bit 16 of the write data: 19
+to chain 1 and one to chain 3 (run 028). In shift mode ``scan_en`` and
+``test_mode`` are 1, both clocks run at 10 ns and the reset synchronizers
+are bypassed, so the tester holds ``rst_n`` and ``presetn`` high. A pattern
+shifts 5,415 cycles, 54.2 us at 100 MHz (5,397 cycles before release 1.2),
+with the unload of one pattern overlapped with the load of the next.
 ``scan_out`` is zero while ``scan_en`` is low. The project's scan check
 shifts a pattern through all four chains of the final netlist and reads it
 back whole. No ATPG was run, so the fault coverage is not known.
@@ -180,29 +196,31 @@ Power
 -----
 
 Release 1.1 swaps cells off the critical paths to higher threshold
-flavours, so 63% of the cells are RVT, 30% LVT and 6.5% SLVT (run 023).
-On the testbench's sustained workload at the typical corner the block draws
-71.1 mW (sign-off, run 023), of which the nine macros take 57.3 mW. The
-macros' share follows the fakeram models, so the total is an estimate. The
-project's power report (``make power-report``) gives, for release 1.1 and
-release 1.0, in mW:
+flavours, and release 1.2 adds its 407 cells at the same rule, so 63.0% of
+the cells are RVT, 30.4% LVT and 6.5% SLVT (run 029). On the testbench's
+sustained workload at the typical corner the block draws 71.09 mW
+(sign-off, run 029), of which the nine macros take 57.3 mW. The macros'
+share follows the fakeram models, so the total is an estimate. The
+project's power report (``make power-report``) gives, for release 1.2 and
+release 1.1, in mW:
 
 =======  ================  ================  ================
 corner   cell leakage      cell total        macro leakage
                                              (estimate)
 =======  ================  ================  ================
-SS       0.707 (1.913)     11.84 (14.12)     1.160
-TT       0.089 (0.261)     13.76 (14.59)     1.160
-FF       0.055 (0.159)     18.01 (19.10)     1.160
+SS       0.713 (0.707)     11.85 (11.84)     1.160
+TT       0.090 (0.089)     13.77 (13.76)     1.160
+FF       0.055 (0.055)     18.02 (18.01)     1.160
 =======  ================  ================  ================
 
-The release 1.0 figures are in parentheses. SS is at 100 C, TT at 25 C and
-FF at 0 C, which is why FF leaks less than TT. The macros' views are
-typical only and give the same leakage at every corner. The timing views
-carry the block's leakage at their corner, macros included (1.792 mW at SS,
-1.210 mW at FF, without activity, run 026). The workload is the bench's, not a
-measured traffic mix, and the switching of the macros' read-data nets is
-left out of the report's cell totals.
+The release 1.1 figures are in parentheses; release 1.0 leaked 1.913 mW at
+SS. SS is at 100 C, TT at 25 C and FF at 0 C, which is why FF leaks less
+than TT. The macros' views are typical only and give the same leakage at
+every corner. The timing views carry the block's leakage at their corner,
+macros included (1.798 mW at SS, 1.210 mW at FF, without activity, run
+029). The workload is the bench's, not a measured traffic mix, and the
+switching of the macros' read-data nets is left out of the report's cell
+totals.
 
 Estimates
 ---------
@@ -226,5 +244,6 @@ Not checked
   no antenna rules.
 * Sign-off's DRC deck ran on draws of windows of the die, not on all of it
   (README).
-* The timing views carry no minimum pulse width, and the reset inputs'
-  setup and hold arcs are nominal, without the derates (run 026).
+* The reset inputs' setup and hold arcs in the timing views are nominal,
+  without the derates (run 026). The views' minimum pulse width takes no
+  reconvergence credit, so it errs on the safe side.
