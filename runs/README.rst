@@ -31,6 +31,8 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 022    ECO layout, --record         sign-off    +21.2     0         +8.0    0 (3)     0      12,505 um²
 023    clean-checkout make signoff  sign-off    +21.2     0         +8.0    0 (3)     0      12,505 um²
 024    ECO release run (--release)  sign-off    +21.2     0         +8.0    0 (3)     0      12,505 um²
+028    CLIP ECO (own timing)        ECO         +17.1     0         +7.95   0 (3)     0      12,556 um²
+029    CLIP layout, --record        sign-off    +17.1     0         +7.95   0 (3)     0      12,556 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -67,3 +69,9 @@ the release run of the ECO configuration. Run 023's rows give the ECO
 layout; the release layout read as in runs 016 to 018. Run 025 writes the
 hand-off views from the ECO layout. The ECO changes no cell's place or
 size, so the cell area stays.
+
+Run 026 mends the hand-off views. Run 027 is the review, patch and cone
+list of release 1.2 (the CLIP register), run 028 its ECO on the release 1.1
+database, and run 029 its sign-off with ``--record``, the project's checks
+on its layout, a clean rebuild of all three layouts and its hand-off
+views. The cell area of runs 028 and 029 counts the ECO's 407 new cells.
