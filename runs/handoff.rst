@@ -420,3 +420,46 @@ Open
   data. The GDS keeps the macros as empty cells.
 * The views have not been timed at a top, and the LEF pins have not been
   compared with the GDS shapes.
+
+Minimum pulse width (release 1.2)
+---------------------------------
+
+The open timer lists no pulse-width check on this layout, and the reason is
+not the ``when`` conditions of the kit's groups: the timer reads every
+conditional group as a width arc, and a run-time copy of the LVT SS flop
+library with one condition taken out gave the same checks. The views'
+constraints start exceptions from each clock (the crossing bounds between
+``clk`` and ``pclk``), and a false path or maximum delay from a clock drops
+every pulse-width check of that clock's sinks: with the constraints added
+one by one on the release netlist, the list held a check (65.69 ps at
+``u_synthesis.out_q[3]``) until the crossing bounds came in, and came back
+when they were unset. The timer would also check no clock gate's pin and
+take only one of a pin's conditional groups.
+
+The view session therefore derives the requirement itself. At each of the
+16,445 ``clk`` and 70 ``pclk`` pins with a pulse-width group it takes the
+largest group at the pin's slew and adds the pulse's shrink on the way there
+(late opening edge against early closing edge, with the derates, no
+reconvergence credit), and the largest sum goes onto the clock pin as
+``min_pulse_width_high`` and ``min_pulse_width_low``, with a comment that
+names the pin, master, group and shrink. On release 1.2 (run 029):
+
+======  =====  ======  ==========  ==========================  ==========
+corner  clock  side    view (ps)   set by                      shrink
+======  =====  ======  ==========  ==========================  ==========
+SS      clk    high    125.617     SDFHx3 RVT, 92.170 ps       33.447
+SS      clk    low     121.424     ICGx8DC LVT, 98.185 ps      23.240
+SS      pclk   high    71.191      SDFHx1 RVT, 59.482 ps       11.709
+SS      pclk   low     81.509      SDFHx1 RVT, 61.533 ps       19.975
+FF      clk    high    58.990      SDFHx3 RVT, 42.248 ps       16.742
+FF      clk    low     70.748      ICGx8DC LVT, 51.828 ps      18.921
+======  =====  ======  ==========  ==========================  ==========
+
+The layout tool's own views of release 1.1 gave 125.74 and 121.17 ps for
+``clk`` at SS, within 1.7 ps of this derivation on that layout. The macros'
+clock pins carry a minimum period and no pulse-width group. ``make
+check-handoff`` reads the widths back through a one-instance top and fails a
+view that lacks them or holds less than its session's derivation;
+``check-handoff-bad`` drops ``clk``'s widths from the SS view and the check
+fails: "slow view: clk has no high pulse width that the open timer reads
+(the derivation asks for 125.610 ps)".
