@@ -69,7 +69,7 @@ clip-stop: clip-src
 	@timeout 600 $(CLIP_STOP_DIR)/obj/$(BENCH_TOP) $(CLIP_STOP_RUN) > $(CLIP_STOP_DIR)/run.log 2>&1; \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(CLIP_STOP_DIR)/run.log | tail -1); \
 	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|CHECK FAILED' $(CLIP_STOP_DIR)/run.log; then \
-	  echo "CHECK clip-stop PASS: $$(grep -m1 '^run clip_stop' $(CLIP_STOP_DIR)/run.log | cut -c1-120)"; \
+	  echo "CHECK clip-stop PASS: $$(grep -m1 '^run clip_stop:' $(CLIP_STOP_DIR)/run.log | cut -c1-120)"; \
 	else echo "CHECK clip-stop FAIL: $${verdict:-no verdict}, see $(CLIP_STOP_DIR)/run.log"; exit 1; fi
 
 clip-stop-bad: clip-src
