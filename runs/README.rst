@@ -33,6 +33,7 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 024    ECO release run (--release)  sign-off    +21.2     0         +8.0    0 (3)     0      12,505 um²
 028    CLIP ECO (own timing)        ECO         +17.1     0         +7.95   0 (3)     0      12,556 um²
 029    CLIP layout, --record        sign-off    +17.1     0         +7.95   0 (3)     0      12,556 um²
+030    clean-checkout make signoff  sign-off    +17.1     0         +7.95   0 (3)     0      12,556 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -74,4 +75,7 @@ Run 026 mends the hand-off views. Run 027 is the review, patch and cone
 list of release 1.2 (the CLIP register), run 028 its ECO on the release 1.1
 database, and run 029 its sign-off with ``--record``, the project's checks
 on its layout, a clean rebuild of all three layouts and its hand-off
-views. The cell area of runs 028 and 029 counts the ECO's 407 new cells.
+views. Run 030 is ``make signoff`` from a clean checkout, which signs off
+releases 1.0 and 1.1 again and leaves release 1.2 open on one tool row;
+its row gives the release 1.2 layout. The cell area of runs 028 to 030
+counts the ECO's 407 new cells.
