@@ -262,7 +262,7 @@ POWER_LEAKAGE  = POWER_DIR=build/power/leakage POWER_DEF=$(ECO_DIR)/final.def \
 LEAKAGE_MIN_CUT_PCT := 40
 
 # Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
-signoff: gds eco-leakage clip-eco
+signoff: gds eco-leakage clip-eco clip-reference
 	@mkdir -p $(SIGNOFF_OUT) $(LEAKAGE_OUT) $(CLIP_OUT); failed=""; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  > $(SIGNOFF_OUT).log 2>&1 & \
@@ -353,5 +353,6 @@ include flow/handoff.mk
 include eco/leakage.mk
 include eco/clip.mk
 include eco/clip_layout.mk
+include eco/clip_reference.mk
 include eco/clip_signoff.mk
 include flow/power.mk

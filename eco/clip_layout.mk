@@ -30,8 +30,8 @@ CLIP_CLOCKS       := u_config.clip*=u_config.errors[0] u_synthesis.out_clip=u_sy
 # The one register bit of the release without a function (the README lists
 # it) is left out by the patched synthesis; it stays in the layout.
 CLIP_DROPPED      := u_kernel.u_step.level[2]
-CLIP_CONES         = $(CPU_PIN) python3 eco/clip/cones.py --release $(CLIP_START_V) --liberty $(CLIP_LIBERTY) \
-                     --prove $(CLIP_PROVE) --expect $(CLIP_EXPECT) --dropped $(CLIP_DROPPED)
+CLIP_CONES_ARGS    = --liberty $(CLIP_LIBERTY) --prove $(CLIP_PROVE) --expect $(CLIP_EXPECT) --dropped $(CLIP_DROPPED)
+CLIP_CONES         = $(CPU_PIN) python3 eco/clip/cones.py --release $(CLIP_START_V) $(CLIP_CONES_ARGS)
 
 # New cells drop a flavour by the leakage ECO's first bars, in ps at SS in
 # func, as long as their paths keep the target.

@@ -12,7 +12,7 @@ CLIP_CHECKS      = CHECK_NETLIST=$(CLIP_LAYOUT).v CHECK_DEF=$(CLIP_LAYOUT).def F
                    EQUIV_NETLIST=$(CLIP_LAYOUT).v EQUIV_OUT=$(CLIP_DIR)/equiv_final \
                    EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS=$(CLIP_SYNTH)/stages \
                    CHECKS_OUT=$(CHECKS_DIR)/clip LATENCY_REPORT=$(CLIP_OUT)/report.json
-CLIP_STEPS      := check-final clip-prove check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck clip-stop
+CLIP_STEPS      := check-final clip-reference-check clip-prove check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck clip-stop
 POWER_CLIP       = POWER_DIR=build/power/clip POWER_DEF=$(CLIP_LAYOUT).def \
                    POWER_SPEF_DIR=$(CLIP_OUT)/parasitics POWER_ACTIVITY=$(CLIP_OUT)/activity/activity.tcl
 
@@ -47,30 +47,29 @@ clip-leakage:
 clip-function: clip-src
 	signoff run $(CLIP_CONFIG) --only design,bench --out build/signoff/ci-clip-function
 
-# PROOF OF THE MULTIPLIER THAT SIGN-OFF LEAVES UNDECIDED
-# Sign-off's proof of the layout against the patched synthesis leaves the 16
-# bits of the step mantissa undecided: the two syntheses map its 16 x 16
-# multiplier otherwise. clip-prove proves those next states equal in the
-# final netlist and the patched synthesis, in each of the 16 cofactors of the
-# band select and the reset inputs, over every value of the 31 operand bits
-# that remain. clip-prove-bad inverts one of them in the synthesis, where the
-# proof must fail.
+# PROOF OF THE STEP MULTIPLIER
+# The reference keeps the release's 16 x 16 step multiplier, which the patched
+# synthesis maps with other adders, so that z3 cannot match the two. clip-prove
+# proves the 16 mantissa next states of the reference and the patched
+# synthesis equal in each of the 16 cofactors of the band select and the reset
+# inputs, over every value of the 31 operand bits that remain. clip-prove-bad
+# inverts one of them in the synthesis, where the proof must fail.
 CLIP_PROOF_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_kernel.u_step.mantissa[$(bit)])
 CLIP_PROOF_SPLIT     := reg:u_kernel.u_step.stage_parity[2] port:rst_n port:test_mode reg:u_rst_n_clk_sync.stable
 CLIP_PROOF_JOBS      ?= 8
-CLIP_PROOF            = $(CPU_PIN) python3 scripts/prove_cones.py --first $(CLIP_LAYOUT).v --second $(CLIP_NETLIST) \
+CLIP_PROOF            = $(CPU_PIN) python3 scripts/prove_cones.py --first $(CLIP_REFERENCE) --second $(CLIP_NETLIST) \
                         --liberty $(EQUIV_LIBS) $(LIB_MACRO) --registers $(CLIP_PROOF_REGISTERS) --split $(CLIP_PROOF_SPLIT) \
                         --max-support 32 --jobs $(CLIP_PROOF_JOBS)
 
 .PHONY: clip-prove clip-prove-bad
 
-clip-prove:
+clip-prove: $(CLIP_REFERENCE)
 	@mkdir -p $(CHECKS_DIR)/clip
 	@$(CLIP_PROOF) --work $(CHECKS_DIR)/clip/prove > $(CHECKS_DIR)/clip/prove.log 2>&1; status=$$?; \
 	grep '^CHECK' $(CHECKS_DIR)/clip/prove.log || { echo "CHECK prove-cones FAIL: no verdict, see $(CHECKS_DIR)/clip/prove.log"; exit 1; }; \
 	exit $$status
 
-clip-prove-bad:
+clip-prove-bad: $(CLIP_REFERENCE)
 	@mkdir -p $(CHECKS_DIR)/clip
 	@if $(CLIP_PROOF) --mutate 'u_kernel.u_step.mantissa[7]' --work $(CHECKS_DIR)/clip/prove-bad \
 	  > $(CHECKS_DIR)/clip/prove-bad.log 2>&1; then \

@@ -1,12 +1,15 @@
 include = ["signoff/lubin_nlec.limits.toml", "signoff/lubin_nlec.common.toml"]
 name = "lubin_nlec-clip"
 design = "build/clip/src/design.json"
-# The proof against the patched synthesis takes its multipliers, which that
-# synthesis maps otherwise, four times as long as the release's.
+# The rtl proof meets the step unit's 16 x 16 multiplier in another form than
+# the layout's; it keeps the four times longer time-outs of release 1.2.
 patience = 4
 
+# The proof reference is the release synthesis with the changed cones of the
+# patched synthesis (make clip-reference), as an ECO's incremental synthesis
+# gives it.
 [files]
-synth = "build/clip/synth/lubin_nlec.v"
+synth = "build/clip/reference/lubin_nlec.v"
 def = "build/clip/final.def"
 gds = "build/clip/final.gds"
 

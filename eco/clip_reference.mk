@@ -1,0 +1,61 @@
+# PROOF REFERENCE OF RELEASE 1.2
+# Sign-off proves the ECO layout against files.synth. A fresh synthesis of the
+# whole patched copy maps the untouched step multiplier with other adders than
+# the release did, and a register-by-register proof cannot match the two. The
+# reference is therefore made as an ECO's incremental synthesis makes it: the
+# release synthesis kept cell for cell, and the cones that the change touches
+# taken from the patched synthesis by the same cone comparison as the ECO.
+CLIP_REF_DIR    := $(CLIP_DIR)/reference
+CLIP_REFERENCE  := $(CLIP_REF_DIR)/$(DESIGN_TOP).v
+CLIP_REF_LOGS   := $(CLIP_REF_DIR)/logs
+CLIP_REFERENCE_BUILD = python3 eco/clip/reference.py --release $(SYNTH_NETLIST) --cones $(CLIP_REF_DIR)/cones/cones.tsv \
+                       --liberty $(CLIP_LIBERTY)
+
+.PHONY: clip-reference clip-reference-bad clip-reference-check
+
+clip-reference: $(CLIP_REFERENCE)
+
+$(CLIP_REF_DIR)/reference.stamp: $(CLIP_NETLIST) $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(CLIP_REF_LOGS)
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(CLIP_NETLIST) eco/clip/cones.py eco/clip/reference.py scripts/netlist.py \
+	  -- $(SETTINGS_CLIP) $(CLIP_LIBERTY)
+
+$(CLIP_REFERENCE): $(CLIP_REF_DIR)/reference.stamp
+	$(CPU_PIN) python3 eco/clip/cones.py --release $(SYNTH_NETLIST) $(CLIP_CONES_ARGS) --patched $(CLIP_NETLIST) \
+	  --clock $(CLIP_CLOCKS) --out $(CLIP_REF_DIR)/cones > $(CLIP_REF_LOGS)/1_cones.log 2>&1 \
+	  || (tail -20 $(CLIP_REF_LOGS)/1_cones.log; exit 1)
+	$(CLIP_REFERENCE_BUILD) --patch $(CLIP_REF_DIR)/cones/patch.txt --out $@ > $(CLIP_REF_LOGS)/2_reference.log 2>&1 \
+	  || (tail -20 $(CLIP_REF_LOGS)/2_reference.log; exit 1)
+	@tail -1 $(CLIP_REF_LOGS)/2_reference.log
+
+# A patch that leaves one changed register on its release cone must stop.
+CLIP_REF_BAD_REGISTER := u_bridge.rdata[3]
+
+clip-reference-bad: $(CLIP_REFERENCE)
+	@mkdir -p $(CLIP_REF_DIR)/bad
+	@grep -vF 'reconnect $(subst [,\[,$(subst ],\],$(CLIP_REF_BAD_REGISTER)))$$' $(CLIP_REF_DIR)/cones/patch.txt > $(CLIP_REF_DIR)/bad/patch.txt
+	@if cmp -s $(CLIP_REF_DIR)/bad/patch.txt $(CLIP_REF_DIR)/cones/patch.txt; then \
+	  echo "CHECK clip-reference-bad FAIL: the cone was not left out"; exit 1; fi
+	@if $(CLIP_REFERENCE_BUILD) --patch $(CLIP_REF_DIR)/bad/patch.txt --out $(CLIP_REF_DIR)/bad/$(DESIGN_TOP).v \
+	  > $(CLIP_REF_DIR)/bad/reference.log 2>&1; then \
+	  echo "CHECK clip-reference-bad FAIL: a reference without the cone of $(CLIP_REF_BAD_REGISTER) was written"; exit 1; fi
+	@grep -qF 'keep their release cones: $(CLIP_REF_BAD_REGISTER)' $(CLIP_REF_DIR)/bad/reference.log \
+	  || { echo "CHECK clip-reference-bad FAIL: see $(CLIP_REF_DIR)/bad/reference.log"; exit 1; }
+	@echo "CHECK clip-reference-bad PASS: $$(tail -1 $(CLIP_REF_DIR)/bad/reference.log)"
+
+# PROOF OF THE REFERENCE AGAINST THE PATCHED SYNTHESIS
+# Every register's next state, every output, macro input and clock-gate
+# enable by signatures, and every register's next state by z3 as well, except
+# the step mantissa's 16 bits, which clip-prove takes exhaustively. An
+# undecided z3 query stops the comparison.
+CLIP_REF_ELSEWHERE := u_kernel.u_step.mantissa*
+
+clip-reference-check: $(CLIP_REFERENCE)
+	@mkdir -p $(CLIP_REF_DIR)/check
+	@$(CPU_PIN) python3 eco/clip/cones.py --release $(CLIP_REFERENCE) --patched $(CLIP_NETLIST) --liberty $(CLIP_LIBERTY) \
+	  --prove '*' --elsewhere '$(CLIP_REF_ELSEWHERE)' --expect --dropped $(CLIP_DROPPED) --out $(CLIP_REF_DIR)/check \
+	  > $(CLIP_REF_DIR)/check.log 2>&1; status=$$?; \
+	summary=$$(grep -m1 'release registers' $(CLIP_REF_DIR)/check.log); proofs=$$(grep -m1 'proofs with z3' $(CLIP_REF_DIR)/check.log); \
+	if [ $$status = 0 ] && echo "$$summary" | grep -q ', 0 new, 0 changed$$'; then \
+	  echo "CHECK clip-reference-check PASS: $${summary#cones: }; $${proofs#cones: }"; \
+	else echo "CHECK clip-reference-check FAIL: $$(tail -1 $(CLIP_REF_DIR)/check.log | cut -c1-200)"; exit 1; fi
