@@ -127,8 +127,14 @@ $(CLIP_ECO_DIR)/reports/%.txt: $(CLIP_SPEF) eco/clip/report.tcl
 	ECO_MODE=$* ECO_SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) $(PNR_RUN) eco/clip/report.tcl \
 	  > $(CLIP_ECO_LOGS)/6_report_$*.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/6_report_$*.log; exit 1)
 
-clip-eco-report: $(CLIP_ECO_DIR)/reports/func.txt $(CLIP_ECO_DIR)/reports/shift.txt
-	@cat $^
+clip-eco-report: $(CLIP_ECO_DIR)/reports/func.txt $(CLIP_ECO_DIR)/reports/shift.txt clip-removed
+	@cat $(filter %.txt,$^)
+
+# The cells that the ECO removes must be the ones that sign-off's frozen check
+# is told of.
+.PHONY: clip-removed
+clip-removed: $(CLIP_FINAL).odb
+	@python3 eco/clip/removed.py --removed $(CLIP_ECO_DIR)/removed_cells.txt --config $(CLIP_CONFIG)
 
 # PICTURE OF THE TOUCHED REGION
 $(CLIP_PICTURE): $(CLIP_FINAL).odb eco/clip/picture.tcl eco/clip/picture_view.tcl

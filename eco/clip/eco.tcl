@@ -173,14 +173,16 @@ foreach fields $cell_lines {
 }
 puts "clip eco: [expr {[llength $new_insts] - [llength $new_flops]}] new gates"
 
-# Changed registers: the next state comes from the new cone. The old D net
-# keeps its driver, which may now drive nothing.
+# Changed registers: the next state comes from the new cone. The old next-state
+# logic is swept once every new pin is connected.
 set touched {}
 set reconnected {}
+set old_data {}
 foreach fields $reconnect_lines {
     lassign $fields name pin field
     set iterm [[find_inst $name] findITerm $pin]
     lappend touched [$iterm getNet]
+    lappend old_data [$iterm getNet]
     $iterm disconnect
     lappend reconnected [list $iterm $field]
 }
@@ -318,6 +320,53 @@ if {[llength $split_insts]} {
     legalize $block $names
 }
 puts "clip eco: $split_count release nets drive their new pins through a buffer"
+
+# DEAD START GATES
+# A start gate whose outputs drive nothing after the rewiring is removed, and
+# so is each gate behind it that then drives nothing. Registers, clock gates
+# and macros stay; so does the release's own unloaded logic, which lies on no
+# old data net.
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+set removed {}
+set gone_nets {}
+set pending $old_data
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch -exact $gone_nets $net] >= 0 || [loads $net]} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [info exists new_inst([$driver getName])]} continue
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE" || [regexp {^(ICG|TIE)} [$master getName]]} continue
+    set outputs {}
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} { lappend outputs $other } else { lappend inputs $other }
+    }
+    if {[llength [lmap other $outputs { if {[loads $other]} { set other } else continue }]]} continue
+    lappend removed [list [$driver getName] [$master getName]]
+    odb::dbInst_destroy $driver
+    foreach other $outputs {
+        lappend gone_nets $other
+        odb::dbNet_destroy $other
+    }
+    foreach other $inputs {
+        lappend touched $other
+        lappend pending $other
+    }
+}
+set touched [lmap net $touched { if {[lsearch -exact $gone_nets $net] >= 0} continue; set net }]
+set handle [open $out/removed_cells.txt w]
+foreach item [lsort -index 0 $removed] { puts $handle [join $item " "] }
+close $handle
+puts "clip eco: [llength $removed] start gates without a load removed"
 
 proc distance {a b} {
     lassign [centre $a] ax ay
