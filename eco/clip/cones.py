@@ -368,8 +368,6 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="input ports held constant")
     parser.add_argument("--expect", nargs="*", default=None, help="register patterns expected to differ")
     parser.add_argument("--prove", nargs="*", default=[], help="register patterns whose next state is proved")
-    parser.add_argument("--elsewhere", nargs="*", default=[],
-                        help="register patterns left out of --prove, since another proof takes them")
     parser.add_argument("--timeout", type=int, default=60, help="seconds for one proof")
     parser.add_argument("--clock", nargs="*", default=[], help="NEW=REGISTER: a new flop takes the clock leaf of REGISTER")
     parser.add_argument("--patterns", type=int, default=2048)
@@ -403,7 +401,6 @@ def main():
         leaves[("port", port)] = full if held[port] else 0
     prover = Prover(args.timeout)
     proved = pattern_list(args.prove)
-    elsewhere = pattern_list(args.elsewhere)
     old = Simulator(release, leaves, args.patterns)
     new = Simulator(patched, leaves, args.patterns, mutation)
 
@@ -426,7 +423,7 @@ def main():
             raise SystemExit(f"cones: the D input of {key} reaches a clock net")
         if before != after:
             differing[key] = "changed"
-        elif matches(key, proved) and not matches(key, elsewhere) and not prover.equal(release, release.registers[key].pins["D"][0], patched,
+        elif matches(key, proved) and not prover.equal(release, release.registers[key].pins["D"][0], patched,
                                                        inst.pins["D"][0], False, held):
             differing[key] = "changed"
 
