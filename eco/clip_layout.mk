@@ -30,7 +30,7 @@ CLIP_CLOCKS       := u_config.clip*=u_config.errors[0] u_synthesis.out_clip=u_sy
 # The one register bit of the release without a function (the README lists
 # it) is left out by the patched synthesis; it stays in the layout.
 CLIP_DROPPED      := u_kernel.u_step.level[2]
-CLIP_CONES_ARGS    = --liberty $(CLIP_LIBERTY) --prove $(CLIP_PROVE) --expect $(CLIP_EXPECT) --dropped $(CLIP_DROPPED)
+CLIP_CONES_ARGS    = --liberty $(CLIP_LIBERTY) --prove $(CLIP_PROVE) --prove-readers --expect $(CLIP_EXPECT) --dropped $(CLIP_DROPPED)
 CLIP_CONES         = $(CPU_PIN) python3 eco/clip/cones.py --release $(CLIP_START_V) $(CLIP_CONES_ARGS)
 
 # New cells drop a flavour by the leakage ECO's first bars, in ps at SS in
@@ -131,10 +131,24 @@ clip-eco-report: $(CLIP_ECO_DIR)/reports/func.txt $(CLIP_ECO_DIR)/reports/shift.
 	@cat $(filter %.txt,$^)
 
 # The cells that the ECO removes must be the ones that sign-off's frozen check
-# is told of.
-.PHONY: clip-removed
+# is told of, and the ECO may leave no new cell without a load. A copy of the
+# configuration without one of the names must fail.
+CLIP_REMOVED = python3 eco/clip/removed.py --removed $(CLIP_ECO_DIR)/removed_cells.txt --start $(CLIP_START_V) \
+               --final $(CLIP_FINAL).v --liberty $(CLIP_LIBERTY)
+
+.PHONY: clip-removed clip-removed-bad
 clip-removed: $(CLIP_FINAL).odb
-	@python3 eco/clip/removed.py --removed $(CLIP_ECO_DIR)/removed_cells.txt --config $(CLIP_CONFIG)
+	@$(CLIP_REMOVED) --config $(CLIP_CONFIG)
+
+clip-removed-bad: $(CLIP_FINAL).odb
+	@mkdir -p $(CLIP_ECO_DIR)/bad
+	@name=$$(head -1 $(CLIP_ECO_DIR)/removed_cells.txt | cut -d' ' -f1); \
+	sed "s/\"$$name\", //" $(CLIP_CONFIG) > $(CLIP_ECO_DIR)/bad/config.toml; \
+	if $(CLIP_REMOVED) --config $(CLIP_ECO_DIR)/bad/config.toml > $(CLIP_ECO_DIR)/bad/removed.log 2>&1; then \
+	  echo "CHECK clip-removed-bad FAIL: a removed cell that is not excepted passed"; exit 1; fi; \
+	grep -q "removed but not excepted: $$name" $(CLIP_ECO_DIR)/bad/removed.log \
+	  || { echo "CHECK clip-removed-bad FAIL: see $(CLIP_ECO_DIR)/bad/removed.log"; exit 1; }; \
+	echo "CHECK clip-removed-bad PASS: $$(cat $(CLIP_ECO_DIR)/bad/removed.log | cut -c1-120)"
 
 # PICTURE OF THE TOUCHED REGION
 $(CLIP_PICTURE): $(CLIP_FINAL).odb eco/clip/picture.tcl eco/clip/picture_view.tcl

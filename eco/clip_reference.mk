@@ -33,7 +33,8 @@ CLIP_REF_BAD_REGISTER := u_bridge.rdata[3]
 
 clip-reference-bad: $(CLIP_REFERENCE)
 	@mkdir -p $(CLIP_REF_DIR)/bad
-	@grep -vF 'reconnect $(subst [,\[,$(subst ],\],$(CLIP_REF_BAD_REGISTER)))$$' $(CLIP_REF_DIR)/cones/patch.txt > $(CLIP_REF_DIR)/bad/patch.txt
+	@python3 -c 'import sys; [sys.stdout.write(line) for line in open(sys.argv[1]) if not line.startswith("reconnect " + sys.argv[2].replace("[", "\\[").replace("]", "\\]") + "$$")]' \
+	  $(CLIP_REF_DIR)/cones/patch.txt '$(CLIP_REF_BAD_REGISTER)' > $(CLIP_REF_DIR)/bad/patch.txt
 	@if cmp -s $(CLIP_REF_DIR)/bad/patch.txt $(CLIP_REF_DIR)/cones/patch.txt; then \
 	  echo "CHECK clip-reference-bad FAIL: the cone was not left out"; exit 1; fi
 	@if $(CLIP_REFERENCE_BUILD) --patch $(CLIP_REF_DIR)/bad/patch.txt --out $(CLIP_REF_DIR)/bad/$(DESIGN_TOP).v \
@@ -44,13 +45,16 @@ clip-reference-bad: $(CLIP_REFERENCE)
 	@echo "CHECK clip-reference-bad PASS: $$(tail -1 $(CLIP_REF_DIR)/bad/reference.log)"
 
 # PROOF OF THE REFERENCE AGAINST THE PATCHED SYNTHESIS
-# Every register's next state, every output, macro input and clock-gate
-# enable by signatures, and the next state of every register of the units
-# that the patch touches by z3, as for the ECO's cones. z3 gave no answer in
-# 120 s on an untouched register of the kernel, so the rest keeps to
-# signatures; the step mantissa is proved exhaustively by clip-prove.
+# Every register's next state and clock source, every output, macro input and
+# clock-gate enable by signatures, with a seed and a pattern count of its own
+# so that the check does not replay the construction. z3 proves the next
+# state of every register of the units that the patch touches, and every
+# point whose cone reads one of those registers. z3 gave no answer on the
+# untouched basis registers u_front.u_basis.low_i[14] (in 120 s) and
+# high_i[14] (in 60 s), so the rest keeps to signatures; the step mantissa is
+# proved exhaustively by clip-prove.
 CLIP_REF_COMPARE = $(CPU_PIN) python3 eco/clip/cones.py --patched $(CLIP_NETLIST) --liberty $(CLIP_LIBERTY) \
-                   --prove $(CLIP_PROVE) --expect --dropped $(CLIP_DROPPED)
+                   --prove $(CLIP_PROVE) --prove-readers --expect --dropped $(CLIP_DROPPED) --seed 7 --patterns 8192
 
 clip-reference-check: $(CLIP_REFERENCE)
 	@mkdir -p $(CLIP_REF_DIR)/check
@@ -61,11 +65,19 @@ clip-reference-check: $(CLIP_REFERENCE)
 	  echo "CHECK clip-reference-check PASS: $$summary; $${proofs#cones: }"; \
 	else echo "CHECK clip-reference-check FAIL: $$(tail -1 $(CLIP_REF_DIR)/check.log | cut -c1-200)"; exit 1; fi
 
-# The release synthesis itself, without the patch, must fail the comparison.
+# The release synthesis itself, without the patch, must fail the comparison,
+# and so must the reference with one register read on another clock gate.
+CLIP_REF_MOVED := u_config.errors[0]=u_bridge.cfg_wdata[15]
+
 clip-reference-check-bad: $(CLIP_REFERENCE)
 	@mkdir -p $(CLIP_REF_DIR)/check-bad
 	@if $(CLIP_REF_COMPARE) --release $(SYNTH_NETLIST) --out $(CLIP_REF_DIR)/check-bad > $(CLIP_REF_DIR)/check-bad.log 2>&1; then \
 	  echo "CHECK clip-reference-check-bad FAIL: the release synthesis passed as the reference"; exit 1; fi
 	@grep -q 'registers differ that the change does not explain' $(CLIP_REF_DIR)/check-bad.log \
 	  || { echo "CHECK clip-reference-check-bad FAIL: see $(CLIP_REF_DIR)/check-bad.log"; exit 1; }
-	@echo "CHECK clip-reference-check-bad PASS: $$(tail -1 $(CLIP_REF_DIR)/check-bad.log | cut -c1-160)"
+	@if $(CLIP_REF_COMPARE) --release $(CLIP_REFERENCE) --move-clock '$(CLIP_REF_MOVED)' --out $(CLIP_REF_DIR)/check-bad \
+	  > $(CLIP_REF_DIR)/check-bad-clock.log 2>&1; then \
+	  echo "CHECK clip-reference-check-bad FAIL: a register on another clock gate passed"; exit 1; fi
+	@grep -qF 'clock of $(firstword $(subst =, ,$(CLIP_REF_MOVED)))' $(CLIP_REF_DIR)/check-bad-clock.log \
+	  || { echo "CHECK clip-reference-check-bad FAIL: see $(CLIP_REF_DIR)/check-bad-clock.log"; exit 1; }
+	@echo "CHECK clip-reference-check-bad PASS: $$(tail -1 $(CLIP_REF_DIR)/check-bad.log | cut -c1-120); $$(tail -1 $(CLIP_REF_DIR)/check-bad-clock.log | cut -c1-100)"

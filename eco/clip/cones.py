@@ -97,6 +97,10 @@ class Design:
             raise SystemExit(f"cones: {label} uses cells without Liberty: {' '.join(unknown[:10])}")
         self.cells = cells
         self.netlist.instances = [inst for inst in self.netlist.instances if inst.master in cells]
+        for inst in self.netlist.instances:
+            for pin, nets in inst.pins.items():
+                if pin not in cells[inst.master].outputs() and None in nets:
+                    raise SystemExit(f"cones: {label} ties {inst.name}/{pin} to a constant, which is not modelled")
         self.netlist.index(lambda master: cells[master].outputs())
         self.registers = {}
         self.gates = {}
@@ -113,6 +117,45 @@ class Design:
             elif kind == "comb" and not cells[inst.master].functions and cells[inst.master].outputs():
                 self.blocks[inst.name] = inst
         self.clock_nets = self.find_clock_nets()
+
+    # The clock of a register, traced up through buffers and inverters: a
+    # port, or a clock gate by name, with the number of inversions on the way.
+    def clock_source(self, inst):
+        net = inst.pins["CLK"][0]
+        inversions = 0
+        while True:
+            driver = self.netlist.drivers.get(net)
+            if driver is None:
+                return ("undriven", net, inversions)
+            if driver[0] == "port":
+                return ("port", net, inversions % 2)
+            source, _ = driver
+            cell = self.cells[source.master]
+            if cell.kind == "gate":
+                return ("gate", source.name, inversions % 2)
+            inputs = [pin for pin in source.pins if pin not in cell.outputs()]
+            if cell.kind != "comb" or len(inputs) != 1:
+                return ("cell", source.name, inversions % 2)
+            if "!" in cell.functions.get(next(iter(cell.outputs())), ""):
+                inversions += 1
+            net = source.pins[inputs[0]][0]
+
+    # Nets in the combinational fan-out of the given nets, up to registers,
+    # clock gates and macros.
+    def fanout(self, starts):
+        found = set(starts)
+        pending = list(starts)
+        while pending:
+            net = pending.pop()
+            for load, _ in self.netlist.loads.get(net, []):
+                if load == "port" or self.cells[load.master].kind != "comb" or load.name in self.blocks:
+                    continue
+                for pin in self.cells[load.master].outputs():
+                    for other in load.pins.get(pin, []):
+                        if other is not None and other not in found:
+                            found.add(other)
+                            pending.append(other)
+        return found
 
     def find_clock_nets(self):
         pending = []
@@ -368,6 +411,10 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="input ports held constant")
     parser.add_argument("--expect", nargs="*", default=None, help="register patterns expected to differ")
     parser.add_argument("--prove", nargs="*", default=[], help="register patterns whose next state is proved")
+    parser.add_argument("--prove-readers", action="store_true",
+                        help="also prove every register, output, macro input and clock-gate enable "
+                             "whose cone reads a register named by --prove")
+    parser.add_argument("--move-clock", help="REGISTER=OTHER: REGISTER of --release is read with the clock of OTHER")
     parser.add_argument("--timeout", type=int, default=60, help="seconds for one proof")
     parser.add_argument("--clock", nargs="*", default=[], help="NEW=REGISTER: a new flop takes the clock leaf of REGISTER")
     parser.add_argument("--patterns", type=int, default=2048)
@@ -411,8 +458,19 @@ def main():
     if gone:
         raise SystemExit(f"cones: registers of the release missing in the patched netlist: {' '.join(gone[:10])}")
 
+    # READERS OF THE PROVED REGISTERS
+    # Random patterns seldom reach logic that reads the touched registers, so
+    # with --prove-readers every point in their fan-out is proved as well.
+    readers = set()
+    if args.prove_readers:
+        starts = [net for key, inst in patched.registers.items() if matches(key, proved)
+                  for pin in ("Q", "QN") for net in inst.pins.get(pin, []) if net]
+        readers = patched.fanout(starts)
+
     # REGISTERS
+    faults = []
     differing = {}
+    proved_readers = 0
     for key, inst in sorted(patched.registers.items()):
         if key not in release.registers:
             differing[key] = "new"
@@ -421,18 +479,21 @@ def main():
         after = new.net(inst.pins["D"][0])
         if before is None or after is None:
             raise SystemExit(f"cones: the D input of {key} reaches a clock net")
+        reader = inst.pins["D"][0] in readers and not matches(key, proved)
+        proved_readers += reader
         if before != after:
             differing[key] = "changed"
-        elif matches(key, proved) and not prover.equal(release, release.registers[key].pins["D"][0], patched,
-                                                       inst.pins["D"][0], False, held):
+        elif (matches(key, proved) or reader) and not prover.equal(release, release.registers[key].pins["D"][0],
+                                                                   patched, inst.pins["D"][0], False, held):
             differing[key] = "changed"
 
     # OUTPUTS, MACRO INPUTS AND CLOCK-GATE ENABLES
-    faults = []
     for port in patched.netlist.port_bits("output"):
         if any(port.startswith(name + "[") or port == name for name in ("scan_out",)):
             continue
         if old.net(port) != new.net(port):
+            faults.append(f"output port {port}")
+        elif port in readers and not prover.equal(release, port, patched, port, False, held):
             faults.append(f"output port {port}")
     for name, inst in patched.blocks.items():
         other = next((item for item in release.blocks.values() if item.name == name), None)
@@ -443,7 +504,7 @@ def main():
             if pin in cells[inst.master].outputs() or "clk" in pin.lower():
                 continue
             for bit, (a, b) in enumerate(zip(nets, other.pins.get(pin, []))):
-                if new.net(a) != old.net(b):
+                if new.net(a) != old.net(b) or (a in readers and not prover.equal(release, b, patched, a, False, held)):
                     faults.append(f"macro pin {name}/{pin}[{len(nets) - 1 - bit}]")
     enables = {}
     for inst in release.gates.values():
@@ -451,6 +512,27 @@ def main():
     for inst in patched.gates.values():
         if new.net(inst.pins["ENA"][0]) not in enables:
             faults.append(f"clock-gate enable {inst.name}/ENA")
+
+    # CLOCKS
+    # Every register of both netlists has the same clock source, and paired
+    # clock gates have equal enables.
+    moved = dict([args.move_clock.split("=", 1)]) if args.move_clock else {}
+    for key, inst in sorted(patched.registers.items()):
+        if key not in release.registers:
+            continue
+        reference = release.registers[moved.get(key, key)] if moved.get(key, key) in release.registers else None
+        if reference is None:
+            raise SystemExit(f"cones: no register {moved[key]} for --move-clock")
+        if release.clock_source(reference) != patched.clock_source(inst):
+            faults.append(f"clock of {key}")
+    gates = {inst.name: inst for inst in release.gates.values()}
+    for name, inst in patched.gates.items():
+        other = gates.get(name)
+        if other is None:
+            continue
+        a, b = other.pins["ENA"][0], inst.pins["ENA"][0]
+        if old.net(a) != new.net(b) or (b in readers and not prover.equal(release, a, patched, b, False, held)):
+            faults.append(f"clock-gate enable {name}/ENA")
     if faults:
         raise SystemExit("cones: unexpected differences: " + ", ".join(faults[:20]))
 
@@ -554,6 +636,8 @@ def main():
         inst = patched.registers[key]
         data = resolve(inst.pins["D"][0], key)
         if status == "new":
+            if "QN" not in inst.pins or "Q" in inst.pins:
+                raise SystemExit(f"cones: the new register {key} is a {inst.master}; the patch writes QN flops only")
             flops.append({"name": database_name(inst.name), "register": key, "master": inst.master, "D": data,
                           "QN": {"new": new_names.setdefault(key, fresh_net())},
                           "clock": clock_neighbour(key, inst, patched, release, args.clock)})
@@ -593,6 +677,8 @@ def main():
     for key, status in differing.items():
         print(f"cones: {status:8s} {key} ({cone_cells[key]} new cells)")
     print(f"cones: {prover.queries} proofs with z3")
+    if args.prove_readers:
+        print(f"cones: {proved_readers} registers outside --prove read the proved ones, each proved")
     print(f"cones: {len(created)} new cells: " + " ".join(f"{master} {count}" for master, count in sorted(kinds.items())))
 
     if args.expect is not None:

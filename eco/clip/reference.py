@@ -164,6 +164,7 @@ def main():
             if fresh:
                 wires.add(pins[pin])
         lines.append((cell["master"], cell["name"], pins))
+    driven = {}
     for master, name, pins in lines:
         if name in names:
             stop(f"instance {name} exists in the release synthesis")
@@ -171,9 +172,16 @@ def main():
         if master not in cells:
             stop(f"{master} has no Liberty")
         outputs = cells[master].outputs()
+        unconnected = sorted(set(cells[master].directions) - outputs - set(pins))
+        if unconnected:
+            stop(f"{name} leaves the input {unconnected[0]} unconnected")
         for pin, net in pins.items():
             if pin in outputs and net not in wires:
                 stop(f"{name}/{pin} would drive the release net {net}")
+            if pin in outputs and net in driven:
+                stop(f"{name}/{pin} and {driven[net]} would both drive {net}")
+            if pin in outputs:
+                driven[net] = f"{name}/{pin}"
 
     # TEXT
     edits = []
