@@ -1,9 +1,11 @@
 # REPAIR OF THE NEW LOGIC ON EXTRACTED WIRES
 # Every start cell but the fillers is held with dont_touch and locked in
-# place, so the layout tool's loop of repair, routing and extraction sizes,
-# buffers and places only the new cells and nets. dont_touch alone still lets
-# its legalizer shift a start cell. A round that loses is taken back by the
-# loop itself.
+# place, so the layout tool's loop of repair, routing and extraction neither
+# sizes nor moves a start cell. It still buffers release nets: on the
+# release 1.2 layout six new buffers sit on release nets without a new load,
+# with 35 release pins behind them. dont_touch alone still lets its
+# legalizer shift a start cell. A round that loses is taken back by the loop
+# itself.
 set held {}
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]] || [is_filler [$inst getMaster]]} continue
