@@ -12,7 +12,12 @@ written. DR-18 to DR-30 come from the review of release 1.2 (the CLIP
 register and its functional ECO on the release 1.1 layout), which worked
 the clear-and-event cycle, resets and the sweep, the count's stop, the
 chains, the clock leaves and hold on the new flops through the plan and
-the RTL patch before the ECO was built.
+the RTL patch before the ECO was built. DR-31 to DR-36 come from the review
+of release 1.2.1, which worked missed and kept cones, scan, clocks and the
+removal of dead logic through the incremental proof reference and the ECO
+before the record run. It found no missed cone, no kept cone that changes
+function and no live cell among the removed ones; the rows are faults of the
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +275,13 @@ the RTL patch before the ECO was built.
      - The changed cones leave start gates with no load (the old next-state
        logic of ``rdata`` and the APB decode). Removing them fails the
        frozen placement check.
-     - They are kept: 20 start gates drive nothing in release 1.2, beside
-       the one of release 1.1. The structure check passes with them.
-     - sign-off's structure and frozen checks; the ECO's run record
+     - In release 1.2 they were kept (20 start gates without a load). From
+       release 1.2.1 the ECO sweeps the dead logic back from the old data
+       nets and removes it, 180 cells, each listed by name under the frozen
+       check's exceptions. The bit of release 1.1 stays, since its RTL is
+       frozen.
+     - sign-off's frozen check; ``make clip-removed`` and
+       ``clip-removed-bad``
    * - DR-29
      - note
      - The bridge timing statement matched the RTL but held only with the
@@ -289,3 +298,63 @@ the RTL patch before the ECO was built.
      - The record run adds its rows, the integration notes give the new
        chains and register, and the views are made from the ECO layout.
      - sign-off's record check; ``make check-handoff``
+   * - DR-31
+     - serious
+     - The reference check first proved every register by z3 and could
+       not pass: z3 gave no answer on the basis registers
+       ``u_front.u_basis.high_i[14]`` and ``low_i[14]``. Cut back to the
+       touched units, it compared the rest with the construction's own seed
+       and patterns, so a cone that the construction missed would pass it
+       too.
+     - The check takes a seed and 8,192 patterns of its own, and z3 proves
+       the touched units and every register whose cone reads one of their
+       registers (103 of them, such as the kernel's step and history
+       registers that read the configuration).
+     - ``make clip-reference-check`` (1,120 proofs) and
+       ``clip-reference-check-bad``
+   * - DR-32
+     - minor
+     - Outputs, macro inputs and clock-gate enables were compared by
+       signatures only, and those that read the touched units (``prdata``,
+       ``pready``, the register-file pins, the request gate) are the ones
+       that random patterns reach worst.
+     - Each of them whose cone reads a touched-unit register is proved by
+       z3, in the ECO's comparison and in the reference check.
+     - ``make clip-cones`` and ``clip-reference-check``
+   * - DR-33
+     - minor
+     - The comparison never looked at clocks. A register moved behind
+       another clock gate, or an enable moved from the data path into a
+       gate, would not show as a changed cone.
+     - Every register's clock source (a port, or a clock gate by name, with
+       the inversions on the way) must be the same in both netlists, and
+       paired clock gates must have equal enables.
+     - ``make clip-reference-check-bad`` (``u_config.errors[0]`` read on
+       another gate fails)
+   * - DR-34
+     - minor
+     - The repair loop added six buffers on release nets that carry no new
+       load, with 35 release pins behind them, where its comment said that
+       it touches only the new cells and nets.
+     - The function is unchanged and the paths are timed by sign-off. The
+       comment says what the loop does, and the run record lists the
+       buffers.
+     - sign-off's equiv and slack checks; run 031
+   * - DR-35
+     - minor
+     - The check of the removed cells against the frozen check's exceptions
+       had no bad input, and did not look at the netlists.
+     - ``clip-removed`` also checks that each removed cell was a start cell
+       and that the ECO leaves no new cell without a load;
+       ``clip-removed-bad`` drops one name from the exceptions and fails.
+     - ``make clip-removed`` and ``clip-removed-bad``
+   * - DR-36
+     - note
+     - The netlist tools read a constant input as 0, took every new flop to
+       have QN, did not stop on two drivers of a new net, and the bad input
+       of the reference matched its line by accident.
+     - The comparison stops on a constant input and on a new flop without
+       QN; the reference stops on two drivers and on an unconnected input;
+       the bad input filters by an anchored match. These stops have no bad
+       input of their own.
+     - ``make clip-reference-bad``

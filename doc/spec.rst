@@ -636,8 +636,19 @@ the routed database, in free sites beside their loads, with every placed
 cell held. Its 20 new flops are scan flops on the shortest chain of their
 clock, each clocked from the tree leaf of the nearest flop that shares its
 clock gate (or the ungated clock), within the load of the tree's largest
-leaf. Only the touched nets are routed again. Every path keeps 15 ps of setup at SS and 5 ps of hold at
+leaf. The release logic that only fed the old next state of a changed
+register drives nothing afterwards and is removed. Only the touched nets are
+routed again. Every path keeps 15 ps of setup at SS and 5 ps of hold at
 FF, and the workload power at TT stays at or below 71.2 mW.
+
+The layout is proved against a reference made by incremental synthesis, as
+an ECO's reference is. It is the release synthesis, every cell and
+connection kept, with the cones of the new and changed registers taken from
+the synthesis of the patched copy. A fresh synthesis of the whole copy
+would build the untouched logic anew, and its step multiplier came out with
+other adders than the release's, which a proof register by register cannot
+match. The reference is itself proved against the full synthesis of the
+patched copy.
 
 Internal interfaces
 -------------------
