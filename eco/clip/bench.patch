@@ -133,7 +133,7 @@ diff -ruN a/tb/lubin_nlec_tb.sv b/tb/lubin_nlec_tb.sv
      end
      foreach (unmapped[i]) apb_checked(1'b1, unmapped[i], $urandom, 4'hF, data, err);
      apb_checked(1'b1, ADDR_ID, 32'h0, 4'hF, data, err);
-@@ -651,11 +658,11 @@
+@@ -651,17 +658,20 @@
      void'($value$plusargs("cases=%s", case_root));
      $display("run %s, clk period %0.4f ns", test_name, period_ns);
      case (test_name)
@@ -149,6 +149,17 @@ diff -ruN a/tb/lubin_nlec_tb.sv b/tb/lubin_nlec_tb.sv
        "core_reset": begin
          run_core_reset();
          run_restarts();
+       end
+-      "apb_reset":  run_apb_reset();
+-      "bridge":     run_bridge();
++      "apb_reset", "bridge": begin
++        if (test_name == "bridge") run_bridge();
++        else run_apb_reset();
++        clip_reset_sweep(test_name == "bridge");
++      end
+       "phase":      run_phase();
+       "registers":  run_registers();
+       default: fail({"unknown run '", test_name, "'"});
 diff -ruN a/tb/lubin_tb_apb.svh b/tb/lubin_tb_apb.svh
 --- a/tb/lubin_tb_apb.svh
 +++ b/tb/lubin_tb_apb.svh
@@ -202,7 +213,7 @@ diff -ruN a/tb/lubin_tb_apb.svh b/tb/lubin_tb_apb.svh
 diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 --- a/tb/lubin_tb_clip.svh
 +++ b/tb/lubin_tb_clip.svh
-@@ -0,0 +1,390 @@
+@@ -0,0 +1,566 @@
 +// CLIP VECTORS
 +
 +logic [3:0]  clip_mem    [CLEAN_MAX];  // clipped parts of each clean sample, bit 0 I, bit 1 Q
@@ -318,7 +329,12 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +end
 +
 +// P2 is the pclk edge after the one that ends the setup phase.
++int core_up_edges = 0;          // pclk edges since rst_n was last sampled low
++int clip_setup_core_edges = 0;  // the same in the setup phase of the last access
++
 +always @(posedge pclk) begin
++  if (psel && !penable) clip_setup_core_edges = core_up_edges;
++  core_up_edges = rst_n ? core_up_edges + 1 : 0;
 +  if (psel && penable && clip_setup_seen) clip_p2_cycle = cyc;
 +  clip_setup_seen = psel && !penable;
 +end
@@ -334,6 +350,7 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +// uses copies a task into each place that calls it, and the access tasks are
 +// large.
 +bit          clip_busy = 0;
++bit          clip_raw = 0;          // the caller judges the response
 +bit          clip_write_request = 0;
 +logic [31:0] clip_data = 0;
 +logic [3:0]  clip_strb = 0;
@@ -342,13 +359,29 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +int          clip_reads_split = 0;  // reads with a sample counted at the fourth clk edge after P2
 +int          clip_reads_fourth = 0; // those of them that returned the count after that edge
 +
++// response of the last raw access
++logic [31:0] raw_data;
++bit          raw_err;
++bit          raw_dropped;
++int          raw_waits;
++int          raw_reset_edges;       // pclk edges of rst_n low when it ended
++int          raw_apb_edges;         // pclk edges since presetn rose, in its setup phase
++int          raw_core_edges;        // pclk edges since rst_n rose, in its setup phase
++
 +// A read returns the live value of some clk edge between P2 and its
 +// completion, so it is held to that span of the model.
 +initial forever begin
 +  logic [31:0] data, low, high;
 +  bit err;
 +  wait (clip_busy);
-+  if (clip_write_request) begin
++  if (clip_raw) begin
++    apb_access(clip_write_request, ADDR_CLIP, clip_data, clip_strb, raw_data, raw_err, raw_waits, raw_dropped,
++               raw_reset_edges);
++    raw_apb_edges = apb_setup_up_edges;
++    raw_core_edges = clip_setup_core_edges;
++    apb_idle();
++    if ($isunknown({raw_data, raw_err})) fail($sformatf("CLIP access ends with prdata %h, pslverr %b", raw_data, raw_err));
++  end else if (clip_write_request) begin
 +    apb_checked(1'b1, ADDR_CLIP, clip_data, clip_strb, data, err);
 +  end else begin
 +    reg_read(ADDR_CLIP, data);
@@ -359,7 +392,8 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +      clip_reads_split++;
 +      clip_reads_fourth += int'(data == clip_value(clip_p2_cycle + 3));
 +    end
-+    if (data[31:17] != 0 || data[16] != (data[15:0] != 0) || data[15:0] < low[15:0] || data[15:0] > high[15:0]) begin
++    if ($isunknown(data) || data[31:17] != 0 || data[16] != (data[15:0] != 0) || data[15:0] < low[15:0]
++        || data[15:0] > high[15:0]) begin
 +      if (low == high) fail($sformatf("CLIP %s reads %h, expected %h", clip_what, data, low));
 +      else fail($sformatf("CLIP %s reads %h, expected %h to %h", clip_what, data, low, high));
 +    end
@@ -382,6 +416,12 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +
 +task automatic clip_write_word(input logic [31:0] data, input logic [3:0] strb = 4'hF);
 +  clip_access(1'b1, data, strb, "");
++endtask
++
++task automatic clip_raw_access(input bit write, input logic [31:0] data);
++  clip_raw = 1;
++  clip_access(write, data, 4'hF, "");
++  clip_raw = 0;
 +endtask
 +
 +// Only the clk edge of a write is known, so the edge that reads took is
@@ -509,6 +549,18 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +  clip_wait_quiet();
 +  clip_expect("before the core reset");
 +  if (cyc > stream_end_cycle() - 600) fail("the clipping case ended before the core reset");
++  clip_after_core_reset(1'b0);
++endtask
++
++// FIRST CYCLE AFTER A RESET
++
++// rst_n alone for 4 pclk cycles, with a CLIP read or clear set up in the first
++// pclk cycle after it rises. The core is then sweeping, so the access must end
++// with pslverr at once. CLIP is not zero before the reset, which clears it.
++task automatic clip_after_core_reset(input bit clear);
++  string what = "read";
++  if (clear) what = "clear";
++  if (clip_count(cyc - 1) == 0) fail($sformatf("CLIP zero before the core reset of the %s", what));
 +  @(negedge pclk);
 +  rst_n = 1'b0;
 +  core_up = 0;
@@ -516,6 +568,144 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +  rst_n = 1'b1;
 +  stream_stop = cyc + 150;
 +  model_reset();
++  clip_raw_access(clear, 32'h0001_0000 | ($urandom & 32'hFFFE_FFFF));
++  if (raw_core_edges != 1)
++    fail($sformatf("CLIP %s set up %0d pclk edges after rst_n rose, meant for the first", what, raw_core_edges));
++  if (raw_dropped || !raw_err || raw_waits != 0 || raw_data != 0)
++    fail($sformatf("CLIP %s in the first cycle after rst_n: pslverr %0b, %0d wait states, prdata %h, dropped %0b",
++                   what, raw_err, raw_waits, raw_data, raw_dropped));
++endtask
++
++// presetn alone for 4 pclk cycles, with a CLIP read or clear set up in the
++// first pclk cycle after it rises, which must wait and then be served.
++// presetn leaves CLIP as it is, and CLIP is not zero before it.
++task automatic clip_after_apb_reset(input bit clear);
++  logic [31:0] held = clip_value(cyc - 1);
++  string what = "read";
++  if (clear) what = "clear";
++  if (held == 0) fail($sformatf("CLIP zero before the presetn of the %s", what));
++  @(negedge pclk);
++  presetn = 1'b0;
++  repeat (4) @(negedge pclk);
++  presetn = 1'b1;
++  clip_raw_access(clear, 32'h0001_0000 | ($urandom & 32'hFFFE_FFFF));
++  if (raw_apb_edges != 1)
++    fail($sformatf("CLIP %s set up %0d pclk edges after presetn rose, meant for the first", what, raw_apb_edges));
++  if (raw_dropped || raw_err || raw_waits == 0)
++    fail($sformatf("CLIP %s in the first cycle after presetn: pslverr %0b, %0d wait states, dropped %0b",
++                   what, raw_err, raw_waits, raw_dropped));
++  if (clear) begin
++    if (raw_data != 0) fail($sformatf("prdata %h on the CLIP clear after presetn", raw_data));
++    if (!raw_err && !raw_dropped) clip_write(32'h0001_0000);
++    clip_expect("after a clear in the first cycle after presetn");
++  end else if (raw_data != clip_value(apb_done_cycle - 1) || raw_data != held) begin
++    fail($sformatf("CLIP read in the first cycle after presetn: %h, expected %h", raw_data, held));
++  end
++endtask
++
++// PRESETN DURING A CLEAR
++
++// A CLIP clear caught by presetn, alone or together with rst_n, asserted at
++// the negedge that starts the given pclk cycle of the transfer (1 is its
++// setup phase) and held for 4 pclk cycles. CLIP is not zero before the clear.
++//
++// presetn alone drops the access or lets it complete, and a write that the
++// core half had not performed is dropped. CLIP must then read either as if
++// no clear had been made or as cleared at the fourth clk edge after P2, and
++// cleared if the access completed. With rst_n the access may also end with
++// pslverr, and CLIP must read zero after the sweep.
++task automatic clip_clear_caught(input bit with_core, input int cycle);
++  longint kept_edge = clip_base_edge;
++  int     kept_count = clip_base_count;
++  bit     kept_touched = clip_touched;
++  longint at;
++  logic [31:0] kept, cleared;
++  string response, outcome;
++  string resets = "presetn";
++  if (with_core) resets = "presetn and rst_n";
++  fork
++    clip_raw_access(1'b1, 32'h0001_0000 | ($urandom & 32'hFFFE_FFFF));
++    begin
++      repeat (cycle) @(negedge pclk);
++      presetn = 1'b0;
++      if (with_core) begin
++        rst_n = 1'b0;
++        core_up = 0;
++      end
++      repeat (4) @(negedge pclk);
++      presetn = 1'b1;
++      if (with_core) rst_n = 1'b1;
++    end
++  join
++  at = clip_p2_cycle + 3;
++  response = "completed";
++  if (raw_dropped) response = "dropped";
++  else if (raw_err) response = "pslverr";
++  if (raw_data != 0) fail($sformatf("prdata %h on a CLIP clear caught by presetn in cycle %0d", raw_data, cycle));
++
++  if (with_core) begin
++    int fails_before = fails;
++    stream_stop = cyc + 150;
++    model_reset();
++    wait_ready();
++    clip_expect($sformatf("after both resets caught a clear in cycle %0d", cycle));
++    outcome = "zero after the sweep";
++    if (fails != fails_before) outcome = "not zero after the sweep";
++  end else begin
++    if (clip_count(at - 1) == 0) fail($sformatf("CLIP zero before the clear caught in cycle %0d", cycle));
++    if (raw_err) fail($sformatf("pslverr on a CLIP clear caught by presetn alone in cycle %0d", cycle));
++
++    // One read, where no sample is counted, against both outcomes.
++    clip_wait_quiet();
++    clip_raw_access(1'b0, 32'd0);
++    if (raw_dropped || raw_err || raw_waits == 0)
++      fail($sformatf("CLIP read after presetn: pslverr %0b, %0d wait states, dropped %0b", raw_err, raw_waits,
++                     raw_dropped));
++    kept = clip_value(apb_done_cycle - 1);
++    clip_base_edge = at;
++    clip_base_count = clip_event_at(at) ? 1 : 0;
++    clip_touched = 1;
++    cleared = clip_value(apb_done_cycle - 1);
++    if (raw_data == cleared) begin
++      outcome = "cleared";
++    end else if (raw_data == kept && response != "completed") begin
++      outcome = "kept";
++      clip_base_edge = kept_edge;
++      clip_base_count = kept_count;
++      clip_touched = kept_touched;
++    end else begin
++      outcome = "wrong";
++      if (response == "completed")
++        fail($sformatf("CLIP clear completed with presetn in cycle %0d: CLIP reads %h, expected %h", cycle,
++                       raw_data, cleared));
++      else
++        fail($sformatf("CLIP clear dropped by presetn in cycle %0d: CLIP reads %h, expected %h (kept) or %h",
++                       cycle, raw_data, kept, cleared));
++    end
++  end
++  $display("CLIP clear caught by %s in pclk cycle %0d: access %s, CLIP %s", resets, cycle, response, outcome);
++endtask
++
++// The clipping case from a fresh start, with presetn alone in each pclk cycle
++// of a clear from its setup phase to its completion. With rst_n the case is
++// started again before each clear, until a sample has been counted.
++task automatic clip_reset_sweep(input bit with_core);
++  int span;
++  load_case("clipping");
++  watchdog_after(3.0 * case_budget_ns());
++  core_reset_pulse();
++  wait_ready();
++  clip_write_word(32'h0001_0000);
++  span = apb_core_wait_max + 2;
++  for (int cycle = 1; cycle <= span; cycle++) begin
++    if (with_core || cycle == 1) play_case();
++    clip_wait_count(1);
++    clip_clear_caught(with_core, cycle);
++  end
++  if (!with_core) begin
++    finish_stream();
++    check_final_state();
++  end
 +endtask
 +
 +// reads up to and past the count's stop
@@ -564,7 +754,7 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +    if (pass == 0) begin
 +      power_up();
 +    end else begin
-+      if (kinds[pass] == PASS_TRAFFIC) core_reset_pulse();
++      if (kinds[pass] == PASS_TRAFFIC) clip_after_core_reset(1'b1);
 +      wait_ready_clip();
 +    end
 +    play_case();
@@ -579,13 +769,10 @@ diff -ruN a/tb/lubin_tb_clip.svh b/tb/lubin_tb_clip.svh
 +    end
 +  end
 +
-+  // presetn alone keeps CLIP, a clear empties it
++  // presetn alone keeps CLIP, read and then cleared in the first cycle after it
 +  if (run == "saturate") begin
-+    @(negedge pclk);
-+    presetn = 1'b0;
-+    repeat (4) @(negedge pclk);
-+    presetn = 1'b1;
-+    clip_expect("after presetn alone");
++    clip_after_apb_reset(1'b0);
++    clip_after_apb_reset(1'b1);
 +  end
 +  if (run != "workload") begin
 +    clip_write_word(32'h0001_0000);
