@@ -82,3 +82,37 @@ clip-stop-bad: clip-src
 	if grep -q '^BENCH PASS' $(CLIP_STOP_DIR)/bad/run.log && ! grep -q 'BENCH FAIL\|CHECK FAILED' $(CLIP_STOP_DIR)/bad/run.log; then \
 	  echo "CHECK clip-stop-bad FAIL: the run passed a count that wraps"; exit 1; fi
 	@echo "CHECK clip-stop-bad PASS: the run failed on the wrapping count: $$(grep -m1 'CHECK FAILED\|BENCH FAIL' $(CLIP_STOP_DIR)/bad/run.log | cut -c1-160)"
+
+# COUNT STOP ON THE ECO NETLIST
+# The clip_stop run once on the final netlist of the ECO layout, read where
+# the layout writes it, in Poppy with the kit's cell models (renamed for the L
+# and SL flavours, as the scan check renames them) and the macros' own models.
+# Every flop starts from a random value, as in sign-off's gate runs, and the
+# bench judges nothing before its first reset. The build and the run take
+# about half a minute on four threads.
+CLIP_GATES_DIR     := $(CLIP_STOP_DIR)/gates
+CLIP_GATES_NETLIST ?= $(CLIP_DIR)/final.v
+CLIP_GATES_TIMEOUT ?= 900
+CLIP_GATES_SEED    ?= 1
+CLIP_GATES_CELLS   := $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(KIT_DIR)/verilog/stdcell/empty.v
+
+.PHONY: clip-stop-gates
+
+clip-stop-gates: clip-src
+	@rm -rf $(CLIP_GATES_DIR) && mkdir -p $(CLIP_GATES_DIR)
+	@test -s $(CLIP_GATES_NETLIST) || { echo "CHECK clip-stop-gates FAIL: no netlist at $(CLIP_GATES_NETLIST)"; exit 1; }
+	@for flavour in L SL R; do \
+	  sed "s/_ASAP7_75t_R/_ASAP7_75t_$$flavour/g" $(CLIP_GATES_CELLS); \
+	done > $(CLIP_GATES_DIR)/cells.v
+	@start=$$(date +%s); \
+	$(CPU_PIN) timeout $(CLIP_GATES_TIMEOUT) poppy sim --timescale 1ns/1ps -nospecify --threads $(FLOW_THREADS) \
+	  --build-threads $(FLOW_THREADS) --cache $(CLIP_GATES_DIR)/cache -initreg random:$(CLIP_GATES_SEED) \
+	  --seed $(CLIP_GATES_SEED) --top $(BENCH_TOP) -I$(CLIP_SRC)/tb $(CLIP_GATES_DIR)/cells.v $(MACRO_MODELS) \
+	  $(CLIP_GATES_NETLIST) $(CLIP_SRC)/tb/lubin_nlec_tb.sv $(CLIP_STOP_RUN) > $(CLIP_GATES_DIR)/run.log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); rm -rf $(CLIP_GATES_DIR)/cache; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(CLIP_GATES_DIR)/run.log | tail -1); \
+	if [ $$status = 124 ]; then \
+	  echo "CHECK clip-stop-gates FAIL: no verdict within $(CLIP_GATES_TIMEOUT) s, see $(CLIP_GATES_DIR)/run.log"; exit 1; \
+	elif [ "$$verdict" = "BENCH PASS" ] && [ $$status = 0 ] && ! grep -q 'BENCH FAIL\|CHECK FAILED' $(CLIP_GATES_DIR)/run.log; then \
+	  echo "CHECK clip-stop-gates PASS: $$(grep -m1 '^run clip_stop:' $(CLIP_GATES_DIR)/run.log | cut -c1-120), $$seconds s"; \
+	else echo "CHECK clip-stop-gates FAIL: $${verdict:-no verdict}, exit $$status, see $(CLIP_GATES_DIR)/run.log"; exit 1; fi
