@@ -12,7 +12,7 @@ CLIP_CHECKS      = CHECK_NETLIST=$(CLIP_LAYOUT).v CHECK_DEF=$(CLIP_LAYOUT).def F
                    EQUIV_NETLIST=$(CLIP_LAYOUT).v EQUIV_OUT=$(CLIP_DIR)/equiv_final \
                    EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS=$(CLIP_SYNTH)/stages \
                    CHECKS_OUT=$(CHECKS_DIR)/clip LATENCY_REPORT=$(CLIP_OUT)/report.json
-CLIP_STEPS      := check-final clip-reference-check clip-prove check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck clip-stop
+CLIP_STEPS      := check-final clip-reference-check clip-prove check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck clip-stop clip-stop-gates clip-removed
 POWER_CLIP       = POWER_DIR=build/power/clip POWER_DEF=$(CLIP_LAYOUT).def \
                    POWER_SPEF_DIR=$(CLIP_OUT)/parasitics POWER_ACTIVITY=$(CLIP_OUT)/activity/activity.tcl
 
