@@ -232,11 +232,11 @@ checks.
        in the first cycle after ``presetn`` rises, and a CLIP clear caught
        by a reset in each cycle of its bridge transfer.
      - ``presetn`` alone with a nonzero CLIP is added to the saturate run.
-       A CLIP access in the first cycle after ``presetn`` rises and a CLIP
-       clear in the bridge run's reset sweep are not added, and both stay
-       listed as open (the apb_reset and bridge runs cover them for the
-       other core registers).
-     - the saturate run; open for the other two
+       From release 1.2.1 the saturate run also reads and clears CLIP in
+       the first cycle after ``presetn`` and after ``rst_n``, and a CLIP
+       clear is caught by ``presetn`` in each of its six ``pclk`` cycles,
+       alone (apb_reset run) and with ``rst_n`` (bridge run).
+     - the saturate, apb_reset and bridge runs
    * - DR-24
      - minor
      - With at most 107 clipped samples a run, bits 7 to 15 of the count
@@ -244,8 +244,11 @@ checks.
        carries would survive.
      - The bench cannot preload the count at the ports, so the clip_stop
        run counts every sample from 0 to 0xFFFF (65,720 clipped samples)
-       and through every carry, on the RTL.
-     - the clip_stop run (extra bench and ``make clip-stop``)
+       and through every carry, on the RTL and, from release 1.2.1, once on
+       the ECO layout's final netlist. 23 hand-made mutants of the count
+       and clear flops were all caught, three by this run alone.
+     - the clip_stop run (extra bench, ``make clip-stop`` and
+       ``clip-stop-gates``)
    * - DR-25
      - minor
      - ``pwdata[16]`` had no load and no port buffer in release 1.1, and

@@ -264,12 +264,18 @@ run           what it adds
 ============  ==================================================================
 workload      CLIP read six times during the stream and once after it, all zero
 saturate      the saturate case with six reads and the count after it; then
-              the clipping case after an ``rst_n`` pulse, with CLIP read in the
-              first cycle after the sweep; a write with bit 16 clear and
-              sub-word writes; five clears at 0, -1, +1, 0 and 0 edges from a
-              clipped sample; ``rst_n`` alone in mid-traffic, a read in the
-              first cycle after that sweep and the case played again;
-              ``presetn`` alone, which leaves CLIP, and a last clear
+              the clipping case after an ``rst_n`` pulse, with a clear in the
+              first cycle after that pulse and a read in the first cycle after
+              the sweep; a write with bit 16 clear and sub-word writes; five
+              clears at 0, -1, +1, 0 and 0 edges from a clipped sample;
+              ``rst_n`` alone in mid-traffic, a read in the first cycle after
+              it and the case played again; ``presetn`` alone, which leaves
+              CLIP, with a read in the first cycle after it, and a clear in
+              the first cycle after a second ``presetn``
+apb_reset     the clipping case from a core reset, with ``presetn`` alone
+              falling in each of the six ``pclk`` cycles of a CLIP clear
+bridge        the clipping case started six times, each caught by ``presetn``
+              and ``rst_n`` together in one ``pclk`` cycle of a CLIP clear
 registers     CLIP in the reset, the sweep, four patterns, sub-word writes;
               25 unmapped and misaligned addresses (0x01C has left the list)
 clip_stop     the clipstop case, on the RTL only: reads as the count nears
@@ -277,14 +283,57 @@ clip_stop     the clipstop case, on the RTL only: reads as the count nears
               clear to zero
 ============  ==================================================================
 
-The twelve runs take 6 to 10 s on the RTL and clip_stop under 6 s. The stop
-needs 65,535 clipped samples, at least 327,675 cycles, which would take
-about 10 minutes for each of the eight gate-level runs (the core reset run
-takes 180 s on a netlist against 1.6 s on the RTL), and all twelve runs of
-the bench are in use. It is therefore an extra bench of sign-off, which
-does not count at a release, and ``make clip-stop`` runs it again in
-``make signoff``. Sign-off's mutants over five draws put three in the new
-logic, all caught, and none in the count and clear flops, so the rule that
-a sample wins over a clear at the same edge rests on the saturate run's
-clears. A CLIP access in the first cycle after ``presetn`` rises and a CLIP
-clear in the bridge run's reset sweep are not tested.
+The twelve runs take 10.3 s on the RTL (7.3 s before release 1.2.1) and
+clip_stop under 6 s. The stop needs 65,535 clipped samples, at least
+327,675 cycles, which would take about 10 minutes for each of the eight
+gate-level runs of sign-off, and all twelve runs of the bench are in use.
+It is therefore an extra bench of sign-off, which does not count at a
+release. ``make clip-stop`` runs it again on the RTL and ``make
+clip-stop-gates`` once on the ECO layout's final netlist, from a random
+start, in about 25 s; both are among the release's checks.
+
+Resets around a CLIP access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These checks follow the interface document's rows for a reset that meets a
+waiting access and for an access in the first cycle after a reset. Each
+access starts exactly one ``pclk`` edge after the reset is released, which
+the bench counts itself, and CLIP is not zero before any of the resets, so
+a reset or a clear that acts, or fails to act, changes what is read. A CLIP
+read with an unknown bit fails.
+
+================================================  =========  =============================================
+check                                             run        expected
+================================================  =========  =============================================
+clear in the first cycle after ``rst_n`` (CLIP    saturate   ``pslverr`` at once, ``prdata`` zero; CLIP
+107 before)                                                  reads zero after the sweep
+read in the first cycle after a mid-traffic       saturate   ``pslverr`` at once, ``prdata`` zero
+``rst_n``
+read in the first cycle after ``presetn`` alone   saturate   waits, is served and returns 0x100A0
+(CLIP 0x100A0)
+clear in the first cycle after ``presetn``        saturate   waits, is served, CLIP then reads zero
+``presetn`` alone in each ``pclk`` cycle of a     apb_reset  completes or is dropped, never ``pslverr``;
+clear                                                        CLIP as before the clear or cleared, and
+                                                             cleared if the access completed
+``presetn`` and ``rst_n`` in each ``pclk`` cycle  bridge     completes, is dropped or ends with
+of a clear                                                   ``pslverr``; CLIP reads exactly zero after
+                                                             the sweep
+================================================  =========  =============================================
+
+The clear in the first cycle after ``rst_n`` cannot show that nothing was
+written, since the reset leaves CLIP at zero either way. With fixed clock
+phases the sweeps gave the same outcome on the RTL and on the ECO netlist:
+
+==================  ==================  ==================  ===================
+cycle of the clear  ``presetn`` alone   CLIP                with ``rst_n``
+==================  ==================  ==================  ===================
+1 (setup)           dropped             kept                dropped, CLIP zero
+2 (``penable``)     dropped             kept                dropped, CLIP zero
+3 to 5              dropped             cleared             dropped, CLIP zero
+6 (completes)       completed           cleared             completed, CLIP zero
+==================  ==================  ==================  ===================
+
+The write is due at the fourth ``clk`` edge after P2, so a ``presetn``
+that falls after P2 finds it performed, and one that falls before P2
+reaches the core half of the bridge before the write is due. No access
+ended with ``pslverr``.

@@ -265,3 +265,29 @@ sample saturates. The tones are built from square roots only, so the
 vectors are the same on every platform. The copy's model tests add the
 register rules and check that every flagged part sits at a limit and that
 the flags add up to the "clean" tally.
+
+Mutants in the CLIP logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on the bench of release 1.2.1 (default seed) put no mutant
+in the CLIP flops or their clear. Two fell in the logic that feeds them,
+and the apb_reset run caught both: ``u_synthesis.u_clean_clip_q.fits``
+stuck at 1, and the reset of ``u_synthesis.out_clip`` inverted. The three
+survivors are those of the earlier draws, none in the new logic.
+
+Since the draw missed the flops, 23 mutants of the kinds that sign-off
+draws (stuck conditions and values, inverted constants, lost resets, read
+bits stuck) were made by hand in ``clip``, ``clip_count`` and the clear, and
+the bench ran on each in the simulator. All 23 were caught. Three only by
+clip_stop, since they need 32,768 clipped samples or more: a count that
+wraps past 0xFFFF, a stop at 0xFFFE, and count bit 15 read as zero. The
+rule that a sample wins over a clear at the same edge is caught by the
+saturate run's same-edge clears. These hand-made mutants are not a make
+target, and they were run once, on the bench of this release.
+
+The new reset checks fail on spoilt RTL: with CLIP also cleared by
+``presetn``, the saturate run fails on the read after ``presetn`` (0
+against 0x100A0) and the apb_reset run on the clears caught in cycles 4 and
+5; with CLIP not cleared by ``rst_n``, the bridge run fails in cycles 1 and
+2 (CLIP 0x10001 and 0x10002 after the sweep) and the saturate run in the
+first cycle after the sweep.
