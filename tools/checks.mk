@@ -139,3 +139,22 @@ checks-bad:
 	done; \
 	if [ $$status = 0 ]; then echo "CHECK bad-inputs PASS: every check failed on its bad input"; \
 	else echo "CHECK bad-inputs FAIL: a check passed a bad input or gave no verdict"; fi; exit $$status
+
+# RELEASE 1.2 PROOF ON A BAD INPUT
+# The first NAND2x1 among the CLIP ECO's new cells becomes an AND in a copy of
+# the ECO netlist. The proof against the patched sources must find the
+# difference (exit 1); ending without an answer does not count, since that is
+# no evidence that the change was seen.
+CLIP_EQUIV_BAD   = $(CLIP_DIR)/equiv-bad
+
+.PHONY: clip-equiv-bad
+
+clip-equiv-bad:
+	@mkdir -p $(CLIP_EQUIV_BAD)
+	@python3 scripts/bad_inputs.py gate --netlist $(CLIP_LAYOUT).v --inside clip_eco_ --out $(CLIP_EQUIV_BAD)/gate.v
+	@if $(MAKE) --no-print-directory equiv-final EQUIV_NETLIST=$(CLIP_EQUIV_BAD)/gate.v EQUIV_OUT=$(CLIP_EQUIV_BAD)/equiv \
+	  EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS="$(EQUIV_CLIP_HINTS)" > $(CLIP_EQUIV_BAD)/equiv.make.log 2>&1; then \
+	  echo "CHECK clip-equiv-bad FAIL: the proof passed a changed gate"; exit 1; fi
+	@grep -q '^CHECK equiv-final FAIL: ended with 1, Verdict: NOT-EQUIVALENT' $(CLIP_EQUIV_BAD)/equiv.make.log \
+	  || { echo "CHECK clip-equiv-bad FAIL: no difference found, see $(CLIP_EQUIV_BAD)/equiv.log"; exit 1; }
+	@echo "CHECK clip-equiv-bad PASS: $$(grep '^CHECK' $(CLIP_EQUIV_BAD)/equiv.make.log | cut -c1-150)"
