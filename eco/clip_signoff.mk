@@ -10,9 +10,9 @@ CLIP_CHAINS     := $(CLIP_DIR)/eco/scan_chains.txt
 CLIP_CHECKS      = CHECK_NETLIST=$(CLIP_LAYOUT).v CHECK_DEF=$(CLIP_LAYOUT).def FINAL_DEF=$(CLIP_LAYOUT).def \
                    FINAL_CHECK_ARGS=--allow-rvt CHECK_CHAINS=$(CLIP_CHAINS) CHECK_CONFIG=$(CLIP_CONFIG) \
                    EQUIV_NETLIST=$(CLIP_LAYOUT).v EQUIV_OUT=$(CLIP_DIR)/equiv_final \
-                   EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS=$(CLIP_SYNTH)/stages \
+                   EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS="$(EQUIV_CLIP_HINTS)" \
                    CHECKS_OUT=$(CHECKS_DIR)/clip LATENCY_REPORT=$(CLIP_OUT)/report.json
-CLIP_STEPS      := check-final clip-reference-check clip-prove check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck clip-stop clip-stop-gates clip-removed
+CLIP_STEPS      := check-final clip-reference-check clip-prove equiv-final check-scan check-slvt check-read-wires check-read-paths check-latency clip-xcheck clip-stop clip-stop-gates clip-removed
 POWER_CLIP       = POWER_DIR=build/power/clip POWER_DEF=$(CLIP_LAYOUT).def \
                    POWER_SPEF_DIR=$(CLIP_OUT)/parasitics POWER_ACTIVITY=$(CLIP_OUT)/activity/activity.tcl
 
