@@ -6,9 +6,9 @@ which places four copies, one per RF port. These notes give what the top
 level must provide around it. The ports, registers and request outcomes are
 in the interface document (LUBIN-NLEC interface), and the arithmetic and
 schedule in the specification (LUBIN-NLEC specification). Figures name the
-run that made them (records in ``runs/``). The notes describe release 1.2,
-which keeps the ports, pins and outline of releases 1.0 and 1.1 and adds
-the CLIP register.
+run that made them (records in ``runs/``). The notes describe release
+1.2.1, which keeps the ports, pins and outline of releases 1.0 and 1.1 and
+adds the CLIP register. Its function is that of release 1.2.
 
 Placement
 ---------
@@ -90,28 +90,29 @@ at each corner:
 ======  =====  =========  ======  ======  ======  ======
 corner  clock  sinks      min     mean    max     skew
 ======  =====  =========  ======  ======  ======  ======
-SS      clk    registers  193.9   207.3   246.1   52.2
-SS      clk    macros     227.7   250.6   266.5   38.8
+SS      clk    registers  193.8   207.3   246.1   52.3
+SS      clk    macros     227.6   250.6   266.4   38.8
 SS      pclk   registers  50.7    64.1    85.7    35.0
-FF      clk    registers  111.0   120.9   143.9   32.9
-FF      clk    macros     134.2   144.0   154.4   20.2
+FF      clk    registers  111.0   120.9   143.8   32.8
+FF      clk    macros     134.2   143.9   154.4   20.2
 FF      pclk   registers  30.0    38.2    50.9    20.9
 ======  =====  =========  ======  ======  ======  ======
 
 The figures are in ps, from the rising edge at the clock pin to each
 sink's clock pin, midway between the early and late arrival, on the
-release 1.2 layout and sign-off's extraction (run 029; release 1.1 read
-0.3 ps less at the mean, run 026). Shift gives the same figures. The
+release 1.2.1 layout and sign-off's extraction (run 032; release 1.2 read
+within 0.1 ps of these, run 029, and release 1.1 0.3 ps less at the mean,
+run 026). Shift gives the same figures. The
 registers on port paths stand within 9.4 ps of the mean at SS and 6.8 ps at
 FF for ``clk``, and within 21.6 ps for ``pclk``. Of the 16,278 registers,
 15,670 (96.3%) sit behind one of the 257 clock gates. Sign-off's own mean
-arrival of ``clk`` agrees (207.3 ps at SS and 120.9 ps at FF, run 029).
+arrival of ``clk`` agrees (207.3 ps at SS and 120.9 ps at FF, run 032).
 
-The views come from the final layout of release 1.2, one session a corner, from
-constraints without driving cells, on sign-off's extraction and timed by
-the same timer, so that the SS view's session reads sign-off's setup at SS
-and the FF view's session its hold at FF, each within 0.001 ps (+17.083 ps
-and +7.950 ps, run 029).
+The views come from the final layout of release 1.2.1, one session a
+corner, from constraints without driving cells, on sign-off's extraction
+and timed by the same timer, so that the SS view's session reads sign-off's
+setup at SS and the FF view's session its hold at FF, each within 0.001 ps
+(+17.057 ps and +7.950 ps, run 032).
 The SPEF files beside them are that extraction. The views' delay arcs (the
 early and the late clock-to-output of each output, and the clock tree
 paths) leave out the constraints' ±5% derates, which the top applies with
@@ -196,19 +197,19 @@ Power
 -----
 
 Release 1.1 swaps cells off the critical paths to higher threshold
-flavours, and release 1.2 adds its 407 cells at the same rule, so 63.0% of
-the cells are RVT, 30.4% LVT and 6.5% SLVT (run 029). On the testbench's
-sustained workload at the typical corner the block draws 71.09 mW
-(sign-off, run 029), of which the nine macros take 57.3 mW. The macros'
+flavours, and release 1.2.1 adds its 412 cells at the same rule and removes
+180, so 63.1% of the cells are RVT, 30.4% LVT and 6.5% SLVT (run 033). On
+the testbench's sustained workload at the typical corner the block draws
+71.09 mW (sign-off, run 032), of which the nine macros take 57.3 mW. The macros'
 share follows the fakeram models, so the total is an estimate. The
-project's power report (``make power-report``) gives, for release 1.2 and
-release 1.1, in mW:
+project's power report (``make power-report``) gives, for release 1.2.1 and
+release 1.1, in mW (run 033):
 
 =======  ================  ================  ================
 corner   cell leakage      cell total        macro leakage
                                              (estimate)
 =======  ================  ================  ================
-SS       0.713 (0.707)     11.85 (11.84)     1.160
+SS       0.712 (0.707)     11.85 (11.84)     1.160
 TT       0.090 (0.089)     13.77 (13.76)     1.160
 FF       0.055 (0.055)     18.02 (18.01)     1.160
 =======  ================  ================  ================
@@ -217,8 +218,8 @@ The release 1.1 figures are in parentheses; release 1.0 leaked 1.913 mW at
 SS. SS is at 100 C, TT at 25 C and FF at 0 C, which is why FF leaks less
 than TT. The macros' views are typical only and give the same leakage at
 every corner. The timing views carry the block's leakage at their corner,
-macros included (1.798 mW at SS, 1.210 mW at FF, without activity, run
-029). The workload is the bench's, not a measured traffic mix, and the
+macros included (1.796 mW at SS, 1.210 mW at FF, without activity, run
+032). The workload is the bench's, not a measured traffic mix, and the
 switching of the macros' read-data nets is left out of the report's cell
 totals.
 

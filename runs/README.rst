@@ -79,3 +79,11 @@ views. Run 030 is ``make signoff`` from a clean checkout, which signs off
 releases 1.0 and 1.1 again and leaves release 1.2 open on one tool row;
 its row gives the release 1.2 layout. The cell area of runs 028 to 030
 counts the ECO's 407 new cells.
+
+Run 031 makes the proof reference of release 1.2.1 by incremental
+synthesis and removes the ECO's dead logic, run 032 signs the layout off
+with ``--record``, run 033 is ``make signoff`` from a clean checkout, run
+034 the release run of ``lubin_nlec-clip``, and run 035 the project's own
+equivalence proof of the layout, which still leaves 16 bits undecided. Run
+032's rows give the release 1.2.1 layout; its cell area counts 412 new
+cells and 180 removed.
