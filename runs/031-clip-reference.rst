@@ -1,5 +1,5 @@
 Run 031: release 1.2.1, the proof reference by incremental synthesis and the dead logic
-==================================================================================
+=======================================================================================
 
 Run 029 left sign-off's proof of the CLIP ECO layout undecided on the 16
 next states of ``u_kernel.u_step.mantissa``. Its reference was a fresh
