@@ -282,8 +282,18 @@ the bench ran on each in the simulator. All 23 were caught. Three only by
 clip_stop, since they need 32,768 clipped samples or more: a count that
 wraps past 0xFFFF, a stop at 0xFFFE, and count bit 15 read as zero. The
 rule that a sample wins over a clear at the same edge is caught by the
-saturate run's same-edge clears. These hand-made mutants are not a make
-target, and they were run once, on the bench of this release.
+saturate run's same-edge clears.
+
+The 23 mutants are a make target, ``make clip-mutants``, with their list
+in ``tests/cases/clip_mutants``. It plants each mutant in its own copy of the
+patched RTL under ``build/clip/mutants`` and runs the 12 bench runs and
+clip_stop on it in the simulator, four mutants at a time on one thread each.
+A mutant that no run fails, or a run that ends without a verdict, fails the
+target. Its first full run took 81 seconds and caught all 23, each by the
+same runs as by hand, and wrote them to ``summary.tsv``. ``make
+clip-mutants-bad`` plants a change that alters nothing (the operands of the
+clear's AND swapped), and the driver fails on it as a survivor, as it must.
+Neither target is part of CI.
 
 The new reset checks fail on spoilt RTL: with CLIP also cleared by
 ``presetn``, the saturate run fails on the read after ``presetn`` (0

@@ -10,10 +10,11 @@ model-vectors:
 	$(MODEL_ENV) $(MODEL_PYTHON) model/gen_cases.py
 
 # Regenerate into build/ and compare, so that stale committed vectors fail.
+# The flow's and the CLIP ECO's cases are written by hand, not by the model.
 model-check:
 	rm -rf build/model/cases
 	$(MODEL_ENV) $(MODEL_PYTHON) model/gen_cases.py --out build/model/cases
-	diff -r -x README.rst -x flow build/model/cases tests/cases
+	diff -r -x README.rst -x flow -x 'clip_*' build/model/cases tests/cases
 
 model-figures:
 	$(MODEL_ENV) $(MODEL_PYTHON) model/figures.py
