@@ -116,3 +116,39 @@ clip-stop-gates: clip-src
 	elif [ "$$verdict" = "BENCH PASS" ] && [ $$status = 0 ] && ! grep -q 'BENCH FAIL\|CHECK FAILED' $(CLIP_GATES_DIR)/run.log; then \
 	  echo "CHECK clip-stop-gates PASS: $$(grep -m1 '^run clip_stop:' $(CLIP_GATES_DIR)/run.log | cut -c1-120), $$seconds s"; \
 	else echo "CHECK clip-stop-gates FAIL: $${verdict:-no verdict}, exit $$status, see $(CLIP_GATES_DIR)/run.log"; exit 1; fi
+
+# MUTANTS IN THE CLIP LOGIC
+# Each change in the list is planted in its own copy of the patched RTL, and
+# every bench run and clip_stop run on it in Poppy. The target fails on a
+# mutant that no run fails, and on a run that gives no verdict. It is not part
+# of CI. Every run takes one thread, so that it repeats exactly, and four
+# mutants share the four cores.
+# clip-mutants-bad plants a change that alters nothing, which must survive.
+CLIP_MUTANT_DIR      = $(CLIP_DIR)/mutants
+CLIP_MUTANT_LIST    := tests/cases/clip_mutants/mutants.json
+CLIP_MUTANT_SAME    := tests/cases/clip_mutants/bad.json
+CLIP_MUTANT_CPUS    ?= 6-9
+CLIP_MUTANT_JOBS    ?= 4
+CLIP_MUTANT_TIMEOUT ?= 600
+CLIP_MUTANT_SIM      = poppy sim --threads 1 --build-threads 1 --cache {work}/cache --seed 1 --top $(BENCH_TOP) \
+                       -I$(CLIP_SRC)/tb $(BENCH_MODELS) $(subst $(CLIP_SRC)/rtl,{rtl},$(CLIP_FILES)) \
+                       $(CLIP_SRC)/tb/lubin_nlec_tb.sv +test={run} +cases=$(CLIP_SRC)/tests/cases +period_ns=$(BENCH_PERIOD)
+CLIP_MUTANT_RUN      = CLIP_MUTANT_SIM='$(CLIP_MUTANT_SIM)' taskset -c $(CLIP_MUTANT_CPUS) python3 eco/clip/mutants.py \
+                       --source $(CLIP_SRC)/rtl --runs '$(BENCH_RUNS) clip_stop' --jobs $(CLIP_MUTANT_JOBS) \
+                       --timeout $(CLIP_MUTANT_TIMEOUT)
+
+.PHONY: clip-mutants clip-mutants-bad
+
+clip-mutants: clip-src
+	@mkdir -p $(CLIP_MUTANT_DIR)
+	@$(CLIP_MUTANT_RUN) --list $(CLIP_MUTANT_LIST) --out $(CLIP_MUTANT_DIR)
+
+clip-mutants-bad: clip-src
+	@rm -rf $(CLIP_MUTANT_DIR)/bad && mkdir -p $(CLIP_MUTANT_DIR)/bad
+	@$(CLIP_MUTANT_RUN) --list $(CLIP_MUTANT_SAME) --out $(CLIP_MUTANT_DIR)/bad --check clip-mutants-bad-input \
+	  > $(CLIP_MUTANT_DIR)/bad/run.log 2>&1; status=$$?; \
+	line=$$(grep -m1 ': survives$$' $(CLIP_MUTANT_DIR)/bad/run.log); \
+	if [ $$status = 1 ] && [ -n "$$line" ]; then \
+	  echo "CHECK clip-mutants-bad PASS: the driver failed on a survivor: $$line"; \
+	else tail -5 $(CLIP_MUTANT_DIR)/bad/run.log; \
+	  echo "CHECK clip-mutants-bad FAIL: exit $$status and no survivor, see $(CLIP_MUTANT_DIR)/bad/run.log"; exit 1; fi
