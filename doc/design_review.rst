@@ -358,6 +358,7 @@ checks.
        of the reference matched its line by accident.
      - The comparison stops on a constant input and on a new flop without
        QN; the reference stops on two drivers and on an unconnected input;
-       the bad input filters by an anchored match. These stops have no bad
-       input of their own.
-     - ``make clip-reference-bad``
+       the bad input filters by an anchored match. Each of the four stops
+       fires with its own message on a copy of its real input with one
+       edit.
+     - ``make clip-reference-bad`` and ``clip-stops-bad``

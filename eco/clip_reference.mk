@@ -81,3 +81,66 @@ clip-reference-check-bad: $(CLIP_REFERENCE)
 	@grep -qF 'clock of $(firstword $(subst =, ,$(CLIP_REF_MOVED)))' $(CLIP_REF_DIR)/check-bad-clock.log \
 	  || { echo "CHECK clip-reference-check-bad FAIL: see $(CLIP_REF_DIR)/check-bad-clock.log"; exit 1; }
 	@echo "CHECK clip-reference-check-bad PASS: $$(tail -1 $(CLIP_REF_DIR)/check-bad.log | cut -c1-120); $$(tail -1 $(CLIP_REF_DIR)/check-bad-clock.log | cut -c1-100)"
+
+# STOPS OF THE NETLIST TOOLS
+# Each stop of the comparison and of the reference must end a run on a copy
+# of its real input with one edit, with its own message. The gate that drives
+# the data pin of u_config.clip has one input tied low, u_config.clip is
+# mapped to a flop with Q only, one new cell of the patch also drives the
+# output net of another, and one new cell loses an input. The gate and the
+# new cells are named as in the present synthesis and patch. A new synthesis
+# may rename them, and the check then fails on an edit that did not take.
+CLIP_STOPS_DIR   := $(CLIP_REF_DIR)/stops
+CLIP_STOP_CONES   = $(CPU_PIN) python3 eco/clip/cones.py --release $(SYNTH_NETLIST) $(CLIP_CONES_ARGS) --clock $(CLIP_CLOCKS)
+CLIP_STOP_TIED   := _104277_/A2
+CLIP_STOP_FLOP   := u_config.clip=DFFHQx4_ASAP7_75t_L
+CLIP_STOP_DRIVER := clip_eco_473=clip_eco_net_472
+CLIP_STOP_OPEN   := clip_eco_469/B1
+
+.PHONY: clip-stops-bad
+clip-stops-bad: $(CLIP_REFERENCE)
+	@mkdir -p $(addprefix $(CLIP_STOPS_DIR)/,constant flop drivers unconnected)
+
+# constant input
+	@sed "/^  [A-Za-z0-9_]* $(firstword $(subst /, ,$(CLIP_STOP_TIED))) ($$/,/^  );$$/s/^    \.$(lastword $(subst /, ,$(CLIP_STOP_TIED)))([^)]*)/    .$(lastword $(subst /, ,$(CLIP_STOP_TIED)))(1'b0)/" \
+	  $(CLIP_NETLIST) > $(CLIP_STOPS_DIR)/constant/$(DESIGN_TOP).v
+	@if cmp -s $(CLIP_STOPS_DIR)/constant/$(DESIGN_TOP).v $(CLIP_NETLIST); then \
+	  echo "CHECK clip-stops-bad FAIL: $(CLIP_STOP_TIED) was not tied"; exit 1; fi
+	@if $(CLIP_STOP_CONES) --patched $(CLIP_STOPS_DIR)/constant/$(DESIGN_TOP).v --out $(CLIP_STOPS_DIR)/constant \
+	  > $(CLIP_STOPS_DIR)/constant/cones.log 2>&1 \
+	  || ! grep -qxF 'cones: patched ties $(CLIP_STOP_TIED) to a constant, which is not modelled' $(CLIP_STOPS_DIR)/constant/cones.log; then \
+	  echo "CHECK clip-stops-bad FAIL: the constant input stop did not fire, see $(CLIP_STOPS_DIR)/constant/cones.log"; exit 1; fi
+
+# new flop without QN
+	@sed '/^  DFFHQNx[0-9]_ASAP7_75t_[A-Z]* \\$(firstword $(subst =, ,$(CLIP_STOP_FLOP)))\$$_[A-Z_]*  ($$/,/^  );$$/{s/^  DFFHQNx[0-9]_ASAP7_75t_[A-Z]* /  $(lastword $(subst =, ,$(CLIP_STOP_FLOP))) /;s/^    \.QN(/    .Q(/;}' \
+	  $(CLIP_NETLIST) > $(CLIP_STOPS_DIR)/flop/$(DESIGN_TOP).v
+	@if cmp -s $(CLIP_STOPS_DIR)/flop/$(DESIGN_TOP).v $(CLIP_NETLIST); then \
+	  echo "CHECK clip-stops-bad FAIL: $(firstword $(subst =, ,$(CLIP_STOP_FLOP))) was not remapped"; exit 1; fi
+	@if $(CLIP_STOP_CONES) --patched $(CLIP_STOPS_DIR)/flop/$(DESIGN_TOP).v --out $(CLIP_STOPS_DIR)/flop \
+	  > $(CLIP_STOPS_DIR)/flop/cones.log 2>&1 \
+	  || ! grep -qxF 'cones: the new register $(subst =, is a ,$(CLIP_STOP_FLOP)); the patch writes QN flops only' $(CLIP_STOPS_DIR)/flop/cones.log; then \
+	  echo "CHECK clip-stops-bad FAIL: the QN stop did not fire, see $(CLIP_STOPS_DIR)/flop/cones.log"; exit 1; fi
+
+# two drivers of a new net
+	@sed '/^cell $(firstword $(subst =, ,$(CLIP_STOP_DRIVER))) /s/ Y=new:[^ ]*/ Y=new:$(lastword $(subst =, ,$(CLIP_STOP_DRIVER)))/' \
+	  $(CLIP_REF_DIR)/cones/patch.txt > $(CLIP_STOPS_DIR)/drivers/patch.txt
+	@if cmp -s $(CLIP_STOPS_DIR)/drivers/patch.txt $(CLIP_REF_DIR)/cones/patch.txt; then \
+	  echo "CHECK clip-stops-bad FAIL: $(firstword $(subst =, ,$(CLIP_STOP_DRIVER))) was not given a second net"; exit 1; fi
+	@if $(CPU_PIN) $(CLIP_REFERENCE_BUILD) --patch $(CLIP_STOPS_DIR)/drivers/patch.txt --out $(CLIP_STOPS_DIR)/drivers/$(DESIGN_TOP).v \
+	  > $(CLIP_STOPS_DIR)/drivers/reference.log 2>&1 \
+	  || ! grep -qx 'reference: $(firstword $(subst =, ,$(CLIP_STOP_DRIVER)))/Y and [^ ]* would both drive $(lastword $(subst =, ,$(CLIP_STOP_DRIVER)))' \
+	  $(CLIP_STOPS_DIR)/drivers/reference.log; then \
+	  echo "CHECK clip-stops-bad FAIL: the two-drivers stop did not fire, see $(CLIP_STOPS_DIR)/drivers/reference.log"; exit 1; fi
+
+# unconnected input
+	@sed '/^cell $(firstword $(subst /, ,$(CLIP_STOP_OPEN))) /s/ $(lastword $(subst /, ,$(CLIP_STOP_OPEN)))=[^ ]*//' \
+	  $(CLIP_REF_DIR)/cones/patch.txt > $(CLIP_STOPS_DIR)/unconnected/patch.txt
+	@if cmp -s $(CLIP_STOPS_DIR)/unconnected/patch.txt $(CLIP_REF_DIR)/cones/patch.txt; then \
+	  echo "CHECK clip-stops-bad FAIL: $(CLIP_STOP_OPEN) was not left out"; exit 1; fi
+	@if $(CPU_PIN) $(CLIP_REFERENCE_BUILD) --patch $(CLIP_STOPS_DIR)/unconnected/patch.txt --out $(CLIP_STOPS_DIR)/unconnected/$(DESIGN_TOP).v \
+	  > $(CLIP_STOPS_DIR)/unconnected/reference.log 2>&1 \
+	  || ! grep -qxF 'reference: $(subst /, leaves the input ,$(CLIP_STOP_OPEN)) unconnected' $(CLIP_STOPS_DIR)/unconnected/reference.log; then \
+	  echo "CHECK clip-stops-bad FAIL: the unconnected-input stop did not fire, see $(CLIP_STOPS_DIR)/unconnected/reference.log"; exit 1; fi
+
+	@echo "CHECK clip-stops-bad PASS: the comparison stopped on the constant input $(CLIP_STOP_TIED) and on $(firstword $(subst =, ,$(CLIP_STOP_FLOP))) without QN," \
+	  "the reference on two drivers of $(lastword $(subst =, ,$(CLIP_STOP_DRIVER))) and on the unconnected input $(CLIP_STOP_OPEN)"
