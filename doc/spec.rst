@@ -650,6 +650,14 @@ other adders than the release's, which a proof register by register cannot
 match. The reference is itself proved against the full synthesis of the
 patched copy.
 
+The project's own proof of the layout against the patched RTL follows the
+same rule. Its hints are the stages of the release synthesis, in which every
+register word that holds a new or changed bit is replaced, together with its
+logic cone, by the same stage of the patched synthesis. They describe the
+logic that the layout keeps, the step multiplier among it, and the changed
+logic that the ECO built. The checker believes nothing in its hints, so a
+wrong hint can leave a point undecided but cannot make a proof pass.
+
 Internal interfaces
 -------------------
 

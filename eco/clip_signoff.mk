@@ -18,7 +18,7 @@ POWER_CLIP       = POWER_DIR=build/power/clip POWER_DEF=$(CLIP_LAYOUT).def \
 
 .PHONY: clip-checks clip-xcheck clip-xcheck-bad clip-leakage
 
-clip-checks:
+clip-checks: clip-hints
 	@failed=""; for step in $(CLIP_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(CLIP_CHECKS) || failed="$$failed $$step"; \
 	done; \
@@ -40,6 +40,43 @@ clip-xcheck-bad: $(CLIP_SRC)/design.json
 clip-leakage:
 	@python3 scripts/check_leakage.py --before build/power/release/power.json --after build/power/clip/power.json \
 	  --min-cut-pct $(LEAKAGE_MIN_CUT_PCT) --report-only
+
+# PROOF HINTS OF THE ECO LAYOUT
+# The layout keeps the release's logic outside the changed cones, the step
+# multiplier among it, so its proof takes the release synthesis's hints: every
+# stage of the release synthesis, with the registers that hold a new or
+# changed bit and their cones taken from the same stage of the patched
+# synthesis, as the reference is built. clip-hints-bad leaves one new register
+# out of the list, which the script must refuse.
+CLIP_HINTS      := $(CLIP_DIR)/hints
+CLIP_HINTS_LIST := $(CLIP_REF_DIR)/cones/cones.tsv
+CLIP_HINTS_BUILD = $(CPU_PIN) python3 eco/clip/hints.py --release $(SYNTH_DIR)/stages --patched $(CLIP_SYNTH)/stages
+CLIP_HINTS_BAD  := u_config.clip_count[7]
+
+.PHONY: clip-hints clip-hints-bad
+
+clip-hints: $(CLIP_HINTS)/ladder.txt
+
+$(CLIP_DIR)/hints.stamp: $(CLIP_REFERENCE) FORCE
+	@$(STAMP) $@ $(CLIP_HINTS_LIST) eco/clip/hints.py $(sort $(wildcard $(SYNTH_DIR)/stages/*)) \
+	  $(sort $(wildcard $(CLIP_SYNTH)/stages/*))
+
+$(CLIP_HINTS)/ladder.txt: $(CLIP_DIR)/hints.stamp
+	$(CLIP_HINTS_BUILD) --cones $(CLIP_HINTS_LIST) --out $(CLIP_HINTS) > $(CLIP_DIR)/logs/hints.log 2>&1 \
+	  || (tail -20 $(CLIP_DIR)/logs/hints.log; exit 1)
+	@tail -1 $(CLIP_DIR)/logs/hints.log
+
+clip-hints-bad: $(CLIP_REFERENCE)
+	@mkdir -p $(CLIP_DIR)/hints-bad
+	@awk -F'\t' '$$1 != "$(CLIP_HINTS_BAD)"' $(CLIP_HINTS_LIST) > $(CLIP_DIR)/hints-bad/cones.tsv
+	@if [ $$(wc -l < $(CLIP_DIR)/hints-bad/cones.tsv) != $$(( $$(wc -l < $(CLIP_HINTS_LIST)) - 1 )) ]; then \
+	  echo "CHECK clip-hints-bad FAIL: $(CLIP_HINTS_BAD) was not left out"; exit 1; fi
+	@if $(CLIP_HINTS_BUILD) --cones $(CLIP_DIR)/hints-bad/cones.tsv --out $(CLIP_DIR)/hints-bad/hints \
+	  > $(CLIP_DIR)/hints-bad/hints.log 2>&1; then \
+	  echo "CHECK clip-hints-bad FAIL: hints without the cone of $(CLIP_HINTS_BAD) were written"; exit 1; fi
+	@grep -q -F 'the new registers differ: \u_config.clip_count [7]' $(CLIP_DIR)/hints-bad/hints.log \
+	  || { echo "CHECK clip-hints-bad FAIL: see $(CLIP_DIR)/hints-bad/hints.log"; exit 1; }
+	@echo "CHECK clip-hints-bad PASS: $$(tail -1 $(CLIP_DIR)/hints-bad/hints.log | cut -c1-150)"
 
 # LANDING CHECK OF THE PATCH
 # The sources and the bench of release 1.2, on the patched copy.
