@@ -149,7 +149,7 @@ CLIP_EQUIV_BAD   = $(CLIP_DIR)/equiv-bad
 
 .PHONY: clip-equiv-bad
 
-clip-equiv-bad:
+clip-equiv-bad: clip-hints
 	@mkdir -p $(CLIP_EQUIV_BAD)
 	@python3 scripts/bad_inputs.py gate --netlist $(CLIP_LAYOUT).v --inside clip_eco_ --out $(CLIP_EQUIV_BAD)/gate.v
 	@if $(MAKE) --no-print-directory equiv-final EQUIV_NETLIST=$(CLIP_EQUIV_BAD)/gate.v EQUIV_OUT=$(CLIP_EQUIV_BAD)/equiv \

@@ -29,9 +29,10 @@ EQUIV_WALL_S  ?= 3000
 # netlist, so the proof reads the slow RVT libraries beside LIB_SLOW.
 export EQUIV_LIBS = $(LIB_SLOW) $(call corner_libs,RVT,SS)
 export EQUIV_FILES EQUIV_HINTS
-# The CLIP ECO layout keeps every register of the release synthesis, one more
-# than the patched synthesis, so its proof reads the release's ladder second.
-EQUIV_CLIP_HINTS = $(CLIP_SYNTH)/stages $(SYNTH_DIR)/stages
+# The CLIP ECO layout keeps the release's logic outside the changed cones, so
+# its proof reads the release synthesis's stages with those cones merged in
+# from the patched synthesis's (make clip-hints).
+EQUIV_CLIP_HINTS = $(CLIP_HINTS)
 
 # SIMULATION
 SIM           := poppy
