@@ -261,20 +261,40 @@ POWER_LEAKAGE  = POWER_DIR=build/power/leakage POWER_DEF=$(ECO_DIR)/final.def \
                  POWER_SPEF_DIR=$(LEAKAGE_OUT)/parasitics POWER_ACTIVITY=$(LEAKAGE_OUT)/activity/activity.tcl
 LEAKAGE_MIN_CUT_PCT := 40
 
+# THE THREE SIGN-OFFS
+# Each run's process tree is sampled for its peak memory, written beside its
+# log. SIGNOFF_AT_ONCE sets how many run side by side, and the project's
+# checks, some of which read the sign-offs' outputs, start only when all three
+# have ended. Three at once fit the machine's 47 GB once nothing else runs
+# beside them; a fourth run alongside ended one of them for lack of memory.
+SIGNOFF_AT_ONCE ?= 3
+SIGNOFF_MEMORY   = python3 scripts/memory_peak.py --interval 5
+
+.PHONY: signoff-release signoff-leakage signoff-clip
+
+signoff-release:
+	@mkdir -p $(SIGNOFF_OUT)
+	-@taskset -c $(SIGNOFF_CPUS) $(SIGNOFF_MEMORY) --label lubin_nlec --out $(SIGNOFF_OUT).memory \
+	  signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1
+
+signoff-leakage:
+	@mkdir -p $(LEAKAGE_OUT)
+	-@taskset -c $(LEAKAGE_CPUS) $(SIGNOFF_MEMORY) --label lubin_nlec-leakage --out $(LEAKAGE_OUT).memory \
+	  signoff run signoff/lubin_nlec_leakage.toml --out $(LEAKAGE_OUT) -j $(SIGNOFF_JOBS) > $(LEAKAGE_OUT).log 2>&1
+
+signoff-clip:
+	@mkdir -p $(CLIP_OUT)
+	-@taskset -c $(CLIP_CPUS) $(SIGNOFF_MEMORY) --label lubin_nlec-clip --out $(CLIP_OUT).memory \
+	  signoff run $(CLIP_CONFIG) --out $(CLIP_OUT) -j $(SIGNOFF_JOBS) > $(CLIP_OUT).log 2>&1
+
 # Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
-signoff: gds eco-leakage clip-eco clip-reference
-	@mkdir -p $(SIGNOFF_OUT) $(LEAKAGE_OUT) $(CLIP_OUT); failed=""; \
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/lubin_nlec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
-	  > $(SIGNOFF_OUT).log 2>&1 & \
-	taskset -c $(LEAKAGE_CPUS) signoff run signoff/lubin_nlec_leakage.toml --out $(LEAKAGE_OUT) -j $(SIGNOFF_JOBS) \
-	  > $(LEAKAGE_OUT).log 2>&1 & \
-	taskset -c $(CLIP_CPUS) signoff run $(CLIP_CONFIG) --out $(CLIP_OUT) -j $(SIGNOFF_JOBS) \
-	  > $(CLIP_OUT).log 2>&1 & \
-	wait; \
+signoff: gds eco-leakage clip-eco clip-reference clip-hints
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_AT_ONCE) signoff-release signoff-leakage signoff-clip; failed=""; \
 	for log in $(SIGNOFF_OUT).log $(LEAKAGE_OUT).log $(CLIP_OUT).log; do \
 	  grep -v '^  pass' $$log | tail -40; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$log"; \
 	done; \
+	cat $(SIGNOFF_OUT).memory $(LEAKAGE_OUT).memory $(CLIP_OUT).memory; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(FINAL_CHECKS) || failed="$$failed $$step"; \
 	done; \
