@@ -245,9 +245,9 @@ ci:
 SIGNOFF_OUT   := build/signoff/lubin_nlec
 LEAKAGE_OUT   := build/signoff/lubin_nlec-leakage
 SIGNOFF_JOBS  ?= 3
-SIGNOFF_CPUS  ?= 0-4
-LEAKAGE_CPUS  ?= 5-9
-CLIP_CPUS     ?= 10-14
+SIGNOFF_CPUS  ?= 0-14
+LEAKAGE_CPUS  ?= 0-14
+CLIP_CPUS     ?= 0-14
 FINAL_CHECKS   = CHECK_NETLIST=$(FLOW_DIR)/10_final.v CHECK_DEF=$(FLOW_DIR)/10_final.def \
                  LATENCY_REPORT=$(SIGNOFF_OUT)/report.json
 LEAKAGE_CHECKS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def FINAL_DEF=$(ECO_DIR)/final.def \
@@ -263,11 +263,12 @@ LEAKAGE_MIN_CUT_PCT := 40
 
 # THE THREE SIGN-OFFS
 # Each run's process tree is sampled for its peak memory, written beside its
-# log. SIGNOFF_AT_ONCE sets how many run side by side, and the project's
-# checks, some of which read the sign-offs' outputs, start only when all three
-# have ended. Three at once fit the machine's 47 GB once nothing else runs
-# beside them; a fourth run alongside ended one of them for lack of memory.
-SIGNOFF_AT_ONCE ?= 3
+# log. One sign-off of the ECO layout peaked at 16.1 GB (run 036), so three
+# at once could take the machine's 47 GB if their peaks met: two run side by
+# side, on every core, and the third starts when one of them ends. The
+# project's checks, some of which read the sign-offs' outputs, start only when
+# all three have ended.
+SIGNOFF_AT_ONCE ?= 2
 SIGNOFF_MEMORY   = python3 scripts/memory_peak.py --interval 5
 
 .PHONY: signoff-release signoff-leakage signoff-clip
@@ -289,7 +290,7 @@ signoff-clip:
 
 # Only SIGNOFF PASS passes: an OPEN verdict, with items pending, fails too.
 signoff: gds eco-leakage clip-eco clip-reference clip-hints
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_AT_ONCE) signoff-release signoff-leakage signoff-clip; failed=""; \
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_AT_ONCE) signoff-release signoff-clip signoff-leakage; failed=""; \
 	for log in $(SIGNOFF_OUT).log $(LEAKAGE_OUT).log $(CLIP_OUT).log; do \
 	  grep -v '^  pass' $$log | tail -40; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$log"; \

@@ -87,3 +87,7 @@ with ``--record``, run 033 is ``make signoff`` from a clean checkout, run
 equivalence proof of the layout, which still leaves 16 bits undecided. Run
 032's rows give the release 1.2.1 layout; its cell area counts 412 new
 cells and 180 removed.
+
+Run 036 merges the proof hints of release 1.2.1 from the release and the
+patched synthesis, so that the project's own proof of its layout passes,
+and measures the memory of one sign-off.
