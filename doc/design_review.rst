@@ -340,9 +340,12 @@ checks.
        load, with 35 release pins behind them, where its comment said that
        it touches only the new cells and nets.
      - The function is unchanged and the paths are timed by sign-off. The
-       comment says what the loop does, and the run record lists the
-       buffers.
-     - sign-off's equiv and slack checks; run 031
+       comment says what the loop does. ``make clip-buffers`` times each
+       buffer with and without itself: two repaired a path to the new
+       ``out_clip`` register, three only add margin, and ``rebuffer11064``
+       repaired nothing and costs 11.8 ps on the worst setup path. Their
+       removal changes the layout and is open.
+     - sign-off's equiv and slack checks; runs 031 and 037
    * - DR-35
      - minor
      - The check of the removed cells against the frozen check's exceptions

@@ -155,3 +155,18 @@ $(CLIP_PICTURE): $(CLIP_FINAL).odb eco/clip/picture.tcl eco/clip/picture_view.tc
 	QT_QPA_PLATFORM=offscreen $(CPU_PIN) openroad -no_init -no_splash -exit eco/clip/picture.tcl \
 	  > $(CLIP_ECO_LOGS)/7_picture.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/7_picture.log; exit 1)
 	@grep '^picture' $(CLIP_ECO_LOGS)/7_picture.log
+
+# REPAIR BUFFERS ON RELEASE NETS
+# Each of these buffers is timed with and without itself on the built layout,
+# which this target reads and never rebuilds.
+CLIP_BUFFERS        := rebuffer11064 rebuffer11065 rebuffer11067 rebuffer11068 rebuffer11071 rebuffer11072
+CLIP_BUFFERS_REPORT := $(CLIP_ECO_DIR)/buffers.txt
+CLIP_BUFFERS_LOG    := $(CLIP_ECO_DIR)/buffers/buffers.log
+
+.PHONY: clip-buffers
+clip-buffers:
+	@mkdir -p $(CLIP_ECO_DIR)/buffers
+	CLIP_BUFFERS='$(CLIP_BUFFERS)' CLIP_BUFFERS_REPORT=$(CLIP_BUFFERS_REPORT) \
+	  $(CPU_PIN) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/clip/buffers.tcl > $(CLIP_BUFFERS_LOG) 2>&1 \
+	  || (rm -f $(CLIP_BUFFERS_REPORT); tail -5 $(CLIP_BUFFERS_LOG); exit 1)
+	@grep '^clip buffer' $(CLIP_BUFFERS_LOG)

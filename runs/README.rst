@@ -91,3 +91,6 @@ cells and 180 removed.
 Run 036 merges the proof hints of release 1.2.1 from the release and the
 patched synthesis, so that the project's own proof of its layout passes,
 and measures the memory of one sign-off.
+
+Run 037 times the six buffers that the CLIP repair put on release nets
+with and without each (DR-34).
