@@ -263,7 +263,7 @@ LEAKAGE_MIN_CUT_PCT := 40
 
 # THE THREE SIGN-OFFS
 # Each run's process tree is sampled for its peak memory, written beside its
-# log. One sign-off of the ECO layout peaked at 16.1 GB (run 036), so three
+# log and not into it, since the log's last line must be the verdict. One sign-off of the ECO layout peaked at 16.1 GB (run 036), so three
 # at once could take the machine's 47 GB if their peaks met: two run side by
 # side, on every core, and the third starts when one of them ends. The
 # project's checks, some of which read the sign-offs' outputs, start only when

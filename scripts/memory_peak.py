@@ -79,7 +79,6 @@ def main():
             f"{seconds / 60:.0f} min, exit {child.returncode}")
     with open(args.out, "w") as handle:
         handle.write(line + "\n")
-    print(line, file=sys.stderr)
     sys.exit(child.returncode)
 
 
