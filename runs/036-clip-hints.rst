@@ -25,23 +25,34 @@ one net.
 
 Trials on the ECO layout, patched RTL, 4 or 6 threads:
 
-======================================  =========  ======================================================
-hints                                   time       last line
-======================================  =========  ======================================================
-patched synthesis's (run 035)           2,955 s    INCONCLUSIVE (exit 2): 16 points undecided, the step
-                                                   mantissa
-release's stages, new registers added   965 s      INCONCLUSIVE (exit 2): 20 points undecided, the 20
-                                                   changed registers (u_apb.access, u_bridge.rdata ...)
-release's stages, three middles         stopped    no end after 28 minutes
-merged                                  at 1,680 s
-every stage merged, word stages left    71 s       EQUIVALENT (exit 0); eqcheck itself left the word
-out by the checker                                 stages out ("a connection of 17 bits to a pin of 16")
-every stage merged, new bits of a       stopped    no end after 13 minutes
-widened word on nets of their own       at 780 s
-bit-level stages merged (final)         67 s       EQUIVALENT (exit 0): 1730 of 1730 compare points
-                                                   proved, 16278 of 16278 registers paired by the
-                                                   ladder, 65 RTL bits removed
-======================================  =========  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - hints
+     - time
+     - last line
+   * - patched synthesis's (run 035)
+     - 2,955 s
+     - INCONCLUSIVE (exit 2): 16 points undecided, the step mantissa
+   * - release's stages, new registers added
+     - 965 s
+     - INCONCLUSIVE (exit 2): 20 points undecided, the 20 changed
+       registers (u_apb.access, u_bridge.rdata ...)
+   * - release's stages, three middles merged
+     - stopped at 1,680 s
+     - no end after 28 minutes
+   * - every stage merged, word stages left out by the checker
+     - 71 s
+     - EQUIVALENT (exit 0); the checker itself left the word stages out
+       ("a connection of 17 bits to a pin of 16")
+   * - every stage merged, new bits of a widened word on nets of their own
+     - stopped at 780 s
+     - no end after 13 minutes
+   * - bit-level stages merged (committed)
+     - 67 s
+     - EQUIVALENT (exit 0): 1730 of 1730 compare points proved, 16278 of
+       16278 registers paired by the ladder, 65 RTL bits removed
 
 The last form is the one committed. The ladder served, and no stage was
 left out.

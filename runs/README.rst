@@ -94,3 +94,7 @@ and measures the memory of one sign-off.
 
 Run 037 times the six buffers that the CLIP repair put on release nets
 with and without each (DR-34).
+
+Run 038 is ``make signoff`` from a fresh clone of commit 04ce20f: it ended
+with exit 0, every sign-off and project check passing, and measured each
+sign-off's peak memory.
