@@ -97,4 +97,5 @@ with and without each (DR-34).
 
 Run 038 is ``make signoff`` from a fresh clone of commit 04ce20f: it ended
 with exit 0, every sign-off and project check passing, and measured each
-sign-off's peak memory.
+sign-off's peak memory. Run 039 is the release
+run of ``lubin_nlec-clip`` after it.
