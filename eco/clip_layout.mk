@@ -3,6 +3,7 @@
 # database, and a stamp of its inputs decides whether it runs again.
 export CLIP_ECO_DIR CLIP_START CLIP_START_SPEF CLIP_WIRE_COST CLIP_SPLIT_LOADS CLIP_SPLIT_SLACK CLIP_SPLIT_BUFFER CLIP_START_CHAINS CLIP_PATCH CLIP_LIB_SLOW CLIP_LIB_FAST
 export PNR_CLIP_REPAIR_SCRIPT CLIP_REPAIR_ROUNDS CLIP_SETUP_MARGIN CLIP_SETUP_TARGET CLIP_BAR_SLVT CLIP_BAR_LVT CLIP_FINAL CLIP_SPEF CLIP_FILL_CELLS CLIP_PICTURE
+export CLIP_ROUTED CLIP_BUFFERS_DECISIONS CLIP_UNBUFFER_DIR
 
 CLIP_ECO_DIR      := $(CLIP_DIR)/eco
 CLIP_ECO_LOGS     := $(CLIP_ECO_DIR)/logs
@@ -11,6 +12,7 @@ CLIP_START_V      := $(ECO_DIR)/final.v
 CLIP_START_SPEF   := $(ECO_DIR)/start.spef
 CLIP_START_CHAINS := $(FLOW_DIR)/scan_chains.txt
 CLIP_PATCH        := $(CLIP_ECO_DIR)/patch.txt
+CLIP_ROUTED       := $(CLIP_ECO_DIR)/2_route
 CLIP_FINAL        := $(CLIP_DIR)/final
 CLIP_SPEF         := $(CLIP_ECO_DIR)/final.spef
 CLIP_PICTURE      := $(CLIP_ECO_DIR)/region.png
@@ -106,26 +108,76 @@ $(CLIP_ECO_DIR)/route.stamp: $(CLIP_ECO_DIR)/1_place.odb FORCE
 	@$(STAMP) $@ $(CLIP_ECO_DIR)/1_place.odb eco/clip/route.tcl eco/clip/sites.tcl $(PNR_CLIP_REPAIR_SCRIPT) flow/constraints.tcl $(SDC_FUNC) \
 	  -- $(SETTINGS_CLIP_ECO) $(PNR_ROUTE_ARGS) $(PNR_EXTRACT_ARGS)
 
-$(CLIP_FINAL).odb: $(CLIP_ECO_DIR)/route.stamp
+$(CLIP_ROUTED).odb: $(CLIP_ECO_DIR)/route.stamp
 	$(PNR_RUN) eco/clip/route.tcl > $(CLIP_ECO_LOGS)/3_route.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/3_route.log; exit 1)
 	@grep '^clip eco' $(CLIP_ECO_LOGS)/3_route.log
 
+$(CLIP_ROUTED).def $(CLIP_ROUTED).v: $(CLIP_ROUTED).odb
+
+# REPAIR BUFFERS ON RELEASE NETS
+# The repair buffers some release nets that carry no new load. Each such
+# buffer is timed with and without itself on sign-off's extraction of the
+# routed layout, and one that repaired nothing and takes slack from the worse
+# path at it is taken out again (eco/clip/buffers.tcl).
+CLIP_ROUTED_SPEF       := $(CLIP_ECO_DIR)/route_kit.spef
+CLIP_BUFFERS_DECISIONS := $(CLIP_ECO_DIR)/buffers.tsv
+CLIP_BUFFERS_REPORT    := $(CLIP_ECO_DIR)/buffers.txt
+CLIP_UNBUFFER_DIR      := $(CLIP_ECO_DIR)
+
+$(CLIP_ROUTED_SPEF): $(CLIP_ROUTED).odb flow/extract_kit.tcl
+	EXTRACT_DEF=$(CLIP_ROUTED).def EXTRACT_SPEF=$@ $(CPU_PIN) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract_kit.tcl \
+	  > $(CLIP_ECO_LOGS)/4_extract_route.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/4_extract_route.log; exit 1)
+
+$(CLIP_BUFFERS_DECISIONS): $(CLIP_ROUTED_SPEF) eco/clip/buffers.tcl
+	CLIP_BUFFERS='$(CLIP_BUFFERS)' CLIP_BUFFERS_LAYOUT=$(CLIP_ROUTED) CLIP_BUFFERS_CELLS=$(CLIP_ECO_DIR)/route_cells.tsv \
+	  CLIP_BUFFERS_SPEF=$(CLIP_ROUTED_SPEF) CLIP_BUFFERS_REPORT=$(CLIP_BUFFERS_REPORT) CLIP_BUFFERS_DECISIONS=$@ \
+	  $(CPU_PIN) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/clip/buffers.tcl > $(CLIP_ECO_LOGS)/5_buffers.log 2>&1 \
+	  || (rm -f $@; tail -5 $(CLIP_ECO_LOGS)/5_buffers.log; exit 1)
+	@grep '^clip buffer' $(CLIP_ECO_LOGS)/5_buffers.log
+
+$(CLIP_ECO_DIR)/unbuffer.stamp: $(CLIP_BUFFERS_DECISIONS) FORCE
+	@$(STAMP) $@ $(CLIP_ROUTED).odb $(CLIP_BUFFERS_DECISIONS) eco/clip/unbuffer.tcl eco/clip/sites.tcl flow/constraints.tcl $(SDC_FUNC) \
+	  -- $(SETTINGS_CLIP_ECO) $(PNR_ROUTE_ARGS) $(PNR_EXTRACT_ARGS)
+
+$(CLIP_FINAL).odb: $(CLIP_ECO_DIR)/unbuffer.stamp
+	$(PNR_RUN) eco/clip/unbuffer.tcl > $(CLIP_ECO_LOGS)/6_unbuffer.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/6_unbuffer.log; exit 1)
+	@grep '^clip eco' $(CLIP_ECO_LOGS)/6_unbuffer.log
+
 $(CLIP_FINAL).def $(CLIP_FINAL).v: $(CLIP_FINAL).odb
+
+# The removal must stop on a decision that its own figures do not bear out:
+# a copy of the decisions that marks for removal a buffer that repaired a path.
+CLIP_UNBUFFER_BAD := $(CLIP_ECO_DIR)/unbuffer-bad
+
+.PHONY: clip-buffers clip-unbuffer-bad
+clip-buffers: $(CLIP_BUFFERS_DECISIONS)
+
+clip-unbuffer-bad: $(CLIP_BUFFERS_DECISIONS)
+	@mkdir -p $(CLIP_UNBUFFER_BAD)
+	@name=$$(awk -F'\t' '$$2 == "keep" && $$8 ~ /^repaired/ { print $$1; exit }' $(CLIP_BUFFERS_DECISIONS)); \
+	test -n "$$name" || { echo "CHECK clip-unbuffer-bad FAIL: no buffer that repaired a path to mark"; exit 1; }; \
+	awk -F'\t' -v OFS='\t' -v name=$$name '$$1 == name { $$2 = "remove" } { print }' $(CLIP_BUFFERS_DECISIONS) > $(CLIP_UNBUFFER_BAD)/buffers.tsv; \
+	if CLIP_BUFFERS_DECISIONS=$(CLIP_UNBUFFER_BAD)/buffers.tsv CLIP_UNBUFFER_DIR=$(CLIP_UNBUFFER_BAD) CLIP_FINAL=$(CLIP_UNBUFFER_BAD)/final \
+	  $(PNR_RUN) eco/clip/unbuffer.tcl > $(CLIP_UNBUFFER_BAD)/unbuffer.log 2>&1; then \
+	  echo "CHECK clip-unbuffer-bad FAIL: the removal took out $$name, which repaired a path"; exit 1; fi; \
+	grep -q "$$name is marked for removal, but its figures keep it" $(CLIP_UNBUFFER_BAD)/unbuffer.log \
+	  || { echo "CHECK clip-unbuffer-bad FAIL: see $(CLIP_UNBUFFER_BAD)/unbuffer.log"; exit 1; }; \
+	echo "CHECK clip-unbuffer-bad PASS: the removal stopped on $$name, marked for removal after it repaired a path"
 
 # GDS
 $(CLIP_FINAL).gds: $(CLIP_FINAL).odb flow/gds.py
-	$(CPU_PIN) $(PYTHON_EXE) flow/gds.py $(CLIP_FINAL).def $@ > $(CLIP_ECO_LOGS)/4_gds.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/4_gds.log; exit 1)
-	@tail -1 $(CLIP_ECO_LOGS)/4_gds.log
+	$(CPU_PIN) $(PYTHON_EXE) flow/gds.py $(CLIP_FINAL).def $@ > $(CLIP_ECO_LOGS)/7_gds.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/7_gds.log; exit 1)
+	@tail -1 $(CLIP_ECO_LOGS)/7_gds.log
 
 # TIMING OF BOTH MODES ON SIGN-OFF'S EXTRACTION
 $(CLIP_SPEF): $(CLIP_FINAL).odb flow/extract_kit.tcl
 	EXTRACT_DEF=$(CLIP_FINAL).def EXTRACT_SPEF=$@ $(CPU_PIN) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract_kit.tcl \
-	  > $(CLIP_ECO_LOGS)/5_extract.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/5_extract.log; exit 1)
+	  > $(CLIP_ECO_LOGS)/8_extract.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/8_extract.log; exit 1)
 
 $(CLIP_ECO_DIR)/reports/%.txt: $(CLIP_SPEF) eco/clip/report.tcl
 	@mkdir -p $(@D)
 	ECO_MODE=$* ECO_SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) $(PNR_RUN) eco/clip/report.tcl \
-	  > $(CLIP_ECO_LOGS)/6_report_$*.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/6_report_$*.log; exit 1)
+	  > $(CLIP_ECO_LOGS)/9_report_$*.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/9_report_$*.log; exit 1)
 
 clip-eco-report: $(CLIP_ECO_DIR)/reports/func.txt $(CLIP_ECO_DIR)/reports/shift.txt clip-removed
 	@cat $(filter %.txt,$^)
@@ -133,7 +185,8 @@ clip-eco-report: $(CLIP_ECO_DIR)/reports/func.txt $(CLIP_ECO_DIR)/reports/shift.
 # The cells that the ECO removes must be the ones that sign-off's frozen check
 # is told of, and the ECO may leave no new cell without a load. A copy of the
 # configuration without one of the names must fail.
-CLIP_REMOVED = python3 eco/clip/removed.py --removed $(CLIP_ECO_DIR)/removed_cells.txt --start $(CLIP_START_V) \
+CLIP_REMOVED = python3 eco/clip/removed.py --removed $(CLIP_ECO_DIR)/removed_cells.txt --unbuffered $(CLIP_UNBUFFER_DIR)/unbuffered.txt \
+               --start $(CLIP_START_V) \
                --final $(CLIP_FINAL).v --liberty $(CLIP_LIBERTY)
 
 .PHONY: clip-removed clip-removed-bad
@@ -153,20 +206,5 @@ clip-removed-bad: $(CLIP_FINAL).odb
 # PICTURE OF THE TOUCHED REGION
 $(CLIP_PICTURE): $(CLIP_FINAL).odb eco/clip/picture.tcl eco/clip/picture_view.tcl
 	QT_QPA_PLATFORM=offscreen $(CPU_PIN) openroad -no_init -no_splash -exit eco/clip/picture.tcl \
-	  > $(CLIP_ECO_LOGS)/7_picture.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/7_picture.log; exit 1)
-	@grep '^picture' $(CLIP_ECO_LOGS)/7_picture.log
-
-# REPAIR BUFFERS ON RELEASE NETS
-# Each of these buffers is timed with and without itself on the built layout,
-# which this target reads and never rebuilds.
-CLIP_BUFFERS        := rebuffer11064 rebuffer11065 rebuffer11067 rebuffer11068 rebuffer11071 rebuffer11072
-CLIP_BUFFERS_REPORT := $(CLIP_ECO_DIR)/buffers.txt
-CLIP_BUFFERS_LOG    := $(CLIP_ECO_DIR)/buffers/buffers.log
-
-.PHONY: clip-buffers
-clip-buffers:
-	@mkdir -p $(CLIP_ECO_DIR)/buffers
-	CLIP_BUFFERS='$(CLIP_BUFFERS)' CLIP_BUFFERS_REPORT=$(CLIP_BUFFERS_REPORT) \
-	  $(CPU_PIN) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/clip/buffers.tcl > $(CLIP_BUFFERS_LOG) 2>&1 \
-	  || (rm -f $(CLIP_BUFFERS_REPORT); tail -5 $(CLIP_BUFFERS_LOG); exit 1)
-	@grep '^clip buffer' $(CLIP_BUFFERS_LOG)
+	  > $(CLIP_ECO_LOGS)/10_picture.log 2>&1 || (tail -20 $(CLIP_ECO_LOGS)/10_picture.log; exit 1)
+	@grep '^picture' $(CLIP_ECO_LOGS)/10_picture.log

@@ -50,6 +50,8 @@ except = [
   "_110601_", "_110602_", "_111050_", "_113099_", "_114076_", "_114077_", "rebuffer1483", "rebuffer1750",
   "rebuffer1751", "rebuffer1752", "rebuffer1753", "rebuffer1756", "rebuffer1757", "rebuffer1760", "rebuffer1761", "rebuffer1762",
   "rebuffer1763", "rebuffer1768", "rebuffer1769", "rebuffer6812",
+  # rebuffer11064, a setup buffer of the ECO's repair that is taken out again (build/clip/eco/unbuffered.txt),
+  # is not listed: the start layout never held it, and a name that matches no change fails this check
 ]
 reason = "functional ECO on the signed-off release 1.1 layout: new cells in free sites, touched nets routed again, every other start cell and the grid in place; the 20 new flops of the CLIP register are new sinks on existing clock-tree leaves, and the removed cells are the old next-state logic of the changed registers, which the ECO leaves without a load"
 

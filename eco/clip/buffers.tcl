@@ -1,4 +1,5 @@
 set out $::env(CLIP_ECO_DIR)
+set layout $::env(CLIP_BUFFERS_LAYOUT)
 set names $::env(CLIP_BUFFERS)
 set margin $::env(CLIP_SETUP_MARGIN)
 set target $::env(CLIP_SETUP_TARGET)
@@ -49,7 +50,7 @@ foreach line $lines {
 if {![llength $passes]} { error "no setup repair table in $out/logs/3_route.log" }
 
 set new {}
-set handle [open $out/new_cells.tsv]
+set handle [open $::env(CLIP_BUFFERS_CELLS)]
 gets $handle
 while {[gets $handle line] >= 0} { dict set new [lindex [split $line \t] 0] 1 }
 close $handle
@@ -101,8 +102,25 @@ foreach lib $::env(LIB_MACRO) {
     read_liberty -corner fast $lib
 }
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF)] { read_lef $lef }
-read_def $::env(CLIP_FINAL).def
+read_def $layout.def
 set block [ord::get_db_block]
+
+# Without names, every setup buffer whose driver and loads are all start
+# cells is timed: those sit on a release net and carry no new load.
+proc start_cell {iterm} { expr {![dict exists $::new [[$iterm getInst] getName]]} }
+if {![llength $names]} {
+    foreach name $setup_buffers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "$name is not in the layout" }
+        set release 1
+        foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+            if {[$iterm getInst] ne $inst && ![start_cell $iterm]} { set release 0 }
+        }
+        if {$release} { lappend names $name }
+    }
+    say "setup buffers on release nets: [llength $names] of [llength $setup_buffers]"
+    say ""
+}
 foreach name $names {
     if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $name]} { error "$name is not a plain instance name" }
     if {[$block findInst $name] eq "NULL"} { error "$name is not in the layout" }
@@ -114,11 +132,11 @@ foreach name $names {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 if {![llength [all_clocks]]} { error "$::env(SDC_FUNC) defines no clock" }
-read_spef -corner slow $::env(CLIP_SPEF)
-read_spef -corner fast $::env(CLIP_SPEF)
+read_spef -corner slow $::env(CLIP_BUFFERS_SPEF)
+read_spef -corner fast $::env(CLIP_BUFFERS_SPEF)
 set slow [sta::find_scene slow]
 
-set handle [open $::env(CLIP_FINAL).v]
+set handle [open $layout.v]
 set verilog [read $handle]
 close $handle
 
@@ -300,8 +318,8 @@ foreach name $names {
 # buffer therefore takes its extracted wire capacitance as a lumped load, and
 # the input net takes that of both nets while the buffer is out. A net load
 # set in the SDC also replaces an estimate, which is why this comes last.
-read_spef -corner slow $::env(CLIP_SPEF)
-read_spef -corner fast $::env(CLIP_SPEF)
+read_spef -corner slow $::env(CLIP_BUFFERS_SPEF)
+read_spef -corner fast $::env(CLIP_BUFFERS_SPEF)
 foreach name $names {
     dict with result $name {
         set path [worst max slow -through $driver -through [lindex $beside 2] -to [lindex $beside 1]]
@@ -342,6 +360,11 @@ foreach name $names {
 # A path counts as repaired when the buffer raises it from under the target.
 # The lumped figures decide, as they rest on sign-off's extraction; the
 # repair's own margin applies to the router's, which reads about 10 ps worse.
+# A buffer that repaired nothing is taken out when the worse of the two paths
+# at it has less slack with it than without it, as long as hold and the
+# limits stay met without it. One that only adds margin stays.
+set decisions [open $::env(CLIP_BUFFERS_DECISIONS) w]
+puts $decisions "buffer\tdecision\tbeside_with\tbeside_without\tthrough_with\tthrough_without\thold_without\treason"
 foreach name $names {
     dict with result $name {}
     lassign [dict get $origin $name] pass found label before row
@@ -382,16 +405,35 @@ foreach name $names {
             lappend verdict "repaired [describe $passage], $without -> $with ps"
         }
     }
-    if {![llength $verdict]} {
+    set repaired [llength $verdict]
+    if {!$repaired} {
         if {$beside_with > $beside_without} {
             lappend verdict "repaired nothing under the target, [describe $beside] holds $beside_without ps without it, $beside_with ps with it"
         } else {
             lappend verdict "repaired nothing, no path or limit gains"
         }
     }
-    if {$through_with < $through_without && $through_with < $target} {
+    if {$through_with < $through_without} {
         lappend verdict "costs [figure [expr {-$through_gain}]] ps on [describe $through], $through_without -> $through_with ps"
     }
+    set least_with [expr {min($beside_with, $through_with)}]
+    set least_without [expr {min($beside_without, $through_without)}]
+    set limits_met [expr {[lindex $limits_without 0 2] >= 0 && [lindex $limits_without 1 2] >= 0}]
+    if {$repaired} {
+        set decision keep
+        set reason "repaired a path or a limit"
+    } elseif {$least_with >= $least_without} {
+        set decision keep
+        set reason "adds margin, the worse path at it has $least_with ps with it and $least_without ps without it"
+    } elseif {$hold_without < $::env(HOLD_MARGIN) || !$limits_met} {
+        set decision keep
+        set reason "costs setup slack, but hold or a limit needs it"
+    } else {
+        set decision remove
+        set reason "costs setup slack, the worse path at it has $least_with ps with it and $least_without ps without it"
+    }
+    lappend verdict "$decision: $reason"
+    puts $decisions [join [list $name $decision $beside_with $beside_without $through_with $through_without $hold_without $reason] \t]
     dict set result $name verdict $verdict
     say "  verdict: [join $verdict {; }]"
     say ""
@@ -400,3 +442,4 @@ foreach name $names {
     say "clip buffer $name: [join [dict get $result $name verdict] {; }]"
 }
 close $report
+close $decisions

@@ -160,10 +160,10 @@ puts [format "clip eco: repaired, setup slow %.2f ps, hold fast %.2f ps, %d new 
           [worst max slow] [worst min fast] $misses]
 
 # SAVE
-set handle [open $out/new_cells.tsv w]
+set handle [open $out/route_cells.tsv w]
 puts $handle "instance\tmaster"
 foreach name [new_cells] { puts $handle "$name\t[[[$block findInst $name] getMaster] getName]" }
 close $handle
-write_db $::env(CLIP_FINAL).odb
-write_def $::env(CLIP_FINAL).def
-write_verilog $::env(CLIP_FINAL).v
+write_db $::env(CLIP_ROUTED).odb
+write_def $::env(CLIP_ROUTED).def
+write_verilog $::env(CLIP_ROUTED).v
