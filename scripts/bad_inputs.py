@@ -147,17 +147,81 @@ def latency(args):
 
 
 # ONE GATE CHANGED
+# With --register the cell that drives the D pin of that flip-flop changes
+# instead of the first NAND2x1 inside --inside. It becomes the cell of the
+# shortest name, then the first by name, among those of its threshold flavour
+# with the same pins and the complement function, which makes a NAND2x1 an
+# AND2x2 here too.
 def gate(args):
     with open(args.netlist) as handle:
         text = handle.read()
-    found = re.search(r"^(\s*)NAND2x1_ASAP7_75t_(L|SL|R)(\s+\\?" + re.escape(args.inside) + r"\S*)", text, re.M)
-    if not found:
-        sys.exit(f"no NAND2x1 inside {args.inside} in {args.netlist}")
-    text = text[:found.start()] + f"{found.group(1)}AND2x2_ASAP7_75t_{found.group(2)}{found.group(3)}" + \
-        text[found.end():]
+    if args.register is None:
+        found = re.search(r"^(\s*)NAND2x1_ASAP7_75t_(L|SL|R)(\s+\\?" + re.escape(args.inside) + r"\S*)", text, re.M)
+        if not found:
+            sys.exit(f"no NAND2x1 inside {args.inside} in {args.netlist}")
+        text = text[:found.start()] + f"{found.group(1)}AND2x2_ASAP7_75t_{found.group(2)}{found.group(3)}" + \
+            text[found.end():]
+        with open(args.out, "w") as handle:
+            handle.write(text)
+        print(f"{found.group(3).strip()}: NAND2x1 made AND2x2")
+        return
+    if not args.liberty:
+        sys.exit("--register needs the libraries in --liberty")
+
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "eco", "clip"))
+    from cones import compile_function, read_liberty
+    cells = {}
+    for path in args.liberty:
+        read_liberty(path, cells)
+
+    # instances and the drivers of their nets
+    instances, drivers = {}, {}
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        master, name = found.group(1), found.group(2).lstrip("\\")
+        if master not in cells:
+            continue
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", found.group(3)))
+        instances[name] = (master, pins, found.start(1))
+        for pin in cells[master].outputs() & set(pins):
+            drivers[pins[pin]] = name
+
+    # the register and its D driver
+    names = [name for name in instances if name == args.register or name.startswith(args.register + "$")]
+    if len(names) != 1:
+        sys.exit(f"{len(names) or 'no'} instances named {args.register} in {args.netlist}")
+    register = names[0]
+    master, pins, _ = instances[register]
+    if cells[master].kind != "register" or not pins.get("D"):
+        sys.exit(f"{register} ({master}) is no flip-flop with a connected D pin")
+    if pins["D"] not in drivers:
+        sys.exit(f"no library cell drives the D pin of {register} (net {pins['D']})")
+    driver = drivers[pins["D"]]
+    old, _, start = instances[driver]
+
+    # the complement cell
+    def table(cell):
+        inputs = sorted(pin for pin, way in cell.directions.items() if way == "input")
+        rows = 1 << len(inputs)
+        scope = {"FULL": (1 << rows) - 1}
+        for index, pin in enumerate(inputs):
+            scope[pin] = sum(1 << row for row in range(rows) if row >> index & 1)
+        _, code = compile_function(cell.functions[next(iter(cell.outputs()))])
+        return eval(code, scope) & scope["FULL"], scope["FULL"]
+
+    source = cells[old]
+    if source.kind != "comb" or len(source.outputs()) != 1 or set(source.functions) != source.outputs():
+        sys.exit(f"{driver} ({old}) drives the D pin of {register} and is no single-output logic cell")
+    flavour = old.rsplit("_", 1)[1]
+    value, full = table(source)
+    new = next((name for name, cell in sorted(cells.items(), key=lambda item: (len(item[0]), item[0]))
+                if name.rsplit("_", 1)[1] == flavour and cell.kind == "comb" and cell.directions == source.directions
+                and set(cell.functions) == source.outputs() and table(cell) == (value ^ full, full)), None)
+    if new is None:
+        sys.exit(f"no library cell with the pins of {old} is its complement ({driver} at the D pin of {register})")
+    text = text[:start] + new + text[start + len(old):]
     with open(args.out, "w") as handle:
         handle.write(text)
-    print(f"{found.group(3).strip()}: NAND2x1 made AND2x2")
+    print(f"{driver}: {old} made {new}, the complement at the D pin of {register}")
 
 
 # EVERY LOGIC CELL PLACED TWICE
@@ -227,7 +291,10 @@ def main():
     kind.add_argument("--out", required=True)
     kind = kinds.add_parser("gate")
     kind.add_argument("--netlist", required=True)
-    kind.add_argument("--inside", default="")
+    choice = kind.add_mutually_exclusive_group()
+    choice.add_argument("--inside", default="")
+    choice.add_argument("--register")
+    kind.add_argument("--liberty", nargs="+")
     kind.add_argument("--out", required=True)
     kind = kinds.add_parser("crowd")
     kind.add_argument("--def", dest="def_file", required=True)
