@@ -158,3 +158,40 @@ clip-equiv-bad: clip-hints
 	@grep -q '^CHECK equiv-final FAIL: ended with 1, Verdict: NOT-EQUIVALENT' $(CLIP_EQUIV_BAD)/equiv.make.log \
 	  || { echo "CHECK clip-equiv-bad FAIL: no difference found, see $(CLIP_EQUIV_BAD)/equiv.log"; exit 1; }
 	@echo "CHECK clip-equiv-bad PASS: $$(grep '^CHECK' $(CLIP_EQUIV_BAD)/equiv.make.log | cut -c1-150)"
+
+# RELEASE 1.2 PROOF ON A BAD INPUT AT A PORT
+# The new cells that clip-equiv-bad changes reach a port only through the
+# bridge's handshake between pclk and clk, and the proof ends there with no
+# trace. This copy of the ECO netlist has the complement of the cell at the D
+# pin of u_frame.clean_i_n[3] instead. That register drives clean_i[3] through
+# its inverting output and a buffer, so the change shows at the port on the
+# next clk edge, from reset on. The same change at the D pin of
+# u_synthesis.out_i[3], one register further in, also ended without a trace.
+# The target passes only on exit 1 with a trace to an output port of the top,
+# which the checker names on its "Found difference for PO" line.
+CLIP_EQUIV_PORT_BAD  = $(CLIP_DIR)/equiv-port-bad
+CLIP_PORT_REGISTER  := u_frame.clean_i_n[3]
+
+.PHONY: clip-equiv-port-bad
+
+clip-equiv-port-bad: clip-hints
+	@mkdir -p $(CLIP_EQUIV_PORT_BAD)
+	@rm -rf $(CLIP_EQUIV_PORT_BAD)/equiv $(CLIP_EQUIV_PORT_BAD)/equiv.log $(CLIP_EQUIV_PORT_BAD)/equiv.make.log
+	@python3 scripts/bad_inputs.py gate --netlist $(CLIP_LAYOUT).v --register '$(CLIP_PORT_REGISTER)' \
+	  --liberty $(EQUIV_LIBS) --out $(CLIP_EQUIV_PORT_BAD)/gate.v \
+	  || { echo "CHECK clip-equiv-port-bad FAIL: no cell changed at the D pin of $(CLIP_PORT_REGISTER)"; exit 1; }
+	@$(MAKE) --no-print-directory equiv-final EQUIV_NETLIST=$(CLIP_EQUIV_PORT_BAD)/gate.v EQUIV_OUT=$(CLIP_EQUIV_PORT_BAD)/equiv \
+	  EQUIV_FILES="$(CLIP_FILES)" EQUIV_HINTS="$(EQUIV_CLIP_HINTS)" > $(CLIP_EQUIV_PORT_BAD)/equiv.make.log 2>&1; \
+	log=$(CLIP_EQUIV_PORT_BAD)/equiv/eqcheck.log; \
+	check=$$(grep -h '^CHECK equiv-final' $(CLIP_EQUIV_PORT_BAD)/equiv.make.log | cut -c1-150); \
+	port=$$(grep -o 'Found difference for PO: [^ ]*' $$log 2>/dev/null | head -1 | cut -d' ' -f5); \
+	frames=$$(grep -o '"frames":[0-9]*' $(CLIP_EQUIV_PORT_BAD)/equiv/report.json 2>/dev/null | head -1 | cut -d: -f2); \
+	if ! grep -q '^CHECK equiv-final FAIL: ended with 1, Verdict: NOT-EQUIVALENT' $(CLIP_EQUIV_PORT_BAD)/equiv.make.log; then \
+	  echo "CHECK clip-equiv-port-bad FAIL: the proof did not end NOT-EQUIVALENT with exit 1: $${check:-no verdict}"; exit 1; fi; \
+	if [ ! -s $$log ]; then echo "CHECK clip-equiv-port-bad FAIL: no checker log $$log"; exit 1; fi; \
+	if [ -z "$$port" ] || [ -z "$$frames" ]; then \
+	  echo "CHECK clip-equiv-port-bad FAIL: NOT-EQUIVALENT without a traced port and frame count, see $$log"; exit 1; fi; \
+	if ! grep -q -E "^ *output +(\[[0-9]+:[0-9]+\] +)?$$(echo "$$port" | sed 's/\[.*//');" $(CLIP_EQUIV_PORT_BAD)/gate.v; then \
+	  echo "CHECK clip-equiv-port-bad FAIL: the trace ends at $$port, which is no output port of the top"; exit 1; fi; \
+	grep -h -E 'Found difference for PO|Verdict' $$log | cut -c1-200; \
+	echo "CHECK clip-equiv-port-bad PASS: NOT-EQUIVALENT (exit 1), counterexample at port $$port after $$frames frames"
