@@ -35,6 +35,10 @@ else
 $(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not clip, leakage or release)
 endif
 
+# Sign-off's record, which holds the rows of the layout that was signed off
+# last. A layout timed from another copy is held to that copy's record.
+HANDOFF_RECORD  ?= runs/signoff.csv
+
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
@@ -138,7 +142,7 @@ define HANDOFF_VIEW
 $(HANDOFF_VIEW_DIR)/$(1).stamp: $(HANDOFF_SDC) $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(1)) FORCE
 	@mkdir -p $$(@D)
 	@$(HANDOFF_PIN) $(STAMP) $$@ $(HANDOFF_BASE).v $(HANDOFF_SPEF_$(1)) $(HANDOFF_SDC) scripts/handoff_view.tcl \
-	  scripts/handoff_design.tcl scripts/handoff_procs.tcl -- $(HANDOFF_LIBS_$(1)) $(HANDOFF_LEFS)
+	  scripts/handoff_view_inputs.tcl scripts/handoff_design.tcl scripts/handoff_procs.tcl -- $(HANDOFF_LIBS_$(1)) $(HANDOFF_LEFS)
 
 $(HANDOFF_VIEW_DIR)/$(1).raw.lib $(HANDOFF_VIEW_DIR)/$(1).tsv &: $(HANDOFF_VIEW_DIR)/$(1).stamp
 	@mkdir -p $(HANDOFF_LOGS)
@@ -208,22 +212,25 @@ HANDOFF_CHECK = $(HANDOFF_PIN) python3 scripts/check_handoff.py check --top $(DE
                 --netlist $(HANDOFF_BASE).v --lef $(HANDOFF_BASE).lef --gds $(HANDOFF_BASE).gds \
                 --spef $(HANDOFF_BASE)_ss.spef $(HANDOFF_BASE)_ff.spef \
                 $(foreach mode,$(HANDOFF_MODES),--standalone $(HANDOFF_BASE)_$(mode).sdc) \
-                --signoff runs/signoff.csv --signoff-name $(HANDOFF_SIGNOFF)
+                --signoff $(HANDOFF_RECORD) --signoff-name $(HANDOFF_SIGNOFF) --view-constraints $(HANDOFF_SDC)
 HANDOFF_SESSIONS = --session ss=$(HANDOFF_VIEW_DIR)/ss.tsv --session ff=$(HANDOFF_VIEW_DIR)/ff.tsv
 
 check-handoff: handoff
 	@$(HANDOFF_CHECK) --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib $(HANDOFF_SESSIONS) $(HANDOFF_COMPARE)
 
-# The same check on four spoilt inputs, each of which it must fail: a fast
+# The same check on five spoilt inputs, each of which it must fail: a fast
 # view with one port taken out, a slow view without the minimum pulse width
-# of clk, a func SDC whose reference budget is 10 ps longer, timed at SS, and
+# of clk, a func SDC whose reference budget is 10 ps longer, timed at SS,
 # the views that the layout tool writes on its own extraction
-# (flow/handoff.tcl, step own), as release 1.1 and earlier did.
-HANDOFF_BAD       := $(HANDOFF_DIR)/bad
-HANDOFF_BAD_PORT  ?= rx_valid
-HANDOFF_BAD_PULSE ?= clk
-HANDOFF_BAD_MATCH ?= ref_valid
-HANDOFF_BAD_STEP  ?= 10
+# (flow/handoff.tcl, step own), as release 1.1 and earlier did, and both
+# views with the model's own setup arcs at the reset inputs, nominal and
+# with the clock latency counted against a bound that ignores it.
+HANDOFF_BAD        := $(HANDOFF_DIR)/bad
+HANDOFF_BAD_PORT   ?= rx_valid
+HANDOFF_BAD_PULSE  ?= clk
+HANDOFF_BAD_MATCH  ?= ref_valid
+HANDOFF_BAD_STEP   ?= 10
+HANDOFF_BAD_RESETS ?= rst_n presetn
 
 HANDOFF_OWN := $(HANDOFF_BAD)/own
 
@@ -249,6 +256,12 @@ check-handoff-bad: handoff $(HANDOFF_OWN)/$(DESIGN_TOP)_ss.lib $(HANDOFF_OWN)/$(
 	  --out $(HANDOFF_BAD)/$(DESIGN_TOP)_ss.lib
 	@$(HANDOFF_PIN) python3 scripts/check_handoff.py shift-budget --sdc $(HANDOFF_BASE)_func.sdc --match '$(HANDOFF_BAD_MATCH)' \
 	  --by $(HANDOFF_BAD_STEP) --out $(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc
+	@mkdir -p $(HANDOFF_BAD)/resets
+	@for corner in ss ff; do \
+	  $(HANDOFF_PIN) python3 scripts/check_handoff.py model-checks --liberty $(HANDOFF_BASE)_$$corner.lib \
+	    --raw $(HANDOFF_VIEW_DIR)/$$corner.raw.lib $(foreach port,$(HANDOFF_BAD_RESETS),--port $(port)) \
+	    --out $(HANDOFF_BAD)/resets/$(DESIGN_TOP)_$$corner.lib || exit 1; \
+	done
 	@HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" HANDOFF_NETLIST=$(HANDOFF_BASE).v HANDOFF_SPEF=$(HANDOFF_SPEF_ss) \
 	  HANDOFF_SDC=$(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc HANDOFF_FIGURES=$(HANDOFF_BAD)/func_ss.tsv \
 	  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_BAD)/func_ss.log 2>&1 \
@@ -273,8 +286,15 @@ check-handoff-bad: handoff $(HANDOFF_OWN)/$(DESIGN_TOP)_ss.lib $(HANDOFF_OWN)/$(
 	  > $(HANDOFF_BAD)/own.log 2>&1; then failed="$$failed own"; fi; \
 	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/own.log; \
 	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/own.log || failed="$$failed own"; \
+	if $(HANDOFF_CHECK) --slow $(HANDOFF_BAD)/resets/$(DESIGN_TOP)_ss.lib --fast $(HANDOFF_BAD)/resets/$(DESIGN_TOP)_ff.lib \
+	  $(HANDOFF_SESSIONS) $(HANDOFF_COMPARE) > $(HANDOFF_BAD)/resets.log 2>&1; then failed="$$failed resets"; fi; \
+	grep '^FAIL\|^CHECK' $(HANDOFF_BAD)/resets.log; \
+	for port in $(HANDOFF_BAD_RESETS); do for view in slow fast; do \
+	  grep -q "^FAIL: $$view view: $$port setup .* leaves" $(HANDOFF_BAD)/resets.log || failed="$$failed resets($$view $$port)"; \
+	done; done; \
+	grep -q '^CHECK handoff FAIL' $(HANDOFF_BAD)/resets.log || failed="$$failed resets"; \
 	if [ -n "$$failed" ]; then echo "CHECK handoff-bad FAIL: the check passed or gave no verdict on:$$failed"; exit 1; fi; \
-	echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT), on the slow view without the pulse width of $(HANDOFF_BAD_PULSE), on the func SDC with the $(HANDOFF_BAD_MATCH) budget $(HANDOFF_BAD_STEP) ps longer and on the views of the layout tool's own extraction"
+	echo "CHECK handoff-bad PASS: the check failed on the view without $(HANDOFF_BAD_PORT), on the slow view without the pulse width of $(HANDOFF_BAD_PULSE), on the func SDC with the $(HANDOFF_BAD_MATCH) budget $(HANDOFF_BAD_STEP) ps longer, on the views of the layout tool's own extraction and on the views with the model's own setup arcs at $(HANDOFF_BAD_RESETS)"
 
 # LIBRARIES OF A VIEW SESSION
 # The SS view session with one flavour's libraries left out must stop on the

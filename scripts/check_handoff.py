@@ -292,6 +292,18 @@ class View:
                     return arc.attributes["related_pin"], max(values)
         return None
 
+    def checks(self, name, kind, point):
+        """(clock, edge, value) of every rise and fall constraint of the pin's setup or hold arcs."""
+        found = []
+        for arc in self.arcs(name):
+            if arc.attributes.get("timing_type") != kind:
+                continue
+            for edge in ("rise", "fall"):
+                value = self.value(arc, f"{edge}_constraint", point)
+                if value is not None:
+                    found.append((arc.attributes.get("related_pin"), edge, value))
+        return found
+
     def scalar(self, pin, kind, point):
         for arc in self.arcs(pin):
             if arc.attributes.get("timing_type") == kind:
@@ -677,6 +689,87 @@ def print_signoff(rows, name):
         print(f"{label:<32}{found:>10.3f}{limit:>10.3f}{found - limit:>9.3f}")
 
 
+# RESET INPUTS
+# An input that the view constraints bound with set_max_delay from the port
+# (rst_n and presetn) is timed against that bound, and its setup arcs must
+# give the bound less the largest arc within the port tolerance of the view
+# session's slack. Only a bound that ignores the clock latency can be read
+# off the view alone. The view sessions read the committed constraints
+# without their driving cells, as the views are written, so the driver's own
+# delay is left to the top.
+def read_bounds(path):
+    """Bound in ps and whether it ignores the clock latency, by port name or pattern."""
+    with open(path) as handle:
+        text = handle.read()
+    bounds = {}
+    for found in re.finditer(r"^set_max_delay\s+(\S+)\s+(.*?)-from\s+\[get_ports\s+\{?([^\]\}]*)\}?\]\s*$", text, re.M):
+        value, options, names = found.groups()
+        if "-to" in options.split() or "-through" in options.split():
+            continue
+        for name in names.split():
+            bounds[name] = (float(value), "-ignore_clock_latency" in options.split())
+    return bounds
+
+
+def compare_resets(args, sessions, views, report):
+    """Rows of the reset table and faults: each bounded input's slack from the views against the sessions'."""
+    try:
+        bounds = read_bounds(args.view_constraints)
+    except OSError as error:
+        report.fail(f"view constraints: {error}")
+        return []
+    if not bounds:
+        report.fail(f"{args.view_constraints} bounds no input port with set_max_delay, so no reset is compared")
+        return []
+    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+    rows = []
+    for corner, label, view in (("ss", "slow view", views.get("slow")), ("ff", "fast view", views.get("fast"))):
+        if view is None:
+            continue
+        ports = sessions.get(corner, {}).get("ports", {})
+        for pattern, (bound, ignores) in sorted(bounds.items()):
+            matcher = re.compile(re.escape(pattern).replace(r"\*", ".*"))
+            names = sorted(name for name in view.pins if matcher.fullmatch(name))
+            if not names:
+                report.fail(f"{label}: no pin for the bounded input {pattern}")
+            for name in names:
+                if not ignores:
+                    report.fail(f"{label}: the {bound:g} ps bound of {name} counts the clock latency, "
+                                "which the view alone cannot give")
+                    continue
+                arcs = view.checks(name, "setup_rising", point)
+                if not arcs:
+                    report.fail(f"{label}: {name} has no setup arc against its {bound:g} ps bound")
+                    continue
+                if name not in ports:
+                    report.fail(f"{label}: the {corner.upper()} view session has no slack for {name}")
+                    continue
+                try:
+                    session = float(ports[name][0])
+                except ValueError:
+                    session = float("nan")
+                if session != session or abs(session) == float("inf"):
+                    report.fail(f"{label}: the {corner.upper()} view session reads setup slack {ports[name][0]} at {name}")
+                    continue
+                clock, edge, largest = max(arcs, key=lambda arc: arc[2])
+                found = bound - largest
+                rows.append((label, name, f"{clock} {edge}", largest, found, session))
+                if abs(found - session) > PORT_TOLERANCE_PS:
+                    report.fail(f"{label}: {name} setup {largest:.3f} ps ({clock} {edge}) leaves {found:.3f} ps of its "
+                                f"{bound:g} ps bound, the {corner.upper()} view session {session:.3f} ps "
+                                f"(tolerance {PORT_TOLERANCE_PS:g} ps)")
+                holds = view.checks(name, "hold_rising", point)
+                if ports[name][1] != "INF" and not holds:
+                    report.fail(f"{label}: {name} has hold slack {ports[name][1]} ps in the session and no hold arc")
+    return rows
+
+
+def print_resets(rows):
+    print("reset inputs against their bound: largest setup arc, slack from the view and from the session, in ps")
+    for label, name, arc, largest, found, session in rows:
+        print(f"{label + ' ' + name:<20}{arc:<12}{largest:>10.3f}{found:>10.3f}{session:>10.3f}{found - session:>9.3f}")
+
+
 # MINIMUM PULSE WIDTH
 # Each view's clock pins must carry the high and low pulse width that its
 # session derived, as the open timer reads them at a top that holds the block
@@ -801,6 +894,9 @@ def check(args):
     signoff_rows = compare_signoff(args, sessions, slow, report)
     if signoff_rows:
         print_signoff(signoff_rows, args.signoff_name)
+    reset_rows = compare_resets(args, sessions, {"slow": slow, "fast": fast}, report)
+    if reset_rows:
+        print_resets(reset_rows)
 
     rows = []
     if not args.compare:
@@ -828,6 +924,8 @@ def check(args):
           f"both views carry the pulse width of their derivation at {len({row[1] for row in pulse_rows})} clock pins; "
           f"{len(ports)} ports in the LEF, both views, the SPEF and the netlist; "
           f"the fast clock-to-output is below the slow one on {compared} outputs; "
+          f"the setup arcs of {len({row[1] for row in reset_rows})} reset inputs leave the view sessions' slack to "
+          f"their bound within {PORT_TOLERANCE_PS:g} ps in both views; "
           f"the stand-alone SDCs time as the helper within {SLACK_TOLERANCE_PS:g} ps at the worst ends and {PORT_TOLERANCE_PS:g} ps at every port in {len(rows)} sessions")
 
 
@@ -883,6 +981,60 @@ def shift_budget(args):
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
     print(f"{args.out}: {args.sdc} with the -max budget of {args.match} {found.group(2)} + {args.by:g} ps")
+
+
+# A VIEW WITH THE MODEL'S OWN CHECKS AT SOME PORTS
+def pin_text(text, name, path):
+    found = re.search(r'\n(\s*)pin\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text)
+    if not found:
+        sys.exit(f"{path} has no pin {name}")
+    depth = 0
+    for at in range(found.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            return found.start(), at + 1
+    sys.exit(f"{path}: the pin {name} has no closing brace")
+
+
+def check_groups(text):
+    """Setup and hold groups of a pin's text, by related pin and timing type."""
+    groups = {}
+    for found in re.finditer(r"\n\s*timing\s*\(\s*\)\s*\{", text):
+        depth = 0
+        for at in range(found.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[at], 0)
+            if depth == 0:
+                break
+        body = text[found.start():at + 1]
+        clock = re.search(r'related_pin\s*:\s*"([^"]+)"', body)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+        if clock and kind and kind.group(1) in ("setup_rising", "hold_rising"):
+            groups[(clock.group(1), kind.group(1))] = body
+    return groups
+
+
+def model_checks(args):
+    """The view with the setup and hold groups of some ports as the raw model has them, without the derates."""
+    with open(args.liberty) as handle:
+        text = handle.read()
+    with open(args.raw) as handle:
+        raw = handle.read()
+    count = 0
+    for name in args.port:
+        start, end = pin_text(text, name, args.liberty)
+        view_groups = check_groups(text[start:end])
+        raw_start, raw_end = pin_text(raw, name, args.raw)
+        raw_groups = check_groups(raw[raw_start:raw_end])
+        if not view_groups or view_groups.keys() != raw_groups.keys():
+            sys.exit(f"{name}: the check arcs of {args.liberty} and {args.raw} differ or are missing")
+        pin = text[start:end]
+        for key, body in view_groups.items():
+            pin = pin.replace(body, raw_groups[key], 1)
+            count += 1
+        text = text[:start] + pin + text[end:]
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"{args.out}: {args.liberty} with the model's own {count} check arcs at {', '.join(args.port)}")
 
 
 # TWO VIEWS OF ONE CORNER
@@ -956,6 +1108,8 @@ def main():
     views.add_argument("--session", action="append", required=True, metavar="CORNER=FIGURES",
                        help="figures of a view session (ss and ff)")
     views.add_argument("--period-clock", default="clk")
+    views.add_argument("--view-constraints", required=True, metavar="SDC",
+                       help="the constraints that the view sessions read, for the resets' bounds")
     spoil = commands.add_parser("drop-port")
     spoil.add_argument("--liberty", required=True)
     spoil.add_argument("--port", required=True)
@@ -969,6 +1123,11 @@ def main():
     budget.add_argument("--match", required=True)
     budget.add_argument("--by", type=float, required=True)
     budget.add_argument("--out", required=True)
+    model = commands.add_parser("model-checks")
+    model.add_argument("--liberty", required=True)
+    model.add_argument("--raw", required=True, help="the raw model that the view was completed from")
+    model.add_argument("--port", required=True, action="append")
+    model.add_argument("--out", required=True)
     views_change = commands.add_parser("compare-views")
     views_change.add_argument("--top", required=True)
     views_change.add_argument("--before", required=True)
@@ -986,6 +1145,9 @@ def main():
         return
     if args.command == "shift-budget":
         shift_budget(args)
+        return
+    if args.command == "model-checks":
+        model_checks(args)
         return
     try:
         check(args)

@@ -6,9 +6,9 @@ The raw model lacks what the view session measured beside it
 leakage, each clock's least period (minimum_period) and minimum pulse width,
 and the earliest clock-to-output of every output, and its setup and hold
 constraints at the inputs leave out the timing derates. This adds the first
-and puts the derated constraints in place of the nominal ones where the
-session measured them; it changes nothing else but the closing semicolon of
-the area line.
+and puts the derated constraints in place of the nominal ones, every one of
+which the session must have measured; it changes nothing else but the
+closing semicolon of the area line.
 Stops on anything in the raw model or the figures that it cannot place.
 """
 import argparse
@@ -33,8 +33,11 @@ def read_figures(path):
             elif fields[0] == "leakage":
                 leakage = float(fields[1])
             elif fields[0] == "check":
+                if len(fields) != 9 or fields[5] == "NONE":
+                    fail(f"{path}: a check line without its derated figure and bound: {line.strip()}")
                 pin, clock, kind, edge, derated = fields[1:6]
-                checks.setdefault((pin, clock, kind), {})[edge] = None if derated == "NONE" else float(derated)
+                bound = None if fields[8] == "-" else float(fields[8])
+                checks.setdefault((pin, clock, kind), {})[edge] = (float(derated), bound)
             elif fields[0] == "early":
                 pin, clock, edge, load, value = fields[1:6]
                 early.setdefault((pin, clock), {}).setdefault(edge, []).append((float(load), float(value)))
@@ -167,12 +170,20 @@ def early_group(late, clock, edges):
 
 def derated_check(group, values):
     """The group with its scalar rise and fall constraints replaced by the derated ones."""
-    for edge, value in values.items():
+    for edge, (value, _) in values.items():
         pattern = re.compile(rf'({edge}_constraint\(scalar\) \{{\s+values\(")[^"]+("\))')
         group, count = pattern.subn(rf"\g<1>{value:.5f}\g<2>", group)
         if count != 1:
             fail(f"a check arc has {count} scalar {edge}_constraint tables")
-    return group.replace("timing() {", "timing() {\n        /* with the constraints' timing derates, as sign-off times */", 1)
+    bounds = {bound for _, bound in values.values()}
+    if len(bounds) != 1:
+        fail("the rise and fall constraints of a check arc are measured against different bounds")
+    bound = bounds.pop()
+    if bound is None:
+        comment = "with the constraints' timing derates, as sign-off times"
+    else:
+        comment = f"with the constraints' timing derates, against their {bound:g} ps max-delay bound, as sign-off times"
+    return group.replace("timing() {", f"timing() {{\n        /* {comment} */", 1)
 
 
 def minimum_period(clock, period):
@@ -216,21 +227,25 @@ def complete(text, top, periods, early, checks, leakage, pulses):
             fail(f"the raw cell has no pin {name}")
     # Insert from the end, so that earlier offsets hold.
     placed_periods, placed_early, placed_checks, placed_pulses = set(), set(), set(), set()
-    derated_count = 0
+    derated_count = bounded_count = 0
     for name, start, end in reversed(spans):
         start, end = cell_start + start, cell_start + end
         pin_text = text[start:end]
         for group in timing_groups(pin_text):
             clock = re.search(r'related_pin : "([^"]+)";', group)
             kind = re.search(r"timing_type : (\w+);", group)
-            if not clock or not kind or (name, clock.group(1), kind.group(1)) not in checks:
+            if not clock or not kind:
                 continue
-            values = {edge: value for edge, value in checks[(name, clock.group(1), kind.group(1))].items()
-                      if value is not None}
+            if (name, clock.group(1), kind.group(1)) not in checks:
+                if re.match(r"(setup|hold|recovery|removal)_", kind.group(1)):
+                    fail(f"{name}: the {kind.group(1)} arc from {clock.group(1)} has no measured figure "
+                         "and would stay nominal")
+                continue
+            values = checks[(name, clock.group(1), kind.group(1))]
             placed_checks.add((name, clock.group(1), kind.group(1)))
-            if values:
-                pin_text = pin_text.replace(group, derated_check(group, values), 1)
-                derated_count += len(values)
+            pin_text = pin_text.replace(group, derated_check(group, values), 1)
+            derated_count += len(values)
+            bounded_count += sum(1 for _, bound in values.values() if bound is not None)
         if name in periods:
             if "min_pulse_width" in pin_text:
                 fail(f"{name} already has a minimum pulse width")
@@ -258,11 +273,10 @@ def complete(text, top, periods, early, checks, leakage, pulses):
     if placed_checks != set(checks):
         missing = sorted(f"{pin} {kind} from {clock}" for pin, clock, kind in set(checks) - placed_checks)
         fail(f"no check arc for the figures of {', '.join(missing[:5])}")
-    kept = sum(1 for values in checks.values() for value in values.values() if value is None)
     if placed_early != set(early):
         missing = sorted(f"{pin} from {clock}" for pin, clock in set(early) - placed_early)
         fail(f"no late arc to pair with the early figures of {', '.join(missing[:5])}")
-    return text, len(placed_early), derated_count, kept
+    return text, len(placed_early), derated_count, bounded_count
 
 
 def main():
@@ -275,7 +289,7 @@ def main():
     periods, early, checks, leakage, pulses = read_figures(args.figures)
     with open(args.raw) as handle:
         text = handle.read()
-    text, arcs, derated, kept = complete(text, args.top, periods, early, checks, leakage, pulses)
+    text, arcs, derated, bounded = complete(text, args.top, periods, early, checks, leakage, pulses)
     with open(args.out, "w") as handle:
         handle.write(f"/* {args.out.rsplit('/', 1)[-1]}: written by write_timing_model and completed by "
                      f"scripts/handoff_view.py */\n" + text)
@@ -285,7 +299,7 @@ def main():
           + ", ".join(f"{clock} {pulses[clock][('high', 'need')]['need']:.2f}/"
                       f"{pulses[clock][('low', 'need')]['need']:.2f} ps" for clock in sorted(periods))
           + f", {arcs} early clock-to-output arcs, {derated} input constraints with the derates"
-          + f" ({kept} kept nominal)")
+          + f" ({bounded} against a max-delay bound)")
 
 
 if __name__ == "__main__":

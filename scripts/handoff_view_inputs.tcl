@@ -8,9 +8,12 @@
 # measured with its input delay set to 0 on its clock and no uncertainty:
 # setup = period - setup slack, hold = - hold slack. The same measurement
 # without the derates must give the model's value within 0.5 ps, which shows
-# that the two are measured alike; an arc where it does not keeps the
-# model's value and is listed. Writes lines to $handle:
-#   check PIN CLOCK KIND EDGE DERATED NOMINAL MODEL
+# that the two are measured alike, or the session stops. Writes lines to
+# $handle:
+#   check PIN CLOCK KIND EDGE DERATED NOMINAL MODEL BOUND
+# with BOUND the max-delay bound in ps for an arc measured against it, or -.
+package require json
+
 set checks {}
 set starts [regexp -all -indices -inline {\n    pin\("[^"]+"\) \{} $text]
 lappend starts [list [string length $text] [string length $text]]
@@ -54,16 +57,64 @@ foreach pin $inputs {
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
+proc picoseconds {seconds} {
+    return [sta::format_time $seconds 6]
+}
+
+# MAX-DELAY BOUND
+# The resets' paths end under a set_max_delay from the port that ignores the
+# clock latency, so their arcs are measured against that bound and count no
+# latency, as sign-off times them. The model's writer counts it there as at
+# any clock check, which the nominal measurement repeats for the comparison.
+# A path end does not give its bound, so it is read from the json report,
+# which has four digits, and serves only to tell whether the latency counts.
+proc bound_of {end} {
+    sta::set_report_path_format json
+    set text [captured { sta::report_path_ends [list $end] }]
+    sta::set_report_path_format full
+    set bound [picoseconds [dict get [lindex [dict get [json::json2dict $text] checks] 0] path_delay]]
+    set required [expr {[picoseconds [$end data_required_time]] + [picoseconds [$end margin]]}]
+    set latency [picoseconds [$end target_clk_delay]]
+    if {abs($required - $bound) < 0.5} { return [list $required 0] }
+    if {abs($required - $latency - $bound) < 0.5} { return [list [expr {$required - $latency}] 1] }
+    error "[get_full_name [get_property $end endpoint]]: required time $required ps, from neither the\
+        [format %.3f $bound] ps bound nor the bound and the $latency ps latency"
+}
+
+# Returns the constraint as the view constraints time it, the same in the
+# model's form (latency always counted, over every endpoint, as the model's
+# writer takes it) and the bound, or - where the path ends at a clock check.
 proc input_constraint {pin clock kind edge} {
     set side [expr {$kind eq "setup_rising" ? "max" : "min"}]
     set ends [find_timing_paths -path_delay $side -${edge}_from [get_ports $pin] -to [get_clocks $clock] \
         -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] != 1} { return NONE }
-    set slack [get_property [lindex $ends 0] slack]
-    if {$side eq "max"} {
-        return [expr {[get_property [get_clocks $clock] period] - $slack}]
+    if {![llength $ends]} { error "$pin $kind $edge from $clock: no $side path to measure" }
+    set end [lindex [lsort -real -index 1 [lmap end $ends { list $end [get_property $end slack] }]] 0 0]
+    if {![$end is_path_delay]} {
+        set slack [get_property $end slack]
+        if {$side eq "max"} {
+            set value [expr {[get_property [get_clocks $clock] period] - $slack}]
+        } else {
+            set value [expr {-$slack}]
+        }
+        return [list $value $value -]
     }
-    return [expr {-$slack}]
+    if {$side ne "max"} { error "$pin $kind $edge from $clock ends under a min-delay bound, which is not measured" }
+
+    lassign [bound_of $end] bound counted
+    set value -1e30
+    set model -1e30
+    foreach end [find_timing_paths -path_delay max -${edge}_from [get_ports $pin] -to [get_clocks $clock] \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$end is_path_delay]} { error "$pin $kind $edge from $clock: paths both under the bound and not" }
+        set points [get_property $end points]
+        set through [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]
+                           + [picoseconds [$end margin]]}]
+        set latency [picoseconds [$end target_clk_delay]]
+        set value [expr {max($value, $through - ($counted ? $latency : 0))}]
+        set model [expr {max($model, $through - $latency)}]
+    }
+    return [list $value $model $bound]
 }
 
 sta::delays_invalid
@@ -73,19 +124,30 @@ foreach check $checks {
 }
 unset_timing_derate
 sta::delays_invalid
-set kept 0
+set differing {}
 set worst_gap 0.0
-foreach check $checks value $derated {
+set bounded 0
+foreach check $checks measured $derated {
     lassign $check pin clock kind edge model
-    set nominal [input_constraint $pin $clock $kind $edge]
-    if {$nominal eq "NONE" || $value eq "NONE" || abs($nominal - $model) > 0.5} {
-        incr kept
-        puts "kept: $pin $kind $edge from $clock: nominal $nominal ps, the model's $model ps"
-        puts $handle "check\t$pin\t$clock\t$kind\t$edge\tNONE\t$nominal\t$model"
+    lassign $measured value - bound
+    set nominal [lindex [input_constraint $pin $clock $kind $edge] 1]
+    set gap [expr {abs($nominal - $model)}]
+    if {$gap > 0.5} {
+        lappend differing "$pin $kind $edge from $clock: nominal [format %.3f $nominal] ps, the model's $model ps"
         continue
     }
-    set worst_gap [expr {max($worst_gap, abs($nominal - $model))}]
-    puts $handle "check\t$pin\t$clock\t$kind\t$edge\t[format %.5f $value]\t[format %.5f $nominal]\t$model"
+    set worst_gap [expr {max($worst_gap, $gap)}]
+    if {$bound ne "-"} {
+        incr bounded
+        set bound [format %.3f $bound]
+        puts [format "bound: %s %s %s from %s: %.3f ps with the derates against the %s ps bound (model %s ps)" \
+            $pin $kind $edge $clock $value $bound $model]
+    }
+    puts $handle "check\t$pin\t$clock\t$kind\t$edge\t[format %.5f $value]\t[format %.5f $nominal]\t$model\t$bound"
 }
-puts "input checks: [llength $checks] constraints, [expr {[llength $checks] - $kept}] with the derates\
- (nominal within [format %.3f $worst_gap] ps of the model), $kept kept as the model has them"
+if {[llength $differing]} {
+    puts [join [lrange $differing 0 19] \n]
+    error "[llength $differing] of [llength $checks] input constraints differ from the model by more than 0.5 ps"
+}
+puts "input checks: [llength $checks] constraints with the derates, $bounded of them against a max-delay bound\
+ (nominal within [format %.3f $worst_gap] ps of the model)"
