@@ -340,12 +340,15 @@ checks.
        load, with 35 release pins behind them, where its comment said that
        it touches only the new cells and nets.
      - The function is unchanged and the paths are timed by sign-off. The
-       comment says what the loop does. ``make clip-buffers`` times each
-       buffer with and without itself: two repaired a path to the new
-       ``out_clip`` register, three only add margin, and ``rebuffer11064``
-       repaired nothing and costs 11.8 ps on the worst setup path. Their
-       removal changes the layout and is open.
-     - sign-off's equiv and slack checks; runs 031 and 037
+       comment says what the loop does. A stage after the repair times each
+       such buffer with and without itself on sign-off's extraction and
+       takes out one that repaired nothing and leaves the worse path at it
+       with less slack. Two repaired a path to the new ``out_clip``
+       register and stay, three only add margin and stay, and
+       ``rebuffer11064``, which cost 11.8 ps on the worst setup path, is
+       taken out. ``make clip-unbuffer-bad`` marks a buffer that repaired a
+       path for removal, and the removal stops.
+     - sign-off's equiv and slack checks; runs 031, 037 and 040
    * - DR-35
      - minor
      - The check of the removed cells against the frozen check's exceptions

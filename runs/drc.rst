@@ -49,3 +49,32 @@ default    0           55,040
 Each draw gave the same stock markers as the same draw of the release
 layout, as expected of unchanged metal. The ECO layout was drawn in these
 four draws only.
+
+CLIP ECO layout (release 1.2.2)
+-------------------------------
+
+The CLIP ECO adds 411 cells to the leakage layout, removes 180 and routes
+1,186 nets again, so its metal differs from the release's. The layout of
+run 040 was drawn with the default draw (run 041, ``--record``) and seeds 1
+to 3 (``signoff run signoff/lubin_nlec_clip.toml --only drc --seed N``, each
+with its own output folder), all on this one layout:
+
+=========  ==========  =============  ======================  =========
+draw       violations  stock markers  windows with new cells  new cells
+=========  ==========  =============  ======================  =========
+default    0           55,609         7 of 59                 322
+1          0           48,312         5 of 59                 234
+2          0           53,335         5 of 59                 140
+3          0           44,885         5 of 59                 41
+=========  ==========  =============  ======================  =========
+
+Sign-off's report does not say which windows a draw takes. Each window is
+written as a GDS that holds only the cells meeting it, so ``python
+eco/clip/drc_windows.py`` takes the extent of those cells as the window and
+counts the new cells whose origin lies inside. Together the four draws held
+367 of the 411 new cells. Most fall in windows around x 97 to 130 um and y 33
+to 60 um, where the CLIP register and the new read logic sit; the rest lie
+near x 186 to 202 um (``u_synthesis.out_clip`` and its cone) and along the
+bottom edge. The 44 new cells in no drawn window, and the rerouted nets
+away from new cells, were not drawn. Seeds 1 to 3 took 17, 19 and 12
+minutes on three cores beside the record run.

@@ -19,7 +19,7 @@ lubin_nlec,wire_length_um,465056
 lubin_nlec-clip,bench_apb_core_wait_cycles,4
 lubin_nlec-clip,bench_cycles_per_sample,5
 lubin_nlec-clip,bench_latency_cycles,460
-lubin_nlec-clip,cell_area_um2,12532.2
+lubin_nlec-clip,cell_area_um2,12532
 lubin_nlec-clip,core_area_um2,27191.1
 lubin_nlec-clip,die_area_um2,28665.4
 lubin_nlec-clip,excepted_endpoints,256
@@ -28,11 +28,11 @@ lubin_nlec-clip,hold_slack_ns,0.00795
 lubin_nlec-clip,latency_spread_cycles,0
 lubin_nlec-clip,max_delays_ns,0.941
 lubin_nlec-clip,period_ns,0.941
-lubin_nlec-clip,power_mw,71.0903
-lubin_nlec-clip,setup_slack_ns,0.017057
+lubin_nlec-clip,power_mw,71.0898
+lubin_nlec-clip,setup_slack_ns,0.020902
 lubin_nlec-clip,synth_cells,65162
 lubin_nlec-clip,timed_endpoints,67190
-lubin_nlec-clip,wire_length_um,469954
+lubin_nlec-clip,wire_length_um,469952
 lubin_nlec-leakage,bench_apb_core_wait_cycles,4
 lubin_nlec-leakage,bench_cycles_per_sample,5
 lubin_nlec-leakage,bench_latency_cycles,460
