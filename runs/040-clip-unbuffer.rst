@@ -120,3 +120,9 @@ removal, but its figures keep it". The removal also stops on a buffer that
 is not a setup buffer of the repair or whose driver or loads include a new
 cell. The decision stage stops on a name that is not in the layout, as in
 run 037.
+
+.. image:: 040-clip-eco-region.png
+   :width: 600
+
+The touched region of the final ECO layout (``make clip-eco``), new cells
+in green: 411 of them, one fewer than in run 031.
