@@ -108,16 +108,21 @@ FF for ``clk``, and within 21.6 ps for ``pclk``. Of the 16,278 registers,
 15,670 (96.3%) sit behind one of the 257 clock gates. Sign-off's own mean
 arrival of ``clk`` agrees (207.3 ps at SS and 120.9 ps at FF, run 032).
 
-The views come from the final layout of release 1.2.1, one session a
+The views come from the final layout of release 1.2.2, one session a
 corner, from constraints without driving cells, on sign-off's extraction
 and timed by the same timer, so that the SS view's session reads sign-off's
 setup at SS and the FF view's session its hold at FF, each within 0.001 ps
-(+17.057 ps and +7.950 ps, run 032).
+(+20.903 ps against +20.902 ps, and +7.950 ps, runs 041 and 043).
 The SPEF files beside them are that extraction. The views' delay arcs (the
 early and the late clock-to-output of each output, and the clock tree
 paths) leave out the constraints' ±5% derates, which the top applies with
-its own; the setup and hold constraints at the inputs carry them, except
-those of ``rst_n`` and ``presetn``, which are nominal. Each view gives a
+its own; the setup and hold constraints at the inputs carry them. The
+setup arcs of ``rst_n`` and ``presetn`` are measured against the block's
+941 ps bound on their paths, which counts no clock latency, so a top that
+applies the same bound reads the block's own slack. A top that times a
+reset as a plain clocked input reads them pessimistic by the latency to the
+synchronizers (about 177 ps for ``clk`` and 39 ps for ``pclk`` at SS). The
+resets have no hold arcs, since their hold is a false path. Each view gives a
 ``minimum_period`` for each clock (``clk`` 923.9 ps at SS, 534.9 ps at FF)
 and a minimum pulse width on each clock pin, the largest that a sink of the
 tree needs: its Liberty group at its clock slew plus the pulse's shrink on
@@ -245,6 +250,5 @@ Not checked
   no antenna rules.
 * Sign-off's DRC deck ran on draws of windows of the die, not on all of it
   (README).
-* The reset inputs' setup and hold arcs in the timing views are nominal,
-  without the derates (run 026). The views' minimum pulse width takes no
-  reconvergence credit, so it errs on the safe side.
+* The views' minimum pulse width takes no reconvergence credit, so it errs
+  on the safe side.

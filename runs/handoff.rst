@@ -95,9 +95,12 @@ measured in the same session: a ``minimum_period`` for each clock, the
 early clock-to-output of every output beside the late one, the supply pins
 with their voltages, and the block's leakage. The delay arcs leave out the
 constraints' ±5% derates, which a top applies itself; the inputs' setup and
-hold constraints carry them, since a top does not derate a cell's checks
-(400 of 408; the reset inputs' 8 stay nominal, their paths ending under an
-exception that ignores the clock's latency).
+hold constraints carry them, since a top does not derate a cell's checks.
+Until run 043 the reset inputs' 8 setup arcs stayed nominal, since their
+paths end under a maximum delay that ignores the clock's latency and the
+measurement against the period failed its match. They are now measured
+against that bound, and the view stops on any input arc that it cannot
+measure (run 043).
 
 The two SPEF files are equal. The kit's extraction rules
 (``rcx_patterns.rules``) hold a single corner, and sign-off also extracts
@@ -411,7 +414,9 @@ Open
   for each clock (about 125 ps at SS); the open timer lists no pulse-width
   check on this layout. Every such group in the kit's flop libraries
   carries a ``when`` condition (70 of 70), the likely reason.
-* The reset inputs' setup and hold arcs are nominal (see above).
+* The reset inputs' setup arcs count no clock latency, as the block's
+  bound on their paths does; write_timing_model itself counts it and
+  ignores ``-ignore_clock_latency`` (run 043).
 * write_timing_model leaves out exceptions given with ``-to`` or
   ``-through``, which here are the clock-crossing bounds. The views can be
   tighter than the block on such paths.
