@@ -36,6 +36,8 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 030    clean-checkout make signoff  sign-off    +17.1     0         +7.95   0 (3)     0      12,556 um²
 040    repair buffer taken out      ECO         +20.0     0         +7.95   0 (3)     0      12,532 um²
 041    CLIP layout, --record        sign-off    +20.9     0         +7.95   0 (3)     0      12,532 um²
+044    clean-checkout make signoff  sign-off    +20.9     0         +7.95   0 (3)     0      12,532 um²
+045    ECO release run (--release)  sign-off    +20.9     0         +7.95   0 (3)     0      12,532 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
