@@ -618,7 +618,7 @@ module lubin_nlec_tb;
     check_config_regs("after refused writes");
 
     // Error bits from a generated stream of zeros: both extras in slot 0,
-    // missing strobes from slot 1 on and a resync after the silent frame
+    // missing strobes from slot 1 on and a resync after five silent frames
     n_stim = 30;
     for (int s = 0; s < n_stim; s++) stim_mem[s] = '0;
     stim_mem[0][75:64] = 12'b00_00101_01001;
@@ -630,7 +630,7 @@ module lubin_nlec_tb;
     stream_zero_data = 1;
     start_stream();
     finish_stream();
-    if (n_frames != 2) fail($sformatf("generated stream gives %0d frames", n_frames));
+    if (n_frames != 6) fail($sformatf("generated stream gives %0d frames", n_frames));
     reg_expect(ADDR_ERRORS, 32'h1F, "after the generated stream");
     for (int strb = 0; strb < 15; strb += 7) apb_checked(1'b1, ADDR_ERRORS, 32'h1F, 4'(strb), data, err);
     reg_write(ADDR_ERRORS, 32'h0);

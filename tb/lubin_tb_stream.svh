@@ -157,24 +157,31 @@ function automatic bit stim_rx_valid(int c);
 endfunction
 
 // Frames by the strobe rules: a frame starts on the first rx_valid the
-// sequencer waits for, and a frame with no rx_valid at any strobe stops it,
-// waiting again from the next slot boundary. The stream idles after its end.
+// sequencer waits for. Five frames in a row with no rx_valid at any strobe
+// stop it, because the last of them carries the clean sample of the last
+// received sample; it then waits again from the next slot boundary. The
+// stream idles after its end.
+localparam int SILENT_STOP = 5;
+
 function automatic void model_sequencer();
   int c = 0;
   int start;
+  int silent;
   bit seen;
   n_frames = 0;
   forever begin
     while (c < 5 * n_stim && !stim_rx_valid(c)) c++;
     if (c >= 5 * n_stim) break;
     start = c;
+    silent = 0;
     do begin
       if (n_frames >= FRAME_MAX) return;
       frame_start[n_frames++] = start;
       seen = 0;
       for (int j = 0; j < 12; j++) seen |= stim_rx_valid(start + 5 * j);
+      silent = seen ? 0 : silent + 1;
       start += 60;
-    end while (seen);
+    end while (silent < SILENT_STOP);
     c = start;
   end
 endfunction
@@ -275,9 +282,10 @@ function automatic void check_sample(int k);
     if (s < 0 || s / 12 >= n_frames || src != frame_start[s / 12] + 5 * (s % 12)) begin
       fail($sformatf("clean sample %0d: source cycle %0d is not the strobe of receive sample %0d",
                      k, src, s));
-    end else if (frame_start[frame] - frame_start[s / 12] == 60 * (frame - s / 12)) begin
-      // Only a sample whose receive sample lies in the same unbroken run of
-      // frames has the fixed latency; across a resync pause it is longer.
+    end else if (stim_rx_valid(int'(src))) begin
+      // Every receive sample that was taken leaves at the fixed latency. A
+      // slot without rx_valid carries a zero sample and is held to its due
+      // cycle alone.
       if (latency != LATENCY) fail($sformatf("clean sample %0d: latency %0d cycles", k, latency));
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
