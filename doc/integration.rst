@@ -166,8 +166,12 @@ Resets and bring-up
   count that keeps rising points to a diverging kernel or a receive level
   beyond range.
 
-The cleaned signal comes out 460 cycles after the receive sample, in every
-run of the testbench on RTL and on the final netlist. Weights can be read
+The cleaned signal comes out 460 cycles after every receive sample taken
+with ``rx_valid``, also across a pause of the stream, in every run of the
+testbench on RTL and on the final netlist. After the stream stops, the block
+runs on for five frames (300 cycles) without ``rx_valid`` and then waits for
+the stream again; a stream that comes back at another phase is taken within
+six frames. Weights can be read
 at any time. For a consistent snapshot clear ``adapt_en`` first, because a
 read during adaptation may return a weight from before or after the current
 frame's update.

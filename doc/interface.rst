@@ -59,10 +59,11 @@ sweeping.
 while frames are processed, and ``clean_i`` and ``clean_q`` carry the
 sample in that cycle. They change only in cycles with ``clean_valid`` high
 and hold their value in between. All three are zero after a core reset
-until the first clean sample. Within a run of frames, clean sample s + 63
-appears exactly 460 cycles after the strobe cycle of receive sample s.
-Across a resync the samples that reconstruct receive samples from before
-the pause leave later by the length of the pause.
+until the first clean sample. Clean sample s + 63 appears exactly 460
+cycles after the strobe cycle of every receive sample s taken with
+``rx_valid``, pauses of the stream included: the sequencer stops only after
+five frames in a row without ``rx_valid``, the last of which carries the
+clean sample of the last received sample.
 
 APB
 ---

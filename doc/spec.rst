@@ -360,15 +360,21 @@ a slot starts every five cycles. Cycle 0 of each slot is its strobe cycle.
   (``ref_extra``).
 * Before the sequencer has started, both strobes are ignored and set no bit.
 
-A frame whose 12 strobe cycles all had ``rx_valid`` low is processed as
-usual, with zero receive samples, and the sequencer then stops. It sets
-``resync`` and waits for ``rx_valid`` again, accepting it from the cycle in
-which the next slot would have started. That ``rx_valid`` starts a new
-frame, numbered after the stopped one, so sample numbers, history positions
-and the overlap-add carry on as if no cycles had passed. Weights,
-configuration and power estimates are kept. A stream that pauses and comes
-back at another phase is therefore accepted again after at most two frames,
-while a single missing or extra strobe leaves the phase as it was.
+A frame whose 12 strobe cycles all had ``rx_valid`` low (a silent frame)
+is processed as usual, with zero receive samples, and the sequencer runs
+on. It stops only after the fifth silent frame in a row, which is the frame
+that emits the clean sample of the last received sample (the 52 clean
+samples after a frame's own twelve come from the next 4 1/3 frames). In
+the strobe cycle of slot 11 of that fifth frame it sets ``resync``, and it
+then waits for ``rx_valid`` again, accepting it from the cycle in which the
+next slot would have started. That ``rx_valid`` starts a new frame,
+numbered after the stopped one, so sample numbers, history positions and
+the overlap-add carry on as if no cycles had passed. Weights, configuration
+and power estimates are kept. A stream that pauses and comes back at
+another phase is therefore accepted again after at most six frames, while a
+single missing or extra strobe leaves the phase as it was. A count of three
+bits holds the silent frames in a row; any frame with ``rx_valid`` in one of
+its strobe cycles clears it.
 
 Schedule and latency
 --------------------
@@ -400,12 +406,11 @@ the plan's reference schedule.
 
 The latency from the strobe cycle of receive sample s to the cycle in which
 ``clean_valid`` carries clean sample s + 63 is
-``145 + 5·63 = 460`` cycles for every sample, against the limit of 480. It
-does not depend on when a reset was released or on strobe errors, because
-every step is timed from ``T_m``. A resync is the one exception, because the
-sample numbering carries on over the pause: clean samples that reconstruct
-receive samples from before the pause leave later by the length of the pause,
-and from the 64th sample after it the latency is 460 again.
+``145 + 5·63 = 460`` cycles for every receive sample taken with
+``rx_valid``, against the limit of 480. It does not depend on when a reset
+was released, on strobe errors or on pauses of the stream, because every
+step is timed from ``T_m`` and the sequencer runs on through the five
+silent frames that carry the last received samples out.
 
 Memories
 --------

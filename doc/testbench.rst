@@ -50,9 +50,10 @@ clean samples                      Every ``clean_valid`` carries the next sample
                                    in cycle ``T_m + 145 + 5n`` of the bench's own frame timing. That cycle
                                    must equal ``outcycle.hex``, and ``src_cycle`` must be the strobe of
                                    receive sample ``t - 63``. A missing, extra or late sample fails.
-latency                            460 cycles for every sample whose receive sample lies in the same
-                                   unbroken run of frames. A resync pause lengthens it by design, so those
-                                   samples are held to their due cycle alone.
+latency                            460 cycles for every clean sample whose receive sample was taken with
+                                   ``rx_valid`` high in its strobe cycle, resync runs included. A slot
+                                   without ``rx_valid`` carries a zero sample and is held to its due cycle
+                                   alone.
 frame rhythm                       ``clean_valid`` every 5 cycles within the 12 samples of a frame, and at
                                    least 5 cycles apart between frames.
 clean port hold                    ``clean_i`` and ``clean_q`` change only with ``clean_valid``. All three
@@ -148,7 +149,8 @@ registers      none       ID and STATUS during the core reset, core registers re
 The ``short`` case is 30 frames of the workload's echo. In the reset runs it
 is played up to the reset, and then again from a fresh state to the end.
 
-The ``restarts`` case is a set of 28 streams of 12 frames, 4368 clean
+The ``restarts`` case is a set of 28 streams of 12 frames of echo, each
+followed by the five silent frames that stop the sequencer, 5712 clean
 samples in all. It is chosen so that the overlap sum of each of samples
 15 to 62, which the first frame after a reset starts, sits on a rounding
 boundary of the clean output in at least three streams (LUBIN-NLEC

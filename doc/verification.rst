@@ -38,8 +38,8 @@ Where the specification leaves a case open, the model reads it as below.
   as extra. From the next slot boundary on, ``rx_valid`` starts a new
   frame, and a lone ``ref_valid`` is ignored without an error bit, as
   before the first start.
-* The ``resync`` bit is set in the strobe cycle of slot 11 of the frame
-  without ``rx_valid``.
+* The ``resync`` bit is set in the strobe cycle of slot 11 of the fifth
+  frame in a row without ``rx_valid``, the frame that stops the sequencer.
 * A DELAY write stores ``min(data[4:0], 28)``, so 0x3C reads back as 28
   and 0x25 as 5.
 
@@ -104,18 +104,19 @@ streams in order. Cycles, frames and ``src_cycle`` count from the start of
 each stream, ``weights.hex`` has 128 lines a stream and ``errors.hex`` one,
 and ``counts.hex`` gives the totals.
 
-Every case ends with a frame in which no strobe arrives, so the sequencer
-stops inside the stimulus. ERRORS and the number of clean samples then do
-not depend on how long the testbench idles afterwards. That last frame is
-processed with zero samples like any other, its clean samples are listed,
-and it leaves ``rx_missing``, ``ref_missing`` and ``resync`` set in every
-case.
+Every case ends with five frames in which no strobe arrives, so the
+sequencer stops inside the stimulus. The generator appends six frames and
+one slot of empty slots and cuts them after the last strobe. ERRORS and
+the number of clean samples then do not depend on how long the testbench
+idles afterwards. The five frames are processed with zero samples like any
+other, their clean samples are listed, the last of them carries the clean
+sample of the last received sample, and they leave ``rx_missing``,
+``ref_missing`` and ``resync`` set in every case.
 
-Clean samples reconstructed from a receive sample that precedes a resync
-pause come out later than 460 cycles after that sample's strobe, because
-the output is timed from the frame's own last strobe. ``outcycle.hex``
-gives the due cycle in every case. In the resync case 256 of its 516 clean
-samples have a latency of 462 to 559 cycles.
+Every clean sample whose receive sample was taken with ``rx_valid`` comes
+out 460 cycles after that sample's strobe, in the resync case too, since
+the sequencer runs on through five silent frames before it stops.
+``outcycle.hex`` gives the due cycle of every clean sample.
 
 Cases
 -----
@@ -123,31 +124,34 @@ Cases
 Every case is written by ``model/gen_cases.py`` from ``model/cases.py``.
 Unless noted, adaptation and cancellation are on, every band has step
 0x4000 and bulk delay 2, and the stream starts at slot 0, cycle 0. Frame
-and clean counts include the final frame without strobes.
+and clean counts include the five final frames without strobes.
 
 =============  ======  =====  ======  ======  =================================================
 case           frames  clean  writes  ERRORS  content
 =============  ======  =====  ======  ======  =================================================
-workload       201     2412   34      0x15    200 frames of echo: reference third- and
+workload       205     2460   34      0x15    200 frames of echo: reference third- and
                                               fifth-order terms through a 4-tap path 34 samples
                                               late, far end 28 dB below the echo, noise
-strobes        65      780    34      0x1f    missing, extra, late and doubled strobes of both
+strobes        69      828    34      0x1f    missing, extra, late and doubled strobes of both
                                               ports at fifteen places; a lone ``ref_valid``
                                               before the start, which begins at slot 2
-resync         43      516    34      0x1f    five pauses, resuming at relative phase 0 to 4,
-                                              then a phase jump without a pause
-bulkdelay      73      876    50      0x15    echo 29 frames late, DELAY written as 28, 29, 30,
+resync         76      912    34      0x1f    one silent frame that the sequencer runs
+                                              through, five pauses of more than five frames
+                                              resuming at relative phase 0 to 4, then a
+                                              phase jump without a pause, taken after the
+                                              fifth silent frame
+bulkdelay      77      924    50      0x15    echo 29 frames late, DELAY written as 28, 29, 30,
                                               31, 0xFF and 0x3C, all stored as 28
-config         81      972    54      0x15    CTRL, BAND_EN, STEP and DELAY changes at frames
+config         85      1020   54      0x15    CTRL, BAND_EN, STEP and DELAY changes at frames
                                               10 to 70, two frames apart at least, unused
                                               bits set
-quiet          41      492    34      0x15    zero reference, white receive; P stays at zero
-saturate       81      972    38      0x15    full-scale corners, large random values and a
+quiet          45      540    34      0x15    zero reference, white receive; P stays at zero
+saturate       85      1020   38      0x15    full-scale corners, large random values and a
                                               weight ramp; steps 0xFFFF except bands 1, 5, 9
                                               and 13; bulk delay 0
-short          31      372    34      0x15    30 frames of echo, for the reset, bridge and
+short          35      420    34      0x15    30 frames of echo, for the reset, bridge and
                                               phase runs
-restarts       364     4368   952     0x15    28 streams of 12 frames of echo with a far end
+restarts       476     5712   952     0x15    28 streams of 12 frames of echo with a far end
                                               as loud as the echo, seeds 1100 to 1127. Counts
                                               are totals, and every stream ends with ERRORS
                                               0x15.
@@ -177,14 +181,14 @@ case           points that saturate (count)
 =============  ==========================================================================
 workload       b3 (8), b5 (8), μe (19)
 strobes        b3 (2), b5 (2), μe (29)
-resync         μe (40)
+resync         μe (139)
 bulkdelay      b3 (4), b5 (5), μe (9)
 config         b3 (2), b5 (2), μe (32)
-quiet          μe (1105)
-saturate       m2 (46), m4 (79), b3 (161), b5 (163), X (4), d (8), w (10), e (61),
-               μe (846), T' (2), p (7), A (2), clean (131)
+quiet          μe (1163)
+saturate       m2 (46), m4 (79), b3 (161), b5 (163), X (4), d (8), w (10), e (76),
+               μe (896), T' (2), p (8), A (6), clean (192)
 short          b3 (1), b5 (1), μe (9)
-restarts       b3 (4), b5 (5), μe (3761)
+restarts       b3 (4), b5 (5), μe (3925)
 =============  ==========================================================================
 
 Two points never saturate. The polyphase sum is at most
@@ -230,8 +234,8 @@ of releases 1.0 and 1.1 as it was.
 
 A clean sample is clipped when ``rnd(A, 2)`` of its I or its Q part does
 not fit 16 bits, which is the value that the "clean" tally point clamps.
-The model counts samples, not parts: in the saturate case 131 parts clip in
-107 samples. Its CLIP register sets ``clip`` and adds one to ``count`` for
+The model counts samples, not parts: in the saturate case 192 parts clip in
+148 samples. Its CLIP register sets ``clip`` and adds one to ``count`` for
 each clipped sample, stops at 0xFFFF, clears on a write with bit 16 and
 lets a sample win over a clear at the same edge.
 

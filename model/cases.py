@@ -113,12 +113,15 @@ def plain_slots(reference, receive):
 
 
 def finish(slots):
-    """Append empty slots until the sequencer stops after a frame of no strobes.
+    """Append empty slots until the sequencer stops after its silent frames.
+
+    The trailer holds six frames of slots: the rest of the last frame and the
+    five silent frames that stop the sequencer, cut after the last strobe.
 
     The stopped sequencer changes no state, so ERRORS and the clean count
     do not depend on how long the testbench idles after the stimulus.
     """
-    trailer = slots + [lm.Slot(rx_valid=0, ref_valid=0) for _ in range(2 * lm.FRAME + 1)]
+    trailer = slots + [lm.Slot(rx_valid=0, ref_valid=0) for _ in range((lm.SILENT_STOP + 1) * lm.FRAME + 1)]
     timeline = lm.sequence(trailer)
     if not timeline.stopped or not timeline.stopped[-1]:
         raise RuntimeError("sequencer did not stop in the trailer")
@@ -207,22 +210,25 @@ class PausedStream:
 
 
 def resync():
-    reference, receive = echo_stream(Source(1003), 90 * lm.FRAME, WORKLOAD_ECHO)
-    line = PausedStream(reference, receive)
     frame = lm.FRAME
+    stop = lm.SILENT_STOP * frame               # the silent frames that stop the sequencer
+    reference, receive = echo_stream(Source(1003), 120 * frame, WORKLOAD_ECHO)
+    line = PausedStream(reference, receive)
     line.play(5 * frame, 0)
-    line.pause(frame)                           # frame-aligned, back in the first allowed cycle
+    line.pause(frame)                           # one silent frame: the sequencer runs on
+    line.play(5 * frame, 0)
+    line.pause(stop)                            # frame-aligned, back in the first allowed cycle
     line.play(5 * frame, 0)                     # relative phase 0
     line.play(6, 0)
-    line.pause(frame + 6 + 3)                   # mid-frame, back three slots late
+    line.pause(6 + stop + 3)                    # mid-frame, back three slots after the stop
     line.play(5 * frame, 1)                     # relative phase 1
-    line.pause(2 * frame + 5)
+    line.pause(stop + frame + 5)
     line.play(5 * frame + 4, 3)                 # relative phase 2
-    line.pause(frame + 8 + 1)
+    line.pause(frame - 4 + stop + 1)
     line.play(5 * frame, 1)                     # relative phase 3
-    line.pause(frame + 20)
+    line.pause(stop + 20)
     line.play(5 * frame + 7, 0)                 # relative phase 4
-    line.play(4 * frame, 2)                     # phase jump without a pause
+    line.play(7 * frame, 2)                     # phase jump without a pause, taken after the stop
     return Case("resync", finish(line.slots), running_config())
 
 

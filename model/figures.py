@@ -28,7 +28,7 @@ def round_trip(result, skip_frames=8):
     signal = noise = 0
     for sample in result.clean:
         source = sample.t - lm.DELAY_LINE
-        if first <= source < len(receive) - 2 * lm.FRAME:
+        if first <= source < len(receive) - (lm.SILENT_STOP + 1) * lm.FRAME:
             x = receive[source]
             signal += level(x)
             noise += level((sample.value[0] - x[0], sample.value[1] - x[1]))
@@ -38,7 +38,7 @@ def round_trip(result, skip_frames=8):
 def cancellation(result, last_frames=20):
     """Receive power over clean power on the last data frames, in dB."""
     receive = receive_samples(result)
-    end = len(receive) - lm.FRAME           # drop the trailer frame
+    end = len(receive) - lm.SILENT_STOP * lm.FRAME      # drop the trailer's silent frames
     begin = end - last_frames * lm.FRAME
     receive_power = clean_power = 0
     for sample in result.clean:
@@ -51,7 +51,7 @@ def cancellation(result, last_frames=20):
 
 def band_cancellation(result, last_frames=20):
     """In-band d over e power on the last data frames, in dB."""
-    frames = result.frames[-last_frames - 1:-1]
+    frames = result.frames[-last_frames - lm.SILENT_STOP:-lm.SILENT_STOP]
     d = sum(level(v) for trace in frames for v in trace.bands["rx"])
     e = sum(level(band.error) for trace in frames for band in trace.kernel)
     return db(d / e)
@@ -60,7 +60,7 @@ def band_cancellation(result, last_frames=20):
 def least_squares_bound(result, skip_frames=40):
     """In-band cancellation of the best fixed weights per band, in dB."""
     taps = lm.TAPS
-    frames = result.frames[:-1]
+    frames = result.frames[:-lm.SILENT_STOP]
     d_power = e_power = 0.0
     for band in range(lm.BANDS):
         delay = result.configs[-1].delay[band]

@@ -9,6 +9,7 @@ BANDS = 16
 FRAME = 12
 SLOT_CYCLES = 5
 FRAME_CYCLES = FRAME * SLOT_CYCLES
+SILENT_STOP = 5                 # frames in a row with no rx_valid that stop the sequencer
 PROTO = 64
 TAPS = 3
 DELAY_LINE = 63                 # analysis plus synthesis delay in samples
@@ -387,14 +388,18 @@ class Timeline:
 def sequence(slots):
     """Cycle-level frame sequencer over a port timeline.
 
-    Cycle 0 is cycle 0 of slot 0. After the frame that stops the sequencer
-    its slot 11 runs to its end, so strobes in the remaining four cycles
-    count as extra; from the next slot boundary the sequencer waits for
-    rx_valid, and a lone ref_valid there is ignored without an error bit.
+    Cycle 0 is cycle 0 of slot 0. A frame whose twelve strobes all lack
+    rx_valid is processed with zero receive samples; the fifth such frame
+    in a row stops the sequencer, since it carries the clean sample of the
+    last received sample. Its slot 11 runs to its end, so strobes in the
+    remaining four cycles count as extra; from the next slot boundary the
+    sequencer waits for rx_valid, and a lone ref_valid there is ignored
+    without an error bit.
     """
     frames, stopped, events = [], [], []
     errors = 0
     running = False
+    silent = 0
     accept_from = 0
     halt_at = None
     strobe = None
@@ -437,7 +442,10 @@ def sequence(slots):
                               slot.rx if rx_valid else (0, 0), bool(rx_valid), bool(ref_valid)))
         strobe += SLOT_CYCLES
         if len(current) == FRAME:
-            stop = not any(s.rx_taken for s in current)
+            silent = 0 if any(s.rx_taken for s in current) else silent + 1
+            stop = silent == SILENT_STOP
+            if stop:
+                silent = 0
             frames.append(current)
             stopped.append(stop)
             current = []

@@ -91,6 +91,8 @@ module lubin_frame (
   logic [2:0] phase;
   logic [3:0] slot;
   logic       heard;    // a strobe of this frame had rx_valid
+  logic [2:0] silent;   // frames in a row, before this one, with no rx_valid at a strobe
+  logic       last_silent;
   logic       phase_zero;
   logic       slot_end;
   logic       frame_end;
@@ -99,6 +101,9 @@ module lubin_frame (
   assign phase_zero = phase == 3'd0;
   assign slot_end   = running & (phase == 3'd4);
   assign frame_end  = slot_end & (slot == 4'd11);
+  // The fifth silent frame in a row stops the sequencer: it carries the clean
+  // sample of the last received sample out at the fixed latency.
+  assign last_silent = silent == 3'd4;
   assign strobe     = phase_zero & (running | (core_ready & rx_valid_port));
 
   always_ff @(posedge clk) begin
@@ -107,11 +112,16 @@ module lubin_frame (
       phase   <= '0;
       slot    <= '0;
       heard   <= 1'b0;
+      silent  <= '0;
     end else begin
       if (strobe) begin
         running <= 1'b1;
-      end else if (frame_end & !heard) begin
+      end else if (frame_end & !heard & last_silent) begin
         running <= 1'b0;
+      end
+
+      if (frame_end) begin
+        silent <= (heard | last_silent) ? 3'd0 : silent + 3'd1;
       end
 
       if (slot_end) begin
@@ -155,7 +165,7 @@ module lubin_frame (
       rx_extra    <= running & !phase_zero & rx_valid_port;
       ref_missing <= strobe & !ref_valid_port;
       ref_extra   <= running & !phase_zero & ref_valid_port;
-      resync      <= running & phase_zero & (slot == 4'd11) & !heard & !rx_valid_port;
+      resync      <= running & phase_zero & (slot == 4'd11) & !heard & !rx_valid_port & last_silent;
     end
   end
 

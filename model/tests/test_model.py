@@ -4,6 +4,7 @@ from pathlib import Path
 import numpy as np
 import pytest
 
+import cases
 import lubin_model as lm
 import tables
 
@@ -101,7 +102,7 @@ def test_first_update_by_hand():
 
 
 def test_quiet_line_stays_zero():
-    slots = [lm.Slot() for _ in range(24)] + [lm.Slot(rx_valid=0, ref_valid=0)] * 12
+    slots = [lm.Slot() for _ in range(24)] + [lm.Slot(rx_valid=0, ref_valid=0)] * 60
     result = lm.run(slots, [(0, lm.ADDR_CTRL, 3)])
     assert all(c.value == (0, 0) for c in result.clean)
     assert not any(result.weights)
@@ -123,14 +124,34 @@ def test_strobe_rules():
 
 def test_resync_restarts_at_new_phase():
     frame = [lm.Slot(rx=(1, 0)) for _ in range(12)]
-    pause = [lm.Slot(rx_valid=0, ref_valid=0) for _ in range(15)]
+    pause = [lm.Slot(rx_valid=0, ref_valid=0) for _ in range(63)]
     later = [lm.Slot(rx=(2, 0), rx_valid=0b00100, ref_valid=0b00100) for _ in range(12)]
     timeline = lm.sequence(frame + pause + later)
-    assert len(timeline.frames) == 3
-    assert timeline.stopped == [False, True, False]
-    assert timeline.frames[2][0].cycle == 5 * (12 + 15) + 2
-    assert timeline.frames[2][0].rx == (2, 0)
+    assert len(timeline.frames) == 7
+    assert timeline.stopped == [False] * 5 + [True, False]
+    assert timeline.frames[6][0].cycle == 5 * (12 + 63) + 2
+    assert timeline.frames[6][0].rx == (2, 0)
     assert timeline.errors == lm.RX_MISSING | lm.REF_MISSING | lm.RESYNC
+
+
+def test_silent_frames_run_on_and_stop_after_five():
+    frame = [lm.Slot(rx=(1, 0)) for _ in range(12)]
+    silent = [lm.Slot(rx_valid=0, ref_valid=0) for _ in range(12)]
+    timeline = lm.sequence(frame + silent * 4 + frame)
+    assert timeline.stopped == [False] * 6 and timeline.running
+    assert timeline.errors & lm.RESYNC == 0
+    timeline = lm.sequence(frame + silent * 5 + frame)
+    assert timeline.stopped == [False] * 5 + [True, False]
+    assert timeline.errors & lm.RESYNC
+
+
+def test_last_received_sample_leaves_at_the_latency():
+    slots = [lm.Slot(rx=(n, 0)) for n in range(1, 12 * 6 + 1)]
+    result = lm.run(cases.finish(slots), [(0, lm.ADDR_CTRL, 0)])
+    taken = {s.cycle for f in result.timeline.frames for s in f if s.rx_taken}
+    latencies = {c.out_cycle - c.source_cycle for c in result.clean if c.source_cycle in taken}
+    assert latencies == {460}
+    assert taken <= {c.source_cycle for c in result.clean}
 
 
 def test_delay_register_limit():

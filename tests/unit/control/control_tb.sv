@@ -152,8 +152,8 @@ module control_tb;
   longint     m_halt_at;
   int         m_slot;
   bit         m_heard;
+  int         m_silent;         // frames in a row with no rx_valid at a strobe
   int         m_sample;         // sample number, carried across a resync
-  int         m_run;            // numbers the runs between stops and resets
   bit         e_smp_valid;
   int         e_smp_index;
   logic [15:0] e_rx_i, e_rx_q, e_ref_i, e_ref_q;
@@ -164,8 +164,7 @@ module control_tb;
   logic [4:0] m_errors;
   bit         e_clean[longint];
   longint     sample_cycle[int];
-  int         sample_run[int];
-  int         frame_run[longint];
+  bit         sample_taken[int];
   int         frame_first[longint];
   int         coincidences;
   int         plain_clears;
@@ -199,8 +198,8 @@ module control_tb;
       m_running     = 1'b0;
       m_accept_from = 0;
       m_halt_at     = -1;
+      m_silent      = 0;
       m_sample      = 0;
-      m_run++;
       m_errors      = '0;
       e_events_last = '0;
       e_clean.delete();
@@ -220,7 +219,6 @@ module control_tb;
       m_running     = 1'b0;
       m_accept_from = m_halt_at;
       m_halt_at     = -1;
-      m_run++;
     end
     if (!m_running) begin
       if (m_active >= 256 && cycle >= m_accept_from && rv) begin
@@ -247,7 +245,7 @@ module control_tb;
     if (m_slot == 0) m_heard = 1'b0;
     if (rv) m_heard = 1'b1;
     sample_cycle[m_sample] = cycle - 1;
-    sample_run[m_sample]   = m_run;
+    sample_taken[m_sample] = rv;
     m_sample++;
     if (m_slot == 11) begin
       e_tick = 1'b1;
@@ -256,11 +254,13 @@ module control_tb;
       for (int n = 0; n < 12; n++) begin
         e_clean[cycle + 144 + 5 * n] = 1'b1;
         frame_first[cycle + 144 + 5 * n] = m_sample - 1 + n;
-        frame_run[cycle + 144 + 5 * n]   = m_run;
       end
-      if (!m_heard) begin
+      // the fifth frame in a row without rx_valid stops the sequencer
+      m_silent = m_heard ? 0 : m_silent + 1;
+      if (m_silent == 5) begin
         e_events |= RESYNC;
         m_halt_at = cycle + 5;
+        m_silent  = 0;
         resyncs_seen++;
       end
       m_slot = 0;
@@ -314,7 +314,8 @@ module control_tb;
       if (clean_valid && e_clean.exists(cycle) && frame_first[cycle] >= 63) begin
         int source;
         source = frame_first[cycle] - 63;
-        if (sample_run.exists(source) && sample_run[source] == frame_run[cycle]) begin
+        // every receive sample taken with rx_valid leaves at the fixed latency
+        if (sample_taken.exists(source) && sample_taken[source]) begin
           int latency;
           latency = int'(cycle - sample_cycle[source]);
           if (latency < latency_min) latency_min = latency;
@@ -754,26 +755,26 @@ module control_tb;
     begin_scenario("resync");
     relock_max = 0;
     for (int p = 0; p < 5; p++) begin
-      // a pause of more than two frames stops the sequencer after a silent frame
+      // a pause of more than six frames stops the sequencer after five silent frames
       resyncs_before = resyncs_seen;
-      pause  = 150 + p;
-      clk_cycles(160 + p + 200);
+      pause  = 400 + p;
+      clk_cycles(410 + p + 200);
       check(resyncs_seen == resyncs_before + 1, $sformatf("one resync for a pause that shifts the phase by %0d", p));
       expect_read(ERRORS, {27'd0, RESYNC | RX_MISSING | REF_MISSING}, "resync after a pause");
       expect_write(ERRORS, 32'h1F, "clear all");
     end
     for (int jump = 1; jump < 5; jump++) begin
       for (int offset = 0; offset < 60; offset += 7) begin
-        // a phase jump without a silent frame relocks within two frames and two slots
+        // a phase jump without a pause relocks within six frames and two slots
         clk_cycles(offset);
         resyncs_before = resyncs_seen;
         start  = cycle;
         pause  = jump;
-        while (resyncs_seen == resyncs_before && cycle < start + 200) @(posedge clk);
+        while (resyncs_seen == resyncs_before && cycle < start + 6 * 60 + 60) @(posedge clk);
         check(resyncs_seen == resyncs_before + 1, $sformatf("resync for a phase jump of %0d", jump));
-        while (!(m_running && m_halt_at < 0) && cycle < start + 300) @(posedge clk);
+        while (!(m_running && m_halt_at < 0) && cycle < start + 6 * 60 + 160) @(posedge clk);
         if (cycle - start > relock_max) relock_max = int'(cycle - start);
-        check(cycle - start <= 2 * 60 + 10, $sformatf("relocked %0d cycles after a phase jump", cycle - start));
+        check(cycle - start <= 6 * 60 + 10, $sformatf("relocked %0d cycles after a phase jump", cycle - start));
       end
     end
     $display("  relocked at most %0d cycles after a phase jump", relock_max);
