@@ -29,9 +29,10 @@ CLIP_EXPECT       := u_config.clip* u_synthesis.out_clip u_bridge.request_data[1
                      u_bridge.rdata[* u_apb.access u_apb.pready u_apb.pslverr
 CLIP_CLOCKS       := u_config.clip*=u_config.errors[0] u_synthesis.out_clip=u_synthesis.out_valid \
                      u_bridge.request_data[16]=u_bridge.request_data[15] u_bridge.cfg_wdata[16]=u_bridge.cfg_wdata[15]
-# The one register bit of the release without a function (the README lists
-# it) is left out by the patched synthesis; it stays in the layout.
-CLIP_DROPPED      := u_kernel.u_step.level[2]
+# Release registers that the patched synthesis leaves out, which stay in the
+# layout. There are none since the RTL keeps no bit of the step unit's level
+# that cannot reach the table index.
+CLIP_DROPPED      :=
 CLIP_CONES_ARGS    = --liberty $(CLIP_LIBERTY) --prove $(CLIP_PROVE) --prove-readers --expect $(CLIP_EXPECT) --dropped $(CLIP_DROPPED)
 CLIP_CONES         = $(CPU_PIN) python3 eco/clip/cones.py --release $(CLIP_START_V) $(CLIP_CONES_ARGS)
 

@@ -111,7 +111,7 @@ module lubin_step
   logic signed [22:0] change_rounded;
   logic [24:0]        updated;
   logic               level_clk;
-  logic [24:0]        level;
+  logic [24:4]        level;        // bits 3:0 of P never reach the table index
   logic               level_valid;
 
   assign change         = $signed({1'b0, newest}) - $signed({1'b0, previous});
@@ -152,13 +152,15 @@ module lubin_step
     if (!rst_n) begin
       level <= '0;
     end else begin
-      level <= updated;
+      level <= updated[24:4];
     end
   end
 
   // EXPONENT AND TABLE INDEX (band cycle 6)
   // Q = P + 1024 lies in [2^10, 2^25), so E is 10 to 24 and the six bits
-  // below the leading one index the reciprocal table.
+  // below the leading one index the reciprocal table. The index shift
+  // E - 6 is at least 4, and adding 1024 carries nothing out of bits 3:0, so
+  // those bits of P are not kept.
   logic [24:0] floor_level;
   logic [4:0]  exponent;
   logic [5:0]  index;
@@ -167,7 +169,7 @@ module lubin_step
   logic [4:0]  table_exponent;
   logic        table_valid;
 
-  assign floor_level = level + 25'd1024;
+  assign floor_level = {level, 4'b0000} + 25'd1024;
 
   always_comb begin
     exponent = 5'd10;
