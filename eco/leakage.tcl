@@ -184,6 +184,8 @@ set round 0
 foreach {from bars} [list 2 $::env(ECO_BARS_SLVT) 1 $::env(ECO_BARS_LVT)] {
     foreach bar $bars {
         incr round
+        array unset snapshot
+        array set snapshot [array get level]
         set changed {}
         foreach name [array names level] {
             if {$level($name) != $from} continue
@@ -226,8 +228,18 @@ foreach {from bars} [list 2 $::env(ECO_BARS_SLVT) 1 $::env(ECO_BARS_LVT)] {
                 }
             }
             incr raised $count
+            # Ends that no swap on or around their paths explains are slowed
+            # from further off. The round is then taken back whole, to the
+            # flavours that met the target at its start.
             if {!$count} {
-                puts "ECO round $round: [llength $ends] ends under the target, none of them with a swapped cell"
+                set restored 0
+                foreach name [array names level] {
+                    if {$level($name) != $snapshot($name)} { incr restored [set_level $name $snapshot($name)] }
+                }
+                set changed {}
+                set raised 0
+                puts [format "ECO round %d: %d ends under the target, none of them with a swapped cell on or around its path; the round is taken back, %d cells restored, setup slow %.2f ps" \
+                          $round [llength $ends] $restored [worst max slow]]
                 break
             }
             if {$stale} { puts "ECO round $round: $stale ends under the target raised earlier swaps" }
