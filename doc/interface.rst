@@ -69,15 +69,28 @@ APB
 ---
 
 The slave follows APB4 with zero wait states for registers on the APB side
-and for every error, and with wait states for core registers while the
-request crosses the bridge (about six ``pclk`` cycles). ``pprot`` is ignored.
-``pslverr`` and ``prdata`` are zero except in the cycle in which ``pready``
-completes an access; ``prdata`` is also zero on an error and on a write.
+and for the errors that it finds at once (address, access kind,
+``STATUS.core_ready`` low). A core register access waits while the request
+crosses the bridge: four wait states with both clocks running, and five
+when it is set up in the first cycle after ``presetn`` rises. The request
+synchronizer can add one ``clk`` cycle in silicon (Bridge handshake), which
+costs at most one more wait state, so a core access takes at most five wait
+states, and six in that first cycle. ``pprot`` is ignored. ``pslverr`` and
+``prdata`` are zero except in the cycle in which ``pready`` completes an
+access; ``prdata`` is also zero on an error and on a write.
+
 ``pready`` is low outside access phases and while the APB side is in reset,
-so an access that starts in the first cycle after ``presetn`` rises waits
-and is then served. Because ``presetn`` is synchronized, the slave can still
-complete an access in the two or three ``pclk`` edges after ``presetn``
-falls, when the master may already have dropped it.
+so the first access after ``presetn`` rises waits and is then served. An
+access set up right after the first ``pclk`` edge that sees ``presetn``
+high gets one wait state more than otherwise (one for an APB-side register,
+five for a core register), and one set up two edges later none more.
+Because ``presetn`` is synchronized, the slave can still complete an access
+in the two or three ``pclk`` edges after ``presetn`` falls, when the master
+may already have dropped it. After ``rst_n`` falls alone, ``STATUS`` can
+still read 1 for about two ``pclk`` edges, until the reset synchronizer
+passes the fall to the APB side; a core access set up in that time ends
+with ``pslverr``, after one wait state when it is set up right after the
+fall.
 
 An access ends with ``pslverr`` high and changes nothing when:
 
@@ -112,7 +125,11 @@ Unused bits read as zero and are ignored on writes. CTRL, BAND_EN, STEP and
 DELAY are staged: a write reaches the kernel at the next lane-pass start as
 the specification's configuration take-up section says, and a read returns
 the staged value. ERRORS bits are set by the frame unit and cleared by
-writing 1.
+writing 1. An event sets its bit at the third rising ``clk`` edge after the
+cycle in which the event is at the port (for ``resync``, the strobe cycle of
+slot 11 of the frame that stops the sequencer), and a clear performed at
+that edge leaves the bit set. STATUS reads 1 from the first access after
+``presetn`` rises alone while the core runs.
 
 CLIP (release 1.2) tells the firmware that the cleaned receive output
 saturates, which it reads as a diverging kernel or a receive level beyond
@@ -147,7 +164,8 @@ APB weight read while the weight is being adapted      the order is free: the re
 configuration write during a lane pass                 applies from the next lane pass, whole frames only
 two writes to one configuration register before a      the later one applies
 lane-pass start
-ERRORS clear and a new error event in one cycle        the new event sets its bit
+ERRORS clear and a new error event in one cycle        the new event sets its bit: a clear performed at the ``clk`` edge at
+                                                       which the event sets it (Register map) leaves the bit set
 CLIP clear and a clipped sample at one ``clk`` edge      the sample wins: ``clip`` is 1 and ``count`` is 1 (release 1.2)
 CLIP count at 0xFFFF and another clipped sample        ``count`` stays 0xFFFF (release 1.2)
 APB access to a core register during the core's        ends with ``pslverr`` at once; nothing is written
@@ -187,3 +205,8 @@ value that the register holds after that same edge. In silicon the
 request synchronizer can add one ``clk`` cycle to this; in a simulation
 with fixed clock phases the edge is exact, which the CLIP tests of release
 1.2 use to place a clear at the edge of a clipped sample.
+
+A core access set up right after another core access completes may find
+the previous acknowledge still high. The ``clk`` edge at which the core
+performs it is then free within the access; the design completes it after
+four wait states as well.

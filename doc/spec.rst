@@ -249,9 +249,11 @@ there.
   windowed sincs of 64 taps this gives the best round trip of the bank,
   24.7 dB of signal to distortion and aliasing on white noise, against
   12.9 dB at a cutoff of π/16.
-* ``g[n]`` is ``h`` scaled by ``(12/16) / Σ h²`` (in real units), so that the
-  analysis and synthesis pair has unity gain at a delay of 63 samples, and
-  rounded at 2^-15.
+* ``g[n]`` is the prototype before rounding, scaled to a sum of 1, times
+  ``(12/16) / Σ h²``, where h is that same unrounded prototype of sum 1,
+  rounded at 2^-15 (half away from zero). The analysis and synthesis pair
+  then has unity gain at a delay of 63 samples. Scaling the rounded ``h``
+  instead gives another ``g`` in 38 of the 64 entries.
 * ``C_e`` for e = 0..9 is ``(round(2^14 cos(2πe/16)), round(-2^14 sin(2πe/16)))``,
   the twiddle ``W^e`` with ``W = exp(-j2π/16)``.
 * ``R[i]`` for i = 0..63 is ``min(65535, round(2^22 / (64 + i)))``.
@@ -458,7 +460,10 @@ as zero.
 Sweep. After ``rst_n`` ends the core writes zero to every word of the nine
 macros, one word of each a cycle, for 256 cycles. Until the sweep ends the
 sample ports accept nothing and core registers answer APB accesses with an
-error.
+error. The first ``rx_valid`` that the sequencer can take is the one at the
+port in the cycle that begins with the 256th rising ``clk`` edge after the
+first edge at which ``rst_n`` is high; the two cycles of the reset
+synchronizer lie inside these 256.
 
 Register file and lanes
 -----------------------
@@ -493,8 +498,9 @@ Configuration take-up
 Only the lanes and the step control read the configuration (step sizes, bulk
 delays, band enables, adaptation and cancellation enables). Writes land in
 staged registers. In cycle ``L_m - 1`` the staged values are copied into
-the active set, so a write performed by the core before ``L_m - 1`` applies
-to every band of frame m, and a later one to frame m + 1 at the earliest.
+the active set, so a write that the core performs at or before the rising
+``clk`` edge that begins cycle ``L_m - 1`` applies to every band of frame
+m, and one at a later edge to frame m + 1 at the earliest.
 Each band latches its values from the active set when it starts, so the
 bands of frame m - 1 still in flight after ``L_m`` keep theirs.
 
