@@ -178,6 +178,11 @@ proc slack_of {delay scene driver passage} {
     if {$path eq ""} { error "no $delay path from [name $start] through [name $via] to [name $end]" }
     return [figure [lindex $path 0]]
 }
+# The path beside a buffer, or none where the buffer took every load.
+proc beside_slack {lone driver beside} {
+    if {$lone} { return none }
+    return [slack_of max slow $driver $beside]
+}
 proc describe {passage} {
     lassign $passage start end via
     return "[name $start] -> [name $via] -> [name $end]"
@@ -256,7 +261,8 @@ foreach name $names {
         if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { lappend others $iterm }
     }
     if {[llength $drivers] != 1} { error "$in has no single driving pin" }
-    if {![llength $others]} { error "$in has no load beside $name" }
+    # A buffer that took every load of its input net has no path beside it.
+    set lone [expr {![llength $others]}]
     set loads {}
     set release {}
     foreach iterm [$out_net getITerms] {
@@ -273,15 +279,16 @@ foreach name $names {
     }
     set load_pins [lmap iterm $loads { pin $iterm }]
 
-    set beside [worst max slow -through $driver -through $other_pins]
+    set beside [expr {$lone ? "" : [worst max slow -through $driver -through $other_pins]}]
     set through [worst max slow -through [pin $output]]
     set hold [worst min fast -through [pin $output]]
-    if {$beside eq "" || $through eq "" || $hold eq ""} { error "no setup or hold path beside or through $name" }
+    if {(!$lone && $beside eq "") || $through eq "" || $hold eq ""} { error "no setup or hold path beside or through $name" }
     dict set result $name [dict create \
-        master $master in $in out $out driver $driver driver_new $driver_new \
+        master $master in $in out $out driver $driver driver_new $driver_new lone $lone \
         others [lmap pin $other_pins { name $pin }] new_others $new_others release $release \
-        beside [passage $beside $other_pins] through [passage $through $load_pins] hold [passage $hold $load_pins] \
-        extracted [list [figure [lindex $beside 0]] [figure [lindex $through 0]] [figure [lindex $hold 0]]] \
+        beside [expr {$lone ? "" : [passage $beside $other_pins]}] through [passage $through $load_pins] \
+        hold [passage $hold $load_pins] \
+        extracted [list [expr {$lone ? "none" : [figure [lindex $beside 0]]}] [figure [lindex $through 0]] [figure [lindex $hold 0]]] \
         limits_in [limits $in] limits_out [limits $out] in_cap [wire_cap $in] out_cap [wire_cap $out] \
         loads $loads input $input in_net $in_net out_net $out_net]
 }
@@ -297,17 +304,17 @@ proc estimate {args} {
 }
 foreach name $names {
     dict with result $name {
-        set placed_with [list [slack_of max slow $driver $beside] [slack_of max slow $driver $through]]
+        set placed_with [list [beside_slack $lone $driver $beside] [slack_of max slow $driver $through]]
 
         move $loads $in_net
         $input disconnect
         estimate $in $out
-        set placed_without [list [slack_of max slow $driver $beside] [slack_of max slow $driver $through]]
+        set placed_without [list [beside_slack $lone $driver $beside] [slack_of max slow $driver $through]]
 
         $input connect $in_net
         move $loads $out_net
         estimate $in $out
-        if {[slack_of max slow $driver $beside] != [lindex $placed_with 0]} { error "$name did not go back as it was" }
+        if {[slack_of max slow $driver $through] != [lindex $placed_with 1]} { error "$name did not go back as it was" }
     }
     dict set result $name placed_with $placed_with
     dict set result $name placed_without $placed_without
@@ -322,8 +329,8 @@ read_spef -corner slow $::env(CLIP_BUFFERS_SPEF)
 read_spef -corner fast $::env(CLIP_BUFFERS_SPEF)
 foreach name $names {
     dict with result $name {
-        set path [worst max slow -through $driver -through [lindex $beside 2] -to [lindex $beside 1]]
-        if {[figure [lindex $path 0]] != [lindex $extracted 0]} { error "the extraction did not come back for $name" }
+        set path [worst max slow -through $driver -through [lindex $through 2] -to [lindex $through 1]]
+        if {[figure [lindex $path 0]] != [lindex $extracted 1]} { error "the extraction did not come back for $name" }
     }
 }
 foreach name $names {
@@ -335,7 +342,7 @@ foreach name $names {
 foreach name $names {
     dict with result $name {
         set lumped_with [list \
-            [slack_of max slow $driver $beside] [slack_of max slow $driver $through] [slack_of min fast $driver $hold] \
+            [beside_slack $lone $driver $beside] [slack_of max slow $driver $through] [slack_of min fast $driver $hold] \
             [limits $in]]
 
         move $loads $in_net
@@ -343,14 +350,14 @@ foreach name $names {
         set_load [expr {$in_cap + $out_cap}] [get_nets $in]
         set_load 0 [get_nets $out]
         set lumped_without [list \
-            [slack_of max slow $driver $beside] [slack_of max slow $driver $through] [slack_of min fast $driver $hold] \
+            [beside_slack $lone $driver $beside] [slack_of max slow $driver $through] [slack_of min fast $driver $hold] \
             [limits $in]]
 
         $input connect $in_net
         move $loads $out_net
         set_load $in_cap [get_nets $in]
         set_load $out_cap [get_nets $out]
-        if {[slack_of max slow $driver $beside] != [lindex $lumped_with 0]} { error "$name did not go back as it was" }
+        if {[slack_of max slow $driver $through] != [lindex $lumped_with 1]} { error "$name did not go back as it was" }
     }
     dict set result $name lumped_with $lumped_with
     dict set result $name lumped_without $lumped_without
@@ -373,7 +380,7 @@ foreach name $names {
     lassign $lumped_without beside_without through_without hold_without limits_without
     lassign $placed_with beside_placed through_placed
     lassign $placed_without beside_placed_without through_placed_without
-    set beside_gain [figure [expr {$beside_with - $beside_without}]]
+    set beside_gain [expr {$lone ? "none" : [figure [expr {$beside_with - $beside_without}]]}]
     set through_gain [figure [expr {$through_with - $through_without}]]
 
     say "$name ($master), setup pass $pass, row $label"
@@ -381,11 +388,15 @@ foreach name $names {
     say "  log after row $label:  wns [lindex $row 7] ps, tns [lindex $row 8] ps, [lindex $row 9] endpoints under the margin, worst [plain [lindex $row 10]]"
     say "  input net $in, driver [name $driver] ([expr {$driver_new ? "new" : "release"}] cell)"
     say "  release pins behind it ([llength $release]): [join $release {, }]"
-    say "  loads left on $in: [join $others {, }] ([llength $new_others] new)"
+    say "  loads left on $in: [expr {$lone ? "none" : "[join $others {, }] ([llength $new_others] new)"}]"
     say "  wire capacitance on sign-off's extraction: $in $in_cap fF, $out $out_cap fF"
-    say "  setup beside it: [describe $beside]"
-    say "    extracted $beside_now, lumped with $beside_with, without $beside_without (gain $beside_gain),\
-          placement with $beside_placed, without $beside_placed_without ps"
+    if {$lone} {
+        say "  setup beside it: none, the buffer took every load of $in"
+    } else {
+        say "  setup beside it: [describe $beside]"
+        say "    extracted $beside_now, lumped with $beside_with, without $beside_without (gain $beside_gain),\
+              placement with $beside_placed, without $beside_placed_without ps"
+    }
     say "  setup through it: [describe $through]"
     say "    extracted $through_now, lumped with $through_with, without $through_without (gain $through_gain),\
           placement with $through_placed, without $through_placed_without ps"
@@ -401,13 +412,14 @@ foreach name $names {
         }
     }
     foreach passage [list $beside $through] with [list $beside_with $through_with] without [list $beside_without $through_without] {
+        if {$passage eq ""} continue
         if {$without < $target && $with > $without} {
             lappend verdict "repaired [describe $passage], $without -> $with ps"
         }
     }
     set repaired [llength $verdict]
     if {!$repaired} {
-        if {$beside_with > $beside_without} {
+        if {!$lone && $beside_with > $beside_without} {
             lappend verdict "repaired nothing under the target, [describe $beside] holds $beside_without ps without it, $beside_with ps with it"
         } else {
             lappend verdict "repaired nothing, no path or limit gains"
@@ -416,8 +428,8 @@ foreach name $names {
     if {$through_with < $through_without} {
         lappend verdict "costs [figure [expr {-$through_gain}]] ps on [describe $through], $through_without -> $through_with ps"
     }
-    set least_with [expr {min($beside_with, $through_with)}]
-    set least_without [expr {min($beside_without, $through_without)}]
+    set least_with [expr {$lone ? $through_with : min($beside_with, $through_with)}]
+    set least_without [expr {$lone ? $through_without : min($beside_without, $through_without)}]
     set limits_met [expr {[lindex $limits_without 0 2] >= 0 && [lindex $limits_without 1 2] >= 0}]
     if {$repaired} {
         set decision keep

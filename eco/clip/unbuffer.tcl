@@ -46,8 +46,9 @@ while {[gets $handle line] >= 0} {
     lassign [split $line \t] name decision beside_with beside_without through_with through_without hold_without reason
     if {$decision ni {keep remove}} { error "$name: no decision in '$line'" }
     if {$decision ne "remove"} continue
-    set least_with [expr {min($beside_with, $through_with)}]
-    set least_without [expr {min($beside_without, $through_without)}]
+    # none: the buffer took every load of its input net, so no path is beside it
+    set least_with [expr {$beside_with eq "none" ? $through_with : min($beside_with, $through_with)}]
+    set least_without [expr {$beside_without eq "none" ? $through_without : min($beside_without, $through_without)}]
     if {[string match "repaired*" $reason] || $least_with >= $least_without || $hold_without < $::env(HOLD_MARGIN)} {
         error "$name is marked for removal, but its figures keep it: $line"
     }
