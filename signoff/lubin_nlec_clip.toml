@@ -14,7 +14,7 @@ def = "build/clip/final.def"
 gds = "build/clip/final.gds"
 
 # FROZEN RELEASE
-# The CLIP register is patched into the release 1.1 layout. New cells go into
+# The CLIP register is patched into the leakage ECO's layout. New cells go into
 # free sites and every kept start cell stays where it is; only the supply
 # grid's upper layers are held, since the router may move neighbours' wires.
 
@@ -27,33 +27,34 @@ except = [
   "u_config.clip$_DFFE_PP_", "u_config.clip_count*", "u_synthesis.out_clip$_DFF_P_", "u_bridge.request_data[16]$_DFF_P_", "u_bridge.cfg_wdata[16]$_DFF_P_",
   # the release's next-state logic of the changed registers, which drives nothing after the
   # ECO (build/clip/eco/removed_cells.txt; make clip-eco stops if the two lists differ)
-  "_074871_", "_083369_", "_083479_", "_087226_", "_087231_", "_087233_", "_092517_", "_092523_",
-  "_092524_", "_092525_", "_092527_", "_092532_", "_092657_", "_092670_", "_092671_", "_092672_",
-  "_092673_", "_092674_", "_092676_", "_092677_", "_092678_", "_094961_", "_094966_", "_094967_",
-  "_094968_", "_094969_", "_094970_", "_094971_", "_094972_", "_094973_", "_094974_", "_094975_",
-  "_094976_", "_094977_", "_094978_", "_094979_", "_094980_", "_094981_", "_094982_", "_099582_",
-  "_099583_", "_099584_", "_099585_", "_099586_", "_099587_", "_099589_", "_099590_", "_099591_",
-  "_100289_", "_100290_", "_100299_", "_100347_", "_100348_", "_100349_", "_100350_", "_100351_",
-  "_100352_", "_100353_", "_100360_", "_100361_", "_100362_", "_100978_", "_101018_", "_101019_",
-  "_101848_", "_103869_", "_103870_", "_103871_", "_103872_", "_103873_", "_103874_", "_103875_",
-  "_103877_", "_103878_", "_103879_", "_103880_", "_103881_", "_103882_", "_103883_", "_103884_",
-  "_103885_", "_103886_", "_103887_", "_103888_", "_103889_", "_103890_", "_103891_", "_103892_",
-  "_103893_", "_103894_", "_103895_", "_103896_", "_103897_", "_103898_", "_103899_", "_103900_",
-  "_103901_", "_103902_", "_103903_", "_103904_", "_103905_", "_103906_", "_103907_", "_103908_",
-  "_103909_", "_103910_", "_103911_", "_103912_", "_103913_", "_103914_", "_103915_", "_103916_",
-  "_103917_", "_103918_", "_103919_", "_103920_", "_103921_", "_103922_", "_103923_", "_103924_",
-  "_103925_", "_103926_", "_103927_", "_103928_", "_103929_", "_103930_", "_103931_", "_103932_",
-  "_103933_", "_103934_", "_103935_", "_103936_", "_103937_", "_103938_", "_103939_", "_103940_",
-  "_103941_", "_103942_", "_103943_", "_103944_", "_103945_", "_103946_", "_103947_", "_108251_",
-  "_108702_", "_109293_", "_109301_", "_109302_", "_110484_", "_110485_", "_110490_", "_110552_",
-  "_110553_", "_110554_", "_110594_", "_110595_", "_110597_", "_110598_", "_110599_", "_110600_",
-  "_110601_", "_110602_", "_111050_", "_113099_", "_114076_", "_114077_", "rebuffer1483", "rebuffer1750",
-  "rebuffer1751", "rebuffer1752", "rebuffer1753", "rebuffer1756", "rebuffer1757", "rebuffer1760", "rebuffer1761", "rebuffer1762",
-  "rebuffer1763", "rebuffer1768", "rebuffer1769", "rebuffer6812",
-  # rebuffer11064, a setup buffer of the ECO's repair that is taken out again (build/clip/eco/unbuffered.txt),
-  # is not listed: the start layout never held it, and a name that matches no change fails this check
+  "_072673_", "_076649_", "_076749_", "_083658_", "_085405_", "_085407_", "_085608_", "_091506_",
+  "_091507_", "_091508_", "_091509_", "_091929_", "_091930_", "_091931_", "_091933_", "_092051_",
+  "_092052_", "_092053_", "_092054_", "_092059_", "_092060_", "_092061_", "_093663_", "_093664_",
+  "_093672_", "_094221_", "_094224_", "_094226_", "_094227_", "_094228_", "_094229_", "_094230_",
+  "_094231_", "_094232_", "_099347_", "_099348_", "_099349_", "_099363_", "_102564_", "_102565_",
+  "_102566_", "_102567_", "_102568_", "_102569_", "_102570_", "_102729_", "_102730_", "_102731_",
+  "_102732_", "_102733_", "_102734_", "_102735_", "_102736_", "_102737_", "_102740_", "_102741_",
+  "_102742_", "_102743_", "_102744_", "_102848_", "_102849_", "_102850_", "_102851_", "_102872_",
+  "_102873_", "_102874_", "_102875_", "_102876_", "_102877_", "_102878_", "_102879_", "_102880_",
+  "_102881_", "_102882_", "_102883_", "_102884_", "_102885_", "_102886_", "_102887_", "_102888_",
+  "_102889_", "_102890_", "_102891_", "_102892_", "_102894_", "_102895_", "_102896_", "_102897_",
+  "_102898_", "_102899_", "_102900_", "_102901_", "_102902_", "_102903_", "_102904_", "_103199_",
+  "_103200_", "_103201_", "_103202_", "_103203_", "_103204_", "_103205_", "_103206_", "_103207_",
+  "_103208_", "_103414_", "_103415_", "_103416_", "_103417_", "_103475_", "_103480_", "_103481_",
+  "_103482_", "_103483_", "_103484_", "_103485_", "_103486_", "_103487_", "_103488_", "_103489_",
+  "_103490_", "_103491_", "_103504_", "_107699_", "_107701_", "_107708_", "_107709_", "_108392_",
+  "_108393_", "_108394_", "_108395_", "_108397_", "_108398_", "_108420_", "_108421_", "_108422_",
+  "_108549_", "_108597_", "_108764_", "_108765_", "_108766_", "_108767_", "_108768_", "_108769_",
+  "_108770_", "_108771_", "_108772_", "_108773_", "_108774_", "_108775_", "_108776_", "_108777_",
+  "_108778_", "_108779_", "_108780_", "_109008_", "_109024_", "_111715_", "_111716_", "_112208_",
+  "_112261_", "_112262_", "_112818_", "_112819_", "_112826_", "_112837_", "_112838_", "hold10627",
+  "hold10628", "hold10637", "hold10638", "hold10639", "hold10640", "hold10769", "rebuffer1828", "rebuffer2498",
+  "rebuffer2499", "rebuffer2500", "rebuffer2501", "rebuffer2502", "rebuffer2503", "rebuffer2508", "rebuffer2509", "rebuffer2510",
+  "remap6472", "remap6473",
+  # a setup buffer of the ECO's repair that is taken out again (build/clip/eco/unbuffered.txt) is
+  # not listed: the start layout never held it, and a name that matches no change fails this check
 ]
-reason = "functional ECO on the signed-off release 1.1 layout: new cells in free sites, touched nets routed again, every other start cell and the grid in place; the 20 new flops of the CLIP register are new sinks on existing clock-tree leaves, and the removed cells are the old next-state logic of the changed registers, which the ECO leaves without a load"
+reason = "functional ECO on the leakage ECO's layout: new cells in free sites, touched nets routed again, every other start cell and the grid in place; the 20 new flops of the CLIP register are new sinks on existing clock-tree leaves, and the removed cells are the old next-state logic of the changed registers, which the ECO leaves without a load"
 
 # COUNT STOP
 # The stop at 0xFFFF takes 66,000 clean samples, so it runs on the RTL alone.
