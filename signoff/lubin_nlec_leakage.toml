@@ -19,7 +19,7 @@ reason = "leakage recovery on the signed-off layout: threshold swaps only, with 
 
 # ECO TARGETS
 # Setup at SS in func keeps 20 ps, hold at FF 5 ps, and the workload power
-# at TT stays at or below that of the release.
+# at TT stays under 71.9 mW, below the base layout's 72.22 mW (run 047).
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
