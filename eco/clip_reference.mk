@@ -92,10 +92,10 @@ clip-reference-check-bad: $(CLIP_REFERENCE)
 # may rename them, and the check then fails on an edit that did not take.
 CLIP_STOPS_DIR   := $(CLIP_REF_DIR)/stops
 CLIP_STOP_CONES   = $(CPU_PIN) python3 eco/clip/cones.py --release $(SYNTH_NETLIST) $(CLIP_CONES_ARGS) --clock $(CLIP_CLOCKS)
-CLIP_STOP_TIED   := _104277_/A2
+CLIP_STOP_TIED   := _097286_/A2
 CLIP_STOP_FLOP   := u_config.clip=DFFHQx4_ASAP7_75t_L
-CLIP_STOP_DRIVER := clip_eco_473=clip_eco_net_472
-CLIP_STOP_OPEN   := clip_eco_469/B1
+CLIP_STOP_DRIVER := clip_eco_3=clip_eco_net_2
+CLIP_STOP_OPEN   := clip_eco_1/B1
 
 .PHONY: clip-stops-bad
 clip-stops-bad: $(CLIP_REFERENCE)
