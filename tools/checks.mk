@@ -160,13 +160,15 @@ clip-equiv-bad: clip-hints
 	@echo "CHECK clip-equiv-bad PASS: $$(grep '^CHECK' $(CLIP_EQUIV_BAD)/equiv.make.log | cut -c1-150)"
 
 # RELEASE 1.2 PROOF ON A BAD INPUT AT A PORT
-# The new cells that clip-equiv-bad changes reach a port only through the
-# bridge's handshake between pclk and clk, and the proof ends there with no
-# trace. This copy of the ECO netlist has the complement of the cell at the D
-# pin of u_frame.clean_i_n[3] instead. That register drives clean_i[3] through
-# its inverting output and a buffer, so the change shows at the port on the
-# next clk edge, from reset on. The same change at the D pin of
-# u_synthesis.out_i[3], one register further in, also ended without a trace.
+# A new cell that clip-equiv-bad changes can reach a port only through the
+# bridge's handshake between pclk and clk: on the release 1.2.2 layout the
+# proof ended there with no trace, and on that of release 1.3 it found one at
+# prdata[2] after 6 frames. This copy of the ECO netlist has the complement of
+# the cell at the D pin of u_frame.clean_i_n[3] instead. That register drives
+# clean_i[3] through its inverting output and a buffer, so the change shows at
+# the port on the next clk edge, from reset on. On the release 1.2.2 layout
+# the same change at the D pin of u_synthesis.out_i[3], one register further
+# in, ended without a trace.
 # The target passes only on exit 1 with a trace to an output port of the top,
 # which the checker names on its "Found difference for PO" line.
 CLIP_EQUIV_PORT_BAD  = $(CLIP_DIR)/equiv-port-bad
