@@ -43,9 +43,27 @@ proc searched_slack {port side} {
     return [slack_text [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]]
 }
 
+# A path from an input that ends at a pin with no capture clock stops at a
+# gate that the mode's constants block, as a reset does at the test-mode mux
+# in func. No check lies behind that pin and a view has no arc for it, so the
+# setup slack of an input is that of its paths that end at a check.
+proc checked_setup_slack {port} {
+    set slacks {}
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end target_clk] eq "NULL"} continue
+        lappend slacks [get_property $end slack]
+    }
+    if {![llength $slacks]} { return INF }
+    return [slack_text [tcl::mathfunc::min {*}$slacks]]
+}
+
 proc port_slacks {port} {
-    set setup [slack_text [get_property $port slack_max]]
-    if {$setup ne "INF" && $setup <= 0} { set setup [searched_slack $port max] }
+    if {[get_property $port direction] eq "input"} {
+        set setup [checked_setup_slack $port]
+    } else {
+        set setup [slack_text [get_property $port slack_max]]
+        if {$setup ne "INF" && $setup <= 0} { set setup [searched_slack $port max] }
+    }
     set hold [slack_text [get_property $port slack_min]]
     if {$setup eq "INF" || ($hold ne "INF" && $hold <= 0)} { set hold [searched_slack $port min] }
     return [list $setup $hold]
