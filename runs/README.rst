@@ -38,6 +38,12 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 041    CLIP layout, --record        sign-off    +20.9     0         +7.95   0 (3)     0      12,532 um²
 044    clean-checkout make signoff  sign-off    +20.9     0         +7.95   0 (3)     0      12,532 um²
 045    ECO release run (--release)  sign-off    +20.9     0         +7.95   0 (3)     0      12,532 um²
+046    base, mended sequencer       routed      +59.9     0         +7.40   0 (3)     n/a    12,633 um²
+046    leakage ECO on it            ECO         +20.3     0         +8.46   n/a       n/a    12,633 um²
+046    CLIP ECO on that             ECO         +20.5     0         +8.46   0 (3)     n/a    12,658 um²
+047    base, --record               sign-off    +71.2     0         +7.18   0 (3)     n/a    12,633 um²
+047    leakage, --record            sign-off    +20.5     0         +8.46   0 (3)     n/a    12,633 um²
+047    CLIP, --record               sign-off    +21.1     0         +8.46   0 (3)     n/a    12,658 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -103,3 +109,13 @@ Run 038 is ``make signoff`` from a fresh clone of commit 04ce20f: it ended
 with exit 0, every sign-off and project check passing, and measured each
 sign-off's peak memory. Run 039 is the release
 run of ``lubin_nlec-clip`` after it.
+
+Runs 040 to 045 take one repair buffer out of the CLIP ECO's layout
+(release 1.2.2), sign it off, refute a bad input at a port, derate the
+reset arcs of the hand-off views, rebuild all three layouts from a clean
+checkout and pass the release run.
+
+Run 046 rebuilds the three layouts on the mended frame sequencer (release
+1.3): its rows give each stage's own timing, the CLIP ECO's on sign-off's
+extraction. Run 047 writes sign-off's figures of the three with
+``--record`` on the checks that give them.

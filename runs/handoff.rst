@@ -25,6 +25,17 @@ what changed; the tables of figures further down are still those of run
 019 on the layout tool's own extraction, and run 026 gives the figures of
 both layouts on sign-off's extraction.
 
+Release 1.3 (run 050)
+---------------------
+
+The views of the CLIP layout of release 1.3 pass ``make check-handoff``:
+the SS view's session reads +21.104 ps of setup at SS and the FF view's
+session +8.460 ps of hold, as sign-off's record, and the reset inputs' arcs
+give their sessions' slack within 0.001 ps. An input's session slack now
+counts only the paths that end at a check: the worst path from ``rst_n``
+ended at the test-mode mux of the reset bypass, which the func constants
+block (run 050). The clock report and ``make check-handoff-bad`` passed.
+
 Release 1.1.1 (run 026)
 -----------------------
 
