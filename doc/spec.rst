@@ -614,13 +614,14 @@ Threshold flavours
 ------------------
 
 The flow places LVT and SLVT cells, with SLVT held to 35% of the cells,
-and bars RVT. Release 1.1 gives back leakage on the routed release 1.0
-layout by an ECO that swaps cells for their twins of a higher flavour,
+and bars RVT. The leakage ECO gives back leakage on the routed base
+layout by swapping cells for their twins of a higher flavour,
 which have the same outline and pins, so that only the implant layers
 change. The clock tree and its gates keep their flavour, so the insertion
-delay and skew stay as released. Every path keeps 20 ps of setup at SS,
-because the release had 67.6 ps that the design does not need. The cells'
-leakage at SS must fall at least 40% below release 1.0. The macros' views
+delay and skew stay as built. Every path keeps 20 ps of setup at SS,
+because the base layout has some 70 ps that the design does not need. The
+cells' leakage at SS must fall at least 40% below the base layout's. The
+macros' views
 are typical only and carry the same leakage at every corner, so that
 target is set on the cells.
 
@@ -638,8 +639,8 @@ event wins over a clear in ERRORS. The write data crosses the bridge one bit
 wider, so no crossing is added. The cleaned output, every other register and
 the latency of 460 cycles are unchanged.
 
-The layout of release 1.1 is released, so the change is made as a
-functional ECO on its routed database. The frozen sources stay as they are,
+The leakage layout is the start, so the change is made as a functional
+ECO on its routed database. The frozen sources stay as they are,
 and the change is a patch that the build applies to a copy of them. The
 patched copy is synthesized again, the registers whose logic cones differ
 from the release netlist are listed, and only those cones are built into
@@ -650,7 +651,8 @@ clock gate (or the ungated clock), within the load of the tree's largest
 leaf. The release logic that only fed the old next state of a changed
 register drives nothing afterwards and is removed. Only the touched nets are
 routed again. Every path keeps 15 ps of setup at SS and 5 ps of hold at
-FF, and the workload power at TT stays at or below 71.2 mW.
+FF, and the workload power at TT rises by at most 0.12 mW over the
+leakage layout's (71.57 mW for release 1.3).
 
 The layout is proved against a reference made by incremental synthesis, as
 an ECO's reference is. It is the release synthesis, every cell and

@@ -78,3 +78,20 @@ near x 186 to 202 um (``u_synthesis.out_clip`` and its cone) and along the
 bottom edge. The 44 new cells in no drawn window, and the rerouted nets
 away from new cells, were not drawn. Seeds 1 to 3 took 17, 19 and 12
 minutes on three cores beside the record run.
+
+Release 1.3
+-----------
+
+The three layouts of release 1.3 (run 046) were checked on the default draw
+only, in run 048:
+
+=========  ==========  =============
+layout     violations  stock markers
+=========  ==========  =============
+base       0           53,257
+leakage    0           53,257
+CLIP       0           53,565
+=========  ==========  =============
+
+No seeded draw was run on them, so the windows that the draws above covered
+on the earlier layouts are not checked on these.
