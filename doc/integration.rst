@@ -7,8 +7,9 @@ level must provide around it. The ports, registers and request outcomes are
 in the interface document (LUBIN-NLEC interface), and the arithmetic and
 schedule in the specification (LUBIN-NLEC specification). Figures name the
 run that made them (records in ``runs/``). The notes describe release
-1.2.1, which keeps the ports, pins and outline of releases 1.0 and 1.1 and
-adds the CLIP register. Its function is that of release 1.2.
+1.3, whose CLIP layout is the one handed off: it keeps the ports, pins and
+outline of the earlier releases, has the CLIP register, and its frame
+sequencer runs on through five frames without ``rx_valid`` before it stops.
 
 Placement
 ---------
@@ -73,7 +74,7 @@ by the grid builder, so the top must not rely on drawing across the block.
 
 The block's static IR drop was judged with bumps every 40 um on each rail,
 each a 16 um pad feeding the M9 straps under it, and stays within 2% per
-rail (1.44% on VDD and 1.62% on VSS, run 023). The requirement's 2% is for
+rail (1.44% on VDD and 1.42% on VSS on the CLIP layout, run 048). The requirement's 2% is for
 the block alone. At the top the drops add, so the top's own grid down to
 the M9 straps needs a budget of its own.
 
@@ -90,29 +91,26 @@ at each corner:
 ======  =====  =========  ======  ======  ======  ======
 corner  clock  sinks      min     mean    max     skew
 ======  =====  =========  ======  ======  ======  ======
-SS      clk    registers  193.8   207.3   246.1   52.3
-SS      clk    macros     227.6   250.6   266.4   38.8
-SS      pclk   registers  50.7    64.1    85.7    35.0
-FF      clk    registers  111.0   120.9   143.8   32.8
-FF      clk    macros     134.2   143.9   154.4   20.2
-FF      pclk   registers  30.0    38.2    50.9    20.9
+SS      clk    registers  208.6   218.9   259.4   50.9
+SS      clk    macros     261.2   269.6   279.1   17.9
+SS      pclk   registers  52.2    65.4    87.9    35.7
+FF      clk    registers  120.7   128.7   153.3   32.7
+FF      clk    macros     147.6   153.0   161.2   13.6
+FF      pclk   registers  30.8    38.4    51.7    20.9
 ======  =====  =========  ======  ======  ======  ======
 
 The figures are in ps, from the rising edge at the clock pin to each
-sink's clock pin, midway between the early and late arrival, on the
-release 1.2.1 layout and sign-off's extraction (run 032; release 1.2 read
-within 0.1 ps of these, run 029, and release 1.1 0.3 ps less at the mean,
-run 026). Shift gives the same figures. The
-registers on port paths stand within 9.4 ps of the mean at SS and 6.8 ps at
-FF for ``clk``, and within 21.6 ps for ``pclk``. Of the 16,278 registers,
-15,670 (96.3%) sit behind one of the 257 clock gates. Sign-off's own mean
-arrival of ``clk`` agrees (207.3 ps at SS and 120.9 ps at FF, run 032).
+sink's clock pin, midway between the early and late arrival, on the CLIP
+layout of release 1.3 and sign-off's extraction (run 050). Shift gives the
+same figures. The registers on port paths stand within 18.2 ps of the mean
+at SS and 11.1 ps at FF for ``clk``, and within 22.5 ps for ``pclk``. Of
+the 16,280 registers, 15,669 (96.2%) sit behind one of the 257 clock gates.
 
-The views come from the final layout of release 1.2.2, one session a
+The views come from the CLIP layout of release 1.3, one session a
 corner, from constraints without driving cells, on sign-off's extraction
 and timed by the same timer, so that the SS view's session reads sign-off's
 setup at SS and the FF view's session its hold at FF, each within 0.001 ps
-(+20.903 ps against +20.902 ps, and +7.950 ps, runs 041 and 043).
+(+21.104 ps and +8.460 ps, as sign-off's record, runs 047 and 050).
 The SPEF files beside them are that extraction. The views' delay arcs (the
 early and the late clock-to-output of each output, and the clock tree
 paths) leave out the constraints' ±5% derates, which the top applies with
@@ -120,15 +118,15 @@ its own; the setup and hold constraints at the inputs carry them. The
 setup arcs of ``rst_n`` and ``presetn`` are measured against the block's
 941 ps bound on their paths, which counts no clock latency, so a top that
 applies the same bound reads the block's own slack. A top that times a
-reset as a plain clocked input reads them pessimistic by the latency to the
-synchronizers (about 177 ps for ``clk`` and 39 ps for ``pclk`` at SS). The
+reset as a plain clocked input reads them pessimistic by the clock latency
+to the synchronizers, which the clock report gives. The
 resets have no hold arcs, since their hold is a false path. Each view gives a
-``minimum_period`` for each clock (``clk`` 923.9 ps at SS, 534.9 ps at FF)
+``minimum_period`` for each clock (``clk`` 919.9 ps at SS, 528.2 ps at FF)
 and a minimum pulse width on each clock pin, the largest that a sink of the
 tree needs: its Liberty group at its clock slew plus the pulse's shrink on
-the way to it, with the derates. For ``clk`` that is 125.6 ps high (an
-SDFHx3 RVT flop) and 121.4 ps low (an ICGx8DC clock gate) at SS, and 59.0
-and 70.7 ps at FF, against pulses of 470 ps; for ``pclk`` 71.2 and 81.5 ps
+the way to it, with the derates. For ``clk`` that is 122.5 ps high (an
+SDFHx3 RVT flop) and 123.2 ps low (an SDFHx1 RVT flop) at SS, and 59.5
+and 65.9 ps at FF, against pulses of 470 ps; for ``pclk`` 72.5 and 82.6 ps
 at SS. The open timer itself lists no pulse-width check on this layout,
 because a false path or maximum delay from a clock (the crossing bounds)
 drops every pulse-width check of that clock's sinks. The stand-alone SDCs
@@ -182,21 +180,20 @@ Scan
 Every flop is a scan flop (SDFH, which has only an inverted output, so the
 chains invert at every stage). There are four chains.
 
-=======  ========  =============  =============
-chain    clock     release 1.2    releases 1.0
-                                  and 1.1
-=======  ========  =============  =============
-0        ``clk``   5,396          5,396
-1        ``clk``   5,415          5,396
-2        ``clk``   5,397          5,397
-3        ``pclk``  70             69
-=======  ========  =============  =============
+=======  ========  =============
+chain    clock     flops
+=======  ========  =============
+0        ``clk``   5,397
+1        ``clk``   5,416
+2        ``clk``   5,397
+3        ``pclk``  70
+=======  ========  =============
 
-Release 1.2 adds the 20 flops of CLIP and of bit 16 of the write data: 19
-to chain 1 and one to chain 3 (run 028). In shift mode ``scan_en`` and
+The CLIP ECO adds the 20 flops of CLIP and of bit 16 of the write data: 19
+to chain 1 and one to chain 3 (run 046). In shift mode ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 10 ns and the reset synchronizers
 are bypassed, so the tester holds ``rst_n`` and ``presetn`` high. A pattern
-shifts 5,415 cycles, 54.2 us at 100 MHz (5,397 cycles before release 1.2),
+shifts 5,416 cycles, 54.2 us at 100 MHz,
 with the unload of one pattern overlapped with the load of the next.
 ``scan_out`` is zero while ``scan_en`` is low. The project's scan check
 shifts a pattern through all four chains of the final netlist and reads it
@@ -205,30 +202,31 @@ back whole. No ATPG was run, so the fault coverage is not known.
 Power
 -----
 
-Release 1.1 swaps cells off the critical paths to higher threshold
-flavours, and release 1.2.1 adds its 412 cells at the same rule and removes
-180, so 63.1% of the cells are RVT, 30.4% LVT and 6.5% SLVT (run 033). On
-the testbench's sustained workload at the typical corner the block draws
-71.09 mW (sign-off, run 032), of which the nine macros take 57.3 mW. The macros'
-share follows the fakeram models, so the total is an estimate. The
-project's power report (``make power-report``) gives, for release 1.2.1 and
-release 1.1, in mW (run 033):
+The leakage ECO swaps cells off the critical paths to higher threshold
+flavours, and the CLIP ECO adds its 398 cells at the same rule and removes
+186, so 65.3% of the 73,492 cells are RVT, 31.1% LVT and 3.6% SLVT (run
+048). On the testbench's sustained workload at the
+typical corner the block draws 71.45 mW (sign-off, run 048), of which the
+nine macros take 57.3 mW. The macros' share follows the fakeram models, so
+the total is an estimate. The project's power report (``make
+power-report``) gives, for the CLIP layout and the leakage layout, in mW
+(run 048):
 
 =======  ================  ================  ================
 corner   cell leakage      cell total        macro leakage
                                              (estimate)
 =======  ================  ================  ================
-SS       0.712 (0.707)     11.85 (11.84)     1.160
-TT       0.090 (0.089)     13.77 (13.76)     1.160
-FF       0.055 (0.055)     18.02 (18.01)     1.160
+SS       0.617 (0.613)     11.99 (11.98)     1.160
+TT       0.073 (0.073)     14.13 (14.12)     1.160
+FF       0.044 (0.044)     18.51 (18.50)     1.160
 =======  ================  ================  ================
 
-The release 1.1 figures are in parentheses; release 1.0 leaked 1.913 mW at
-SS. SS is at 100 C, TT at 25 C and FF at 0 C, which is why FF leaks less
+The leakage layout's figures are in parentheses; the base layout leaked
+1.704 mW at SS. SS is at 100 C, TT at 25 C and FF at 0 C, which is why FF leaks less
 than TT. The macros' views are typical only and give the same leakage at
 every corner. The timing views carry the block's leakage at their corner,
-macros included (1.796 mW at SS, 1.210 mW at FF, without activity, run
-032). The workload is the bench's, not a measured traffic mix, and the
+macros included (1.710 mW at SS, 1.200 mW at FF, without activity, run
+050). The workload is the bench's, not a measured traffic mix, and the
 switching of the macros' read-data nets is left out of the report's cell
 totals.
 

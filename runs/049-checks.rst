@@ -50,6 +50,12 @@ cores::
     7 passed, 0 failed
     exit 0 after 837 s
 
+The same on a clean clone of commit 99e8317, with an empty home folder and
+the run's sign-offs beside it::
+
+    7 passed, 0 failed
+    exit 0 after 765 s
+
 Its function sign-off passed lock, design, bench (16 of 16), coverage and
 mutants, with three survivors: ``lubin_history.sv`` line 227 and
 ``lubin_lane.sv`` line 219 in the draw over all modules, and

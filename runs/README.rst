@@ -44,6 +44,7 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 047    base, --record               sign-off    +71.2     0         +7.18   0 (3)     n/a    12,633 um²
 047    leakage, --record            sign-off    +20.5     0         +8.46   0 (3)     n/a    12,633 um²
 047    CLIP, --record               sign-off    +21.1     0         +8.46   0 (3)     n/a    12,658 um²
+048    clean-checkout make signoff  sign-off    +21.1     0         +8.46   0 (3)     0      12,658 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -119,3 +120,7 @@ Run 046 rebuilds the three layouts on the mended frame sequencer (release
 1.3): its rows give each stage's own timing, the CLIP ECO's on sign-off's
 extraction. Run 047 writes sign-off's figures of the three with
 ``--record`` on the checks that give them.
+Run 048 is ``make signoff`` from a clean checkout of commit 869c818, which
+rebuilt and signed off all three; its row gives the CLIP layout. Run 049
+runs the spoilt inputs of the checks that the rebuild touched, and CI. Run
+050 writes and checks the hand-off views of release 1.3.
