@@ -651,8 +651,7 @@ clock gate (or the ungated clock), within the load of the tree's largest
 leaf. The release logic that only fed the old next state of a changed
 register drives nothing afterwards and is removed. Only the touched nets are
 routed again. Every path keeps 15 ps of setup at SS and 5 ps of hold at
-FF, and the workload power at TT rises by at most 0.12 mW over the
-leakage layout's (71.57 mW for release 1.3).
+FF, and the workload power at TT is at most 71.2 mW.
 
 The layout is proved against a reference made by incremental synthesis, as
 an ECO's reference is. It is the release synthesis, every cell and

@@ -66,9 +66,8 @@ inc = ["build/clip/src/tb"]
 plusargs = ["+test=clip_stop +cases=build/clip/src/tests/cases"]
 
 # ECO TARGETS
-# Setup at SS keeps 15 ps and hold at FF 5 ps. The workload power at TT may
-# rise by 0.12 mW over the leakage layout's 71.45 mW (run 047) for the new
-# logic, the allowance that the CLIP ECO has had from the start.
+# Setup at SS keeps 15 ps and hold at FF 5 ps; the workload power at TT is
+# at most 71.2 mW.
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
@@ -80,7 +79,7 @@ min = 0.005
 
 [[goal]]
 figure = "power_mw"
-max = 71.57
+max = 71.2
 
 [[goal]]
 figure = "cells_moved"
