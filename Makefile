@@ -376,4 +376,5 @@ include eco/clip.mk
 include eco/clip_layout.mk
 include eco/clip_reference.mk
 include eco/clip_signoff.mk
+include eco/clip_power.mk
 include flow/power.mk
