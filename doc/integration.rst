@@ -207,7 +207,8 @@ flavours, and the CLIP ECO adds its 398 cells at the same rule and removes
 186, so 65.3% of the 73,492 cells are RVT, 31.1% LVT and 3.6% SLVT (run
 048). On the testbench's sustained workload at the
 typical corner the block draws 71.45 mW (sign-off, run 048), of which the
-nine macros take 57.3 mW. The macros' share follows the fakeram models, so
+nine macros take 57.3 mW. That is 0.25 mW over the CLIP ECO's goal of at
+most 71.2 mW, a miss that the README lists. The macros' share follows the fakeram models, so
 the total is an estimate. The project's power report (``make
 power-report``) gives, for the CLIP layout and the leakage layout, in mW
 (run 048):

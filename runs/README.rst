@@ -45,6 +45,8 @@ run    what                         stage       WNS (ps)  TNS (ps)  hold    over
 047    leakage, --record            sign-off    +20.5     0         +8.46   0 (3)     n/a    12,633 um²
 047    CLIP, --record               sign-off    +21.1     0         +8.46   0 (3)     n/a    12,658 um²
 048    clean-checkout make signoff  sign-off    +21.1     0         +8.46   0 (3)     0      12,658 um²
+051    CLIP power, flavours trial   ECO         +16.0     0         +8.43   n/a       n/a    12,658 um²
+052    CLIP, power goal pending     sign-off    +21.1     0         +8.46   0 (3)     0      12,658 um²
 =====  ===========================  ==========  ========  ========  ======  ========  =====  ==========
 
 (1) Synthesis's own estimate of the layout. (2) Density overflow of global
@@ -124,3 +126,9 @@ Run 048 is ``make signoff`` from a clean checkout of commit 869c818, which
 rebuilt and signed off all three; its row gives the CLIP layout. Run 049
 runs the spoilt inputs of the checks that the rebuild touched, and CI. Run
 050 writes and checks the hand-off views of release 1.3.
+
+Run 051 judges the CLIP layout against its restored power goal of 71.2 mW,
+which it misses, and runs three power trials on it, none of which meets
+the goal; its row gives the best trial that keeps every other goal, on the
+trial's own timing. Run 052 signs off the unchanged CLIP layout with the
+miss listed as pending.
